@@ -1,0 +1,86 @@
+==========================
+Burnet-ACQ Design Review
+==========================
+
+1  Findings
+===========
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who took no part in writing it. They worked concrete cases through
+it step by step and reported only faults that they could show. A second review
+later covered the decisions that fixed the register map, the formats and the
+interfaces, and its three cases are rows S1 to S3. The plan was fixed as
+stated, and no requirement was eased. Table 1 lists every finding with its
+failing case, its severity, the fix and the test or run that covers it.
+
+.. table:: Table 1  Review findings
+
+   ====  ======================================  ========  ==========================================  ===========================
+   ID    Failing case                            Severity  Fix, or reason for none                     Covered by
+   ====  ======================================  ========  ==========================================  ===========================
+   R1    ``spi_sck`` idles low, so a frame       high      ``spi_cs_n`` clears the frame state and     test=spi_resets, and the
+         reset released by two ``spi_sck``                 releases it asynchronously when it falls,   func recovery and removal
+         flops frees the shift register only               timed against the first rising edge. The    check on the frame reset
+         after edge 2. A read of 0x05 then                 write toggle and held word are outside
+         decodes as a write to 0x14, and a                 that reset. After a chip reset frames are
+         chip reset released mid-frame starts              ignored until ``spi_cs_n`` has been high
+         at an arbitrary bit.                              once.
+   R2    The noncoherent phase always added.     high      The first dump of a search writes           test=two_searches,
+         Power-up contents gave random peaks,              I² + Q² without reading. The peak sort is   test=dumps2, and gate-level
+         a search in the next Doppler bin                  cleared when the last dump's noncoherent    runs from random memory
+         added onto the last one, and with                 phase starts and sees only those sums.      contents
+         N = 2 one peak filled two entries
+         (P and 2P).
+   R3    In shift only ``rst_n`` was held. A     high      While ``test_mode`` is 1 every reset comes  scan shift simulation of
+         1 shifted through the soft reset flop             from ``rst_n`` alone, with the soft reset,  the final netlist with a 1
+         cleared the clk domain mid-shift, and             the capture enable and ``spi_cs_n``         at the soft reset and
+         ``spi_cs_n`` is a free pin, so the                masked.                                     capture flops and
+         chains could not shift.                                                                       ``spi_cs_n`` high
+   R4    With no full-adder cell the matched     high      Core planned at 2,400 x 1,300 um with a     placement density map and
+         filter is 0.31 to 0.35 mm² at 64                  686 um middle band. The matched filter      zero global-route
+         taps. The first region (about                     region is sized at no more than 60%         overflow in runs/, and the
+         1,000 x 406 um) would be 77 to 86%                density, about 1,400 x 450 um at 64 taps.   floorplan check in CI
+         full before clock buffers, hold cells             The outline is still fixed at RTL freeze
+         and straps.                                       from 53% starting utilization.
+   R5    A satellite on a sample gives P at its  medium    A phase enters the table only if its        test=edges, and model
+         phase and 0.25P at each neighbour, so             power is at least that of the phase         cases on a sample and
+         at 45 dB-Hz three of the four entries             before and above that of the phase after.   between samples
+         held one satellite, and at 50 dB-Hz               The rule at phases 0 and 255 and the order
+         all four.                                         of equal powers are specified.
+   R6    A dump of 8 ms at window 1792 wrapped   medium    Dumps are 1 to 7 ms, and a start is         test=bound, test=max_window
+         to the snapshot start with a carrier              refused with BOUND_ERROR unless
+         phase jump, losing about 2.5 dB                   W + 2048 N D + 255 fits the snapshot.
+         without a flag. Above 8 ms the same               Zero-weight taps past sample 16,383 wrap
+         samples were correlated twice.                    in the RTL and the model alike.
+   R7    A planned size of 60,000 cells set a    medium    Planned size 40,000, a ceiling of 60,000.   trial synthesis record in
+         ceiling of 90,000, three times the                30,000 was not taken, because synthesis     runs/
+         estimate, so an 85,000-cell netlist               settings alone move the count by half.
+         would pass.                                       ``TAPS``, chosen at trial synthesis,
+                                                           holds the size.
+   S1    The start check used the memory size.   medium    The bound uses 16 x SNAPSHOT_WORDS, the     test=bound
+         After a capture of 512 words a 4 ms               captured length. A capture start or a
+         search at W = 0 passed it and read                BIST start sets SNAPSHOT_WORDS to 0.
+         samples that were never captured.
+   S2    Capture, search and BIST use the same   high      The three are mutually exclusive. A start   test=bist,
+         single-port memories with no stated               of one while another is active is refused   test=capture_edges
+         outcome. A capture during a search                with BUSY_ERROR, and so is a configuration
+         wrote into the memory being replayed,             write.
+         and a BIST overwrote either.
+   S3    A core soft reset restarted the         high      Setting SOFT_RESET clears CAPTURE_ENABLE,   test=spi_resets,
+         capture writer with CAPTURE_ENABLE                which cannot be set while SOFT_RESET is 1.  test=capture_edges
+         still 1, so new words overwrote the               SNAPSHOT_WORDS survives, and a new capture
+         stored snapshot.                                  needs a new rising enable.
+   ====  ======================================  ========  ==========================================  ===========================
+
+
+2  Points checked without a fault
+=================================
+
+The 4 mA output pad's tables end at 10 pF, so every output uses a 16 mA pad.
+The SRAM input hold time is about 1 ns at the slow corner, so the channels
+carry about one delay cell per driven SRAM input. The review found the
+following sound: the pass budget (margins of 25, 14 and 4 cycles at 48, 64 and
+96 taps, measured by test=workload), the replay to coherent write latency of 8
+to 9 cycles, the memory port use per cycle, the bit widths, the SPI pad timing
+with 10 pF, the 220 ns front-end budget, the clock insertion estimate of 2.5 to
+3 ns, the IR-drop limit of 1.6% and the pad counts per side.

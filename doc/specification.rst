@@ -1,0 +1,833 @@
+==========================
+Burnet-ACQ Specification
+==========================
+
+1  Design
+=========
+
+Burnet-ACQ is a snapshot acquisition chip for the GPS L1 C/A signal, built in
+IHP SG13G2. It stores up to 8 ms of 2-bit I/Q samples from an external front
+end and then searches the stored snapshot for four satellites at a time while
+the front end is switched off. The host reads the four strongest code-phase
+peaks of each satellite over SPI and computes the fix itself.
+
+The chip is one flat level, ``burnet_acq``, inside a ring of 52 pads. It
+contains 12 SRAM macros and about 30,000 standard cells. The core clock runs at
+140 MHz (7.1428 ns) at the slow corner (1.08 V, 125 C), and hold is also
+checked at the fast corner. There is no hardened partition, so every sign-off
+figure and the whole IR-drop budget belong to this one level.
+
+The number of code taps per bank is the parameter ``TAPS`` in ``acq_pkg``. It
+is planned at 64, and any value from 48 to 96 is allowed. ``TAPS`` is chosen at
+trial synthesis as the value that comes nearest to 30,000 cells, and the ID
+register reports it.
+
+
+2  Units and data flow
+======================
+
+The front end delivers one 2-bit I and one 2-bit Q sample per ``fe_clk``
+period (2.048 MS/s). Capture packs them into 64-bit words and writes the words
+into four single-port sample memories. A search replays the stored samples one
+per cycle from any offset, wipes one Doppler bin off them with a carrier NCO
+and feeds them into a delay line that is common to the four tap banks. Each
+bank holds a segment of one satellite's code, multiplies the delay line by it
+and sums the products in an I and a Q adder tree. Every cycle each bank thus
+delivers one partial correlation for one code phase. The partial correlations
+are summed coherently per code phase over a dump, squared and summed
+noncoherently over the dumps, and the last dump's noncoherent sums feed the
+peak sort.
+
+Table 1 lists the units in data-flow order. Each unit is one RTL module in a
+file of its own.
+
+.. table:: Table 1  Units in data-flow order
+
+   ========================  ==========================  ===========  =========================================
+   Unit                      Module                      Clock        Function
+   ========================  ==========================  ===========  =========================================
+   Front-end capture         ``fe_capture``              fe_clk       Registers ``fe_i`` and ``fe_q``, packs 16
+                                                                      samples into a word, toggles a word flag
+   Capture writer            ``capture_writer``          clk          Synchronizes the word flag, writes each
+                                                                      word, counts words up to the set length
+   Sample store              ``sample_store``            clk          Four 256x64 single-port memories, 1024
+                                                                      words or 16,384 samples (8 ms)
+   Replay                    ``replay``                  clk          One sample per cycle from any offset, next
+                                                                      word prefetched
+   Carrier NCO               ``carrier_nco``             clk          32-bit phase accumulator and 3-bit
+                                                                      cos/sin table, wipes one Doppler bin
+   Delay line                ``delay_line``              clk          ``TAPS`` stages of wiped I and Q, common
+                                                                      to the four banks
+   Code generator            ``gold_code`` (x4)          clk          C/A code at 2.048 MS/s, fills the idle
+                                                                      half of its bank's code buffer
+   Tap bank                  ``tap_bank`` (x4)           clk, gated   Double-buffered code segment, sign
+                                                                      multiply, I and Q trees (``adder_tree``)
+   Coherent accumulator      ``coherent_acc`` (x4)       clk, gated   Read-modify-write of 16-bit I and Q per
+                                                                      phase in a two-port 256x32
+   Noncoherent accumulator   ``noncoherent_acc`` (x4)    clk, gated   I² + Q² added per phase into a
+                                                                      single-port 256x32
+   Peak sort                 ``peak_sort`` (x4)          clk, gated   Four strongest peaks of the bank
+   Pass sequencer            ``pass_sequencer``          clk          Segments, milliseconds, dumps, start
+                                                                      phase, search end
+   SPI target                ``spi_target``              spi_sck      Mode 0 shift register and frame decode
+   Registers                 ``reg_file``                clk          Configuration, status, request checks,
+                                                                      peak table read, interrupt
+   Memory BIST               ``mbist_ctrl``,             clk          March C- through the BIST ports of the
+                             ``mbist_collar`` (x12)                   12 macros
+   Clocks and resets         ``clock_reset``             all          Reset synchronizers and test clock muxes
+   ========================  ==========================  ===========  =========================================
+
+Every memory, clock gate, clock mux and synchronizer is reached through a
+wrapper (``sram_1p_256x64``, ``sram_2p_256x32``, ``sram_1p_256x32``,
+``clock_gate``, ``clock_mux``, ``sync_bit``, ``reset_sync``). The pads are
+instantiated in ``burnet_acq``, and ``acq_core`` contains everything else. The
+four per-bank clock gates also sit in ``acq_core``.
+
+``spi_target`` and ``reg_file`` meet on a core bus in the clk domain. A write
+is a one-cycle ``bus_write`` pulse with ``bus_addr[6:0]`` and
+``bus_wdata[31:0]``. A read is a one-cycle ``bus_read`` pulse with
+``bus_addr``, and ``reg_file`` registers ``bus_rdata`` at that edge, so the data
+is valid from the next cycle until the next read. ``reg_file`` makes every
+check of the interface specification, section 5, and hands the core one-cycle
+``start_search`` and ``start_bist`` pulses that have already passed them.
+
+
+3  Number formats
+=================
+
+Each 2-bit sample value is sign and magnitude. Bit 1 is the sign (1 means
+negative) and bit 0 the magnitude (1 means 3, 0 means 1), so a value is one of
+-3, -1, +1 and +3. ``fe_i[1]`` is the sign of I and ``fe_q[1]`` the sign of Q.
+
+Table 2 gives the width and range of each quantity on the search path.
+
+.. table:: Table 2  Number formats
+
+   ======================  ===========================  ==================================
+   Quantity                Format                       Range
+   ======================  ===========================  ==================================
+   Sample I, Q             2-bit sign and magnitude     -3, -1, +1, +3
+   Carrier cos, sin        table entry                  -2, -1, +1, +2
+   Wiped I', Q'            5-bit two's complement       -9 to +9
+   Code weight             sign, or zero past tap 2047  -1, 0, +1
+   Partial correlation     11-bit two's complement      at most 9 x ``TAPS`` in magnitude
+                                                        (576 at 64 taps, 864 at 96)
+   Coherent sum C_I, C_Q   16-bit two's complement,     -32,768 to +32,767
+                           saturating at every add
+   Power C_I² + C_Q²       32-bit unsigned              at most 2\ :sup:`31`
+   Noncoherent sum         32-bit unsigned, saturating  0 to 2\ :sup:`32` - 1
+   Peak power              32-bit unsigned              0 means an empty entry
+   Peak phase              8-bit unsigned               0 to 255 (half-chip samples)
+   ======================  ===========================  ==================================
+
+The carrier table gives ``|cos| + |sin| = 3`` at every index, so a wiped value
+never exceeds 9 in magnitude. One millisecond contributes at most 9 x 2048 =
+18,432 to a coherent sum, so the 16-bit saturation can be reached only in
+dumps of 2 ms or more. Two dumps of the largest power already exceed 2\ :sup:`32` - 1,
+so the noncoherent saturation is reachable from N = 2.
+
+
+4  Search definition
+====================
+
+This section defines the search bit for bit. The reference model and the RTL
+implement this definition and nothing else.
+
+4.1  Parameters
+---------------
+
+Table 3 lists the search parameters and the registers that hold them.
+
+.. table:: Table 3  Search parameters
+
+   ======  ==================================  ==============================
+   Symbol  Meaning                             Register
+   ======  ==================================  ==============================
+   W       first sample of the window, 0 to    SEARCH_WINDOW[13:0]
+           16,383
+   N       dumps per search, 1 to 7            SEARCH_DUMPS[2:0]
+   D       milliseconds per dump, 1 to 7       SEARCH_DUMPS[10:8]
+   F       carrier phase step per sample       DOPPLER_STEP[31:0]
+   P0      carrier phase of sample W           DOPPLER_PHASE[31:0]
+   PRN     satellite of each bank, minus one   BANK_PRN, 5 bits per bank
+   E       bank enables                        BANK_ENABLE[3:0]
+   T       taps per bank                       ``TAPS``, fixed in the RTL
+   S       segments per millisecond,           fixed in the RTL
+           ceil(2048 / T)
+   ======  ==================================  ==============================
+
+4.2  Samples and carrier wipe-off
+---------------------------------
+
+Sample index j counts from the window start (j = 0 is sample W). Snapshot
+sample s is held in capture word s >> 4 at nibble s & 15, and word w is held in
+sample memory w >> 8 at address w & 255. The raw sample used at index j is::
+
+   r(j)   = snapshot[(W + j) mod 16384]
+
+Reads past sample 16,383 wrap to sample 0. The window bound of section 5.2
+allows a wrap only for taps of weight zero.
+
+The carrier phase is a function of the sample index alone, so the wipe-off is
+continuous in sample time and does not depend on the order of replay::
+
+   phi(j) = (P0 + j * F) mod 2^32
+   c      = phi(j)[31:29]
+   I'(j)  = I * cos[c] + Q * sin[c]
+   Q'(j)  = Q * cos[c] - I * sin[c]
+
+Table 4 gives the carrier table.
+
+.. table:: Table 4  Carrier table
+
+   ==========  ==  ==  ==  ==  ==  ==  ==  ==
+   c           0   1   2   3   4   5   6   7
+   ==========  ==  ==  ==  ==  ==  ==  ==  ==
+   cos[c]      2   1   -1  -2  -2  -1  1   2
+   sin[c]      1   2   2   1   -1  -2  -2  -1
+   ==========  ==  ==  ==  ==  ==  ==  ==  ==
+
+A negative Doppler bin is set by the two's complement of its step.
+
+4.3  Code replica
+-----------------
+
+The code is the GPS L1 C/A Gold code of IS-GPS-200, with the G2 output taps of
+each PRN from its Table 3-Ia. Both shift registers start at all ones, and chip
+0 is the first chip out. The replica has 2048 samples per code period, and
+sample n carries the weight::
+
+   chip(n) = floor(n * 1023 / 2048)                     n = 0 .. 2047
+   w(n)    = +1 if CA[chip(n)] = 0, -1 if CA[chip(n)] = 1
+   w(n)    = 0                                          n >= 2048
+
+Taps with n of 2048 or more occur only in the last segment, when T does not
+divide 2048.
+
+4.4  Segments and partial correlations
+--------------------------------------
+
+Milliseconds are numbered q = 0 to N x D - 1. Millisecond q belongs to dump
+d = q / D (integer division) and is millisecond m = q mod D of that dump. Each
+millisecond is cut into S segments of T taps. For code phase p (0 to 255) and
+segment k (0 to S - 1), the partial correlations are::
+
+   partial_I(q, k, p) = sum over t = 0 .. T-1 of  w(kT + t) * I'(2048q + kT + t + p)
+   partial_Q(q, k, p) = sum over t = 0 .. T-1 of  w(kT + t) * Q'(2048q + kT + t + p)
+
+Code phase p is counted in samples, which are half chips.
+
+4.5  Coherent accumulation
+--------------------------
+
+Each enabled bank keeps C_I(p) and C_Q(p) for the 256 phases. Within a dump
+the partial correlations are added in the order of q and then k. The first
+segment of a dump (m = 0, k = 0) writes ``sat16(partial)`` and every later
+segment writes ``sat16(C + partial)``, where ``sat16`` limits to -32,768 and
++32,767. Because the limit applies at every add, the order of addition is part
+of the definition.
+
+4.6  Noncoherent accumulation
+-----------------------------
+
+At the end of each dump, phase by phase from 0 to 255, the bank forms::
+
+   pow(p) = C_I(p)^2 + C_Q(p)^2                   32-bit unsigned
+
+The first dump of a search writes ``NC(p) = pow(p)`` without reading the
+memory. Every later dump writes ``NC(p) = min(NC(p) + pow(p), 2^32 - 1)``.
+Nothing from an earlier search or from power-up therefore reaches the result.
+
+4.7  Peak sort
+--------------
+
+The peak table of a bank is cleared when the noncoherent phase of the last dump
+starts, and it sees only that dump's NC values, in phase order. With
+NC(-1) = NC(256) = 0, phase p is a peak when::
+
+   NC(p) >= NC(p - 1)   and   NC(p) > NC(p + 1)
+
+Phase 0 is therefore a peak when NC(0) > NC(1), and phase 255 when
+NC(255) >= NC(254) and NC(255) > 0. Across a flat top the last phase of the
+run of equal values is the peak. The table keeps the four peaks of largest
+power, entry 0 the largest. Among equal powers the lower phase ranks first, so
+a new candidate goes below the entries of equal power already held. An unused
+entry reads power 0 and phase 0. A peak always has a power above 0, so power 0
+marks an empty entry.
+
+4.8  Disabled banks
+-------------------
+
+A bank whose BANK_ENABLE bit is 0 is clock-gated for the whole search. Its
+memories and its peak table keep their previous contents, and the rules of
+sections 4.5 to 4.7 apply to enabled banks only.
+
+
+5  Pass and dump sequencing
+===========================
+
+5.1  Sequence
+-------------
+
+A pass searches one Doppler bin and a window of 256 code phases, for four PRNs,
+over one millisecond (2048 samples, one code period). For segment k of
+millisecond q the replay streams T + 255 samples from index 2048q + kT. After
+T - 1 fill cycles each bank delivers one partial correlation per cycle, for
+phases 0 to 255 in order. Segments follow each other without a gap cycle,
+because the replay prefetches the next word and each code buffer is double
+buffered. While a bank correlates segment k from one half of its code buffer,
+its ``gold_code`` fills the other half with segment k + 1.
+
+The coherent accumulator reads each entry through port A and writes the
+saturated sum through port B. After the last millisecond of a dump the
+pipeline drains, and the noncoherent phase then reads every coherent entry
+once, squares I and Q and updates the noncoherent memory with one read and one
+write per phase on alternate cycles. The next dump starts after the
+noncoherent phase ends. During the last dump's noncoherent phase the peak sort
+sees the final sums, and the search ends with SEARCH_DONE when the phase is
+complete.
+
+Each ``gold_code`` must hold segment 0 in the idle half of its buffer before a
+search starts. It refills that half within ``TAPS`` plus a few cycles after a
+BANK_PRN write or the end of a search, and a start waits for it. At legal SPI
+rates the refill is always complete first, because a start frame takes 40
+``spi_sck`` periods.
+
+5.2  Start checks
+-----------------
+
+A start is accepted only when the search fits in the captured part of the
+snapshot::
+
+   N >= 1,  D >= 1,  W + 2048 * N * D + 255 <= 16 * SNAPSHOT_WORDS
+
+The last sample with a non-zero weight is W + 2048 N D + 254, so the bound
+keeps every such sample inside the words actually captured since the last
+accepted capture start, not merely inside the memory. With a full capture
+(1024 words) N x D can reach 7 for every window up to 1793. The outcome of a
+refused start is given in the interface specification.
+
+
+6  Cycle budgets
+================
+
+6.1  One pass
+-------------
+
+One pass (N = D = 1, four banks) must take at most S x (T + 256) + 512 cycles
+from the start command to the search end, which is 10,752 cycles at 64 taps.
+The testbench measures the pass in clk rising edges from the rising
+``spi_cs_n`` that ends the START_SEARCH write to the rising edge of ``irq``
+with SEARCH_DONE enabled. The measurement therefore also contains the SPI
+write synchronizer and the ``irq`` register, about 6 cycles.
+
+The plan spends S x (T + 255) cycles streaming, at most 10 cycles of drain, 512
+cycles of noncoherent phase and 8 cycles for the start synchronizer, the
+pipeline ends and the ``irq`` register. That leaves S - 18 cycles of margin.
+Table 5 gives the budget at the smallest, planned and largest tap counts.
+
+.. table:: Table 5  Pass budget in clk cycles
+
+   ====  ==  =======  =========  =====  ===========  ==========  ======
+   T     S   Budget   Streaming  Drain  Noncoherent  Start, irq  Margin
+   ====  ==  =======  =========  =====  ===========  ==========  ======
+   48    43  13,584   13,029     10     512          8           25
+   64    32  10,752   10,208     10     512          8           14
+   96    22  8,256    7,722      10     512          8           4
+   ====  ==  =======  =========  =====  ===========  ==========  ======
+
+The tap count must also satisfy S x T >= 2048 and 2048 - (S - 1) x T >= 1, so
+that the last segment holds at least one real tap. The workload run of the
+testbench reports ``pass_cycles``, ``taps`` and ``segments``, and the measured
+pass time is set by that run.
+
+6.2  Replay to coherent write
+-----------------------------
+
+The latency from the replay's sample memory read to the coherent write must be
+at most 10 cycles, and the accumulate-and-saturate step takes one cycle. Every
+SRAM output is registered at the macro in the cycle after the read, because the
+macros' clock-to-output time is 5.2 to 5.4 ns at the slow corner. Table 6 gives
+the stage at each clock edge.
+
+.. table:: Table 6  Replay to coherent write
+
+   =======  ==================================================
+   Edge     Stage
+   =======  ==================================================
+   0        Sample memory read, address registered
+   1        Sample word captured at the macro
+   2        Sample selected by offset
+   3        Carrier wiped
+   4        Delay line head
+   5 to 7   Code multiply and adder tree, three stages at 64
+            taps
+   7        Coherent entry captured at the macro, read started
+            at edge 6
+   8        Sum saturated and written through port B
+   9, 10    Spare for a deeper tree or a wire stage
+   =======  ==================================================
+
+
+7  Memories
+===========
+
+Table 7 lists the 12 macros with their sizes from the kit's LEF. All signal
+pins lie on Metal2 along one long edge, the supply pins run upright on Metal4,
+``A_DLY`` and ``B_DLY`` are tied high and the byte masks are all ones.
+
+.. table:: Table 7  Memory macros
+
+   ===================  ================================  ===============  ===================  ==========
+   Memory               Macro                             Size (um)        Port use             BIST bit
+   ===================  ================================  ===============  ===================  ==========
+   sample 0 to 3        RM_IHPSG13_1P_256x64_c2_bm_bist   784.48 x 118.78  capture write,       0 to 3
+                                                                           replay read
+   coherent 0 to 3      RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 x 136.97  A reads, B writes    4 to 7
+   noncoherent 0 to 3   RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 x 118.78  read, then write     8 to 11
+   ===================  ================================  ===============  ===================  ==========
+
+The 12 macros cover 955,740 um² (372,722 for the sample memories, 385,067 for
+the coherent memories and 197,954 for the noncoherent memories). Memory n of
+the coherent and noncoherent groups belongs to bank n.
+
+A wrapper takes the read and address in the cycle before clock edge E, the
+macro samples them at E, and the wrapper registers the macro output at E + 1
+and holds it until the next read's E + 1. A write takes effect at E.
+``sample_store`` has the same read latency, with its memory select pipelined
+inside. The functional ports are ignored while the collar's BIST enable is 1.
+The macros' input hold time is about 1 ns at the slow corner, so each driven
+SRAM input needs about one delay cell.
+
+
+8  Clocks and crossings
+=======================
+
+Table 8 lists the clocks. The SDC clock names are the port names.
+
+.. table:: Table 8  Clocks
+
+   =======  ======================  ===============================  =====================
+   Clock    Port                    Period                           Relation
+   =======  ======================  ===============================  =====================
+   clk      ``clk``                 7.1428 ns (func, bist),          core
+                                    40 ns (shift)
+   fe_clk   ``fe_clk``              488.28125 ns                     asynchronous to clk
+   spi_sck  ``spi_sck``             50 ns shortest, idles low        asynchronous to clk
+   =======  ======================  ===============================  =====================
+
+In test mode the fe_clk and spi_sck domains are clocked from clk through
+``clock_mux``, so every scan chain shifts on the core clock pad. Table 9 lists
+the crossings between the domains.
+
+.. table:: Table 9  Clock domain crossings
+
+   ===========================  =============  ==================================================
+   Crossing                     Direction      Method
+   ===========================  =============  ==================================================
+   Capture word                 fe_clk to clk  Held word stable for 16 fe_clk periods, word flag
+                                               through ``sync_bit``
+   SPI write                    spi_sck to     Request toggle through ``sync_bit``, held address
+                                clk            and data
+   SPI read request             spi_sck to     Request toggle through ``sync_bit``, held address
+                                clk
+   SPI read data                clk to         Data held in a clk register, acknowledge toggle
+                                spi_sck        through two spi_sck flops
+   ``spi_cs_n`` arming          pin to clk     ``sync_bit``, armed flop on chip reset only
+   CAPTURE_ENABLE               clk to fe_clk  Front-end reset through ``reset_sync`` on fe_clk
+   ``rst_n`` and soft reset     to clk         ``reset_sync`` on clk
+   ===========================  =============  ==================================================
+
+The SPI shift register loads a read word only when the acknowledge equals the
+request, and otherwise loads 0. At ``spi_sck`` periods of 50 ns or more the
+acknowledge always arrives first. Crossings and the asynchronous ports
+(``rst_n``, ``irq``) are bounded by ``set_max_delay`` of one core period, and
+their hold checks are cut.
+
+
+9  Resets
+=========
+
+Every reset asserts asynchronously. The chip, core and front-end resets
+release synchronously to their own clock through ``reset_sync``. The SPI frame
+reset is the exception, because ``spi_sck`` idles low and its first rising
+edge must already sample the read bit. Table 10 lists the resets and what each
+one clears when it is asserted alone.
+
+.. table:: Table 10  Resets
+
+   ==========  ============================  ===========================================  ===================
+   Reset       Source                        Clears                                       Release
+   ==========  ============================  ===========================================  ===================
+   Chip        ``rst_n`` pad                 All three domains, including ``reg_file``,   ``reset_sync`` on
+                                             SNAPSHOT_WORDS, the SPI crossings and the    clk
+                                             armed flop
+   Core        CONTROL.SOFT_RESET, or chip   The clk domain except ``reg_file`` and the   ``reset_sync`` on
+                                             SPI crossing logic                           clk
+   Front end   CONTROL.CAPTURE_ENABLE = 0,   The fe_clk domain                            ``reset_sync`` on
+               or chip                                                                    fe_clk, two rising
+                                                                                          edges
+   SPI frame   ``spi_cs_n`` high, or chip    Bit counter, shift register, command and     asynchronous, when
+                                             address                                      ``spi_cs_n`` falls
+   ==========  ============================  ===========================================  ===================
+
+A core soft reset aborts a running search, capture or BIST. The busy bits
+fall, no DONE bit is set, and the peak tables, the accumulators' pipeline and
+BIST_RESULT (held in ``mbist_ctrl``) are cleared. ``reg_file`` keeps its
+contents, including SNAPSHOT_WORDS, and the memories keep theirs. Setting
+SOFT_RESET also clears CAPTURE_ENABLE, and CAPTURE_ENABLE cannot be set while
+SOFT_RESET is 1. The front end is therefore reset too, the capture writer stays
+stopped after the soft reset ends, and the stored snapshot can be searched
+again. A new capture needs a new rising CAPTURE_ENABLE.
+
+The SPI frame reset releases asynchronously when ``spi_cs_n`` falls and is
+timed as recovery and removal against the first rising ``spi_sck`` edge. The
+write and read request toggles, the held write word and address and the
+read acknowledge synchronizer are outside the frame reset and are cleared by
+the chip reset alone, because ``spi_cs_n`` may rise 25 ns after the last
+rising edge while the core needs up to 28.6 ns (four clk periods) to take the
+word. After a chip reset the clk side ignores frames until it has seen
+``spi_cs_n`` high once through ``sync_bit``. Until then write requests are
+dropped and read requests are answered with 0.
+
+While ``test_mode`` is 1 every domain's reset comes from ``rst_n`` alone.
+SOFT_RESET, CAPTURE_ENABLE and ``spi_cs_n`` are masked, because the first two
+are scan flops and ``spi_cs_n`` is a free pin, and any of them would clear
+flops in the middle of a shift.
+
+
+10  Modes
+=========
+
+Table 11 lists the three sign-off modes with their case values. The mode names
+are those of the sign-off limits.
+
+.. table:: Table 11  Modes
+
+   =====  ===========  =========  ===========  ========  ==================================
+   Mode   test_mode    scan_en    BIST enable  rst_n     Clocks
+   =====  ===========  =========  ===========  ========  ==================================
+   func   0            0          0            free      clk 7.1428 ns, fe_clk, spi_sck
+   bist   0            0          1            free      clk 7.1428 ns, fe_clk, spi_sck
+   shift  1            free       0            1         clk 40 ns, fe_clk and spi_sck
+                                                         domains on clk
+   =====  ===========  =========  ===========  ========  ==================================
+
+In bist the macros sit on their BIST ports and their BIST clocks are clk. In
+shift, ``scan_en`` is left free so that shift and capture are both timed at
+25 MHz.
+
+
+11  Pads and pad ring
+=====================
+
+The ring has 22 signal pads, six VDD and six VSS core pads and nine IOVDD and
+nine IOVSS pads, 52 in all. Every output uses ``sg13g2_IOPadOut16mA`` (or
+``sg13g2_IOPadTriOut16mA`` for ``spi_miso``), because the 4 mA pad's tables end
+at 10 pF and the board loads each output with at least 10 pF. Table 12 gives
+the pads of each side.
+
+.. table:: Table 12  Pads by side
+
+   =====  ====================================  ======  ===  ===  =====  =====  =====
+   Side   Signal pads                           Signal  VDD  VSS  IOVDD  IOVSS  Total
+   =====  ====================================  ======  ===  ===  =====  =====  =====
+   North  ``spi_sck``, ``spi_cs_n``,            5       2    2    2      2      13
+          ``spi_mosi``, ``spi_miso``, ``irq``
+   South  ``test_mode``, ``scan_en``,           10      2    2    3      3      20
+          ``scan_in[3:0]``, ``scan_out[3:0]``
+   West   ``fe_clk``, ``fe_i[1:0]``,            5       1    1    2      2      11
+          ``fe_q[1:0]``
+   East   ``clk``, ``rst_n``                    2       1    1    2      2      8
+   All                                          22      6    6    9      9      52
+   =====  ====================================  ======  ===  ===  =====  =====  =====
+
+The core supply pads sit nearest the middle of each side, facing the matched
+filter, and ``clk`` sits at mid-height on the east side. Pad instances are
+named ``u_pad_<port>`` (bus bits as ``u_pad_fe_i_0``) and
+``u_pad_vdd_<side><n>``, ``u_pad_vss_<side><n>``, ``u_pad_iovdd_<side><n>``
+and ``u_pad_iovss_<side><n>``, with n counted from 0 on each side. The supply
+pins of the pads are left open in the RTL and connected by the flow. The
+supply pad instances carry a keep attribute.
+
+
+12  Floorplan
+=============
+
+12.1  Core and die
+------------------
+
+The core is a rectangle at 53% starting utilization, counting the macros and
+the whole rectangle. Its outline is fixed at RTL freeze from the synthesized,
+scan-inserted cell area. Table 13 derives the planned outline. The cell area
+figures are estimates until trial synthesis gives them.
+
+.. table:: Table 13  Core and die size
+
+   ================================  ==================  ============================================
+   Item                              Value               Derivation
+   ================================  ==================  ============================================
+   Macro area                        955,740 um²         sum of Table 7
+   Standard cells after scan         0.60 to 0.70 mm²    estimate, about 5,000 flops at 64 um² and no
+                                                         full-adder cell in the kit
+   Standard cells, trial synthesis   to be set at trial  scan-inserted netlist at the chosen ``TAPS``
+                                     synthesis
+   Core needed at 53%                2.94 to 3.12 mm²    (macros + cells) / 0.53
+   Planned core                      2,400 x 1,300 um    3.12 mm², the top of the range
+   Cell area the plan holds at 53%   0.698 mm²           0.53 x 3.12 mm² - 0.956 mm²
+   Pad cell depth                    180 um              ``sg13g2_IOPadIn`` and corner cells
+   Pad to core on each side          190 um              core ring and pad connections
+   Die                               about 3,140 x       core + 2 x (180 + 190) um
+                                     2,040 um
+   ================================  ==================  ============================================
+
+Table 14 checks that each side of the ring holds its pads. Every pad cell is
+80 um wide, and the corner cells take 180 um at each end.
+
+.. table:: Table 14  Pad ring length
+
+   ===========  ===========  ====  ===========  ==========
+   Side         Length       Pads  Pad length   Spare
+   ===========  ===========  ====  ===========  ==========
+   North        2,780 um     13    1,040 um     1,740 um
+   South        2,780 um     20    1,600 um     1,180 um
+   West         1,680 um     11    880 um       800 um
+   East         1,680 um     8     640 um       1,040 um
+   ===========  ===========  ====  ===========  ==========
+
+12.2  Macro rows and middle band
+--------------------------------
+
+The macros form two rows facing a middle band, and the matched filter lies in
+that band. Banks 0 and 1 use the north row and banks 2 and 3 the south row.
+Coordinates are core-relative in micrometres, with the origin at the core's
+south-west corner. Table 15 gives the rows.
+
+.. table:: Table 15  Macro rows
+
+   ==============  ====================================  ================  ==================
+   Row             Macros, west to east                  y (um)            Orientation
+   ==============  ====================================  ================  ==================
+   North           noncoherent 0, coherent 0,            1,163 to 1,300    R0, pins face
+                   coherent 1, noncoherent 1                               south
+   South           noncoherent 2, coherent 2,            340 to 477        MX, pins face
+                   coherent 3, noncoherent 3                               north
+   Sample, upper   sample 0, sample 1                    181 to 300        R0, pins face
+                                                                           south
+   Sample, lower   sample 2, sample 3                    0 to 119          MX, pins face
+                                                                           north
+   ==============  ====================================  ================  ==================
+
+Table 16 derives the vertical and horizontal margins from these rows.
+
+.. table:: Table 16  Floorplan margins
+
+   ====================================  ==========  =======================================
+   Margin                                Value       Derivation
+   ====================================  ==========  =======================================
+   Middle band height                    686 um      1,163.03 - (340 + 136.97)
+   Accumulator bands                     2 x 100 um  at each row's pins
+   Left for the matched filter           486 um      686 - 200
+   Sample read register channel          62 um       181 - 118.78
+   Sample block to south row             40 um       340 - 299.78
+   Row width, north                      2,239 um    2 x 416.64 + 2 x 702.83
+   Gaps, south row                       40, 80, 40  40 um minimum, 80 um for the replay
+                                         um          output
+   Spare width, south row                1 um        2,400 - 2,238.94 - 160
+   Sample block width                    1,609 um    2 x 784.48 + 40
+   Sample block to kept corner           96 um       2,100 - (1,199.5 + 1,609 / 2), block
+                                                     centred under the 80 um gap
+   South row to kept corner              40 um       340 - 300
+   ====================================  ==========  =======================================
+
+Each bank's accumulate, square and noncoherent logic lies in the 100 um band at
+its row's pins. The replay output rises into the middle band through the 80 um
+gap between coherent 2 and coherent 3. Gaps between macros in a row are at
+least 40 um, with a placement halo, and the channels are sized to hold the
+delay cells that the SRAM inputs need for hold.
+
+12.3  Matched filter region
+---------------------------
+
+The matched filter (delay line, code buffers, sign multipliers and trees) is
+estimated at 0.31 to 0.35 mm² of cells at 64 taps and 0.48 to 0.50 mm² at 96.
+Its region is sized from its cell count at no more than 60% density, because an
+adder-tree array packed tighter will not route once the Metal5 straps and the
+clock buffers join it. At 64 taps the region is about 1,400 x 450 um
+(0.63 mm²), which puts the estimate at 49 to 56% density. At 96 taps the same
+rule asks for 0.80 to 0.83 mm², which the 486 um band holds over a width of
+1,650 to 1,720 um. The region size is set from the trial synthesis cell count.
+
+The delay line runs from east to west, and each tap column holds its delay
+stage and the four banks' sign multipliers. Each bank's tree reduces toward its
+own coherent macro, so banks 0 and 2 deliver their sums on the west half and
+banks 1 and 3 on the east half.
+
+12.4  Kept corner
+-----------------
+
+The south-east corner of the core, 300 x 300 um (x from 2,100 to 2,400, y from
+0 to 300), is kept clear for the process monitor. It holds no rows, cells,
+routing, power straps or metal fill on Metal1 to Metal5 and their vias. Only
+TopMetal1 and TopMetal2 may cross it.
+
+
+13  Power grid and IR drop
+==========================
+
+A core ring on TopMetal1 and TopMetal2 joins the 12 core supply pads. TopMetal1
+straps run north to south and TopMetal2 straps east to west over the whole
+core, with via stacks down to the Metal1 rails. Metal5 straps cross the SRAMs'
+Metal4 supply pins and are added over the matched filter where the drop needs
+them. Those straps take Metal4 and Metal5 tracks that the trees and the
+accumulator buses also need, so their pitch is set from the congestion map and
+the drop map together.
+
+The limit is a static drop of 2% per rail at 1.25 times the virus power. Static
+drop scales with current, so the limit at the virus power itself is 1.6%, or
+19.2 mV of 1.2 V. The chip is one level, so the whole budget belongs to it.
+Table 17 splits the budget along the supply path.
+
+.. table:: Table 17  IR budget per rail at the virus power
+
+   ==========================================  =========
+   Part                                        Drop
+   ==========================================  =========
+   Pad pin through the core ring               4 mV
+   TopMetal grid to the matched filter         7 mV
+   Via stacks and Metal1 rails                 8 mV
+   Total planned                               19 mV
+   Limit (2% / 1.25 of 1.2 V)                  19.2 mV
+   ==========================================  =========
+
+The virus is the testbench's workload run, with all four banks correlating
+random Gold codes against random samples at full rate. Its power window covers
+only the streaming part of the pass. The virus power is estimated at about
+100 mW (84 mA per rail) and is set by the workload run with the routed
+parasitics. Timing must close on the same routed database that meets the drop.
+
+
+14  Clock tree
+==============
+
+The ``clk`` pad sits at mid-height on the east side, so the trunk runs west
+along the middle band, where most sinks are. The insertion delay from the
+pad's outside pin must be at most 3.5 ns and the skew at most 0.6 ns, over every
+register and macro clock pin of clk at every corner. The insertion delay is
+estimated at 2.5 to 3 ns and is set by the clock tree run.
+
+The SRAM clock pins are balanced with the registers and are not clocked early
+on a separate tree. One ``clock_gate`` (``sg13g2_slgcp_1``) gates each bank's
+tap bank, accumulators and peak sort, with the enable taken from the bank's
+BANK_ENABLE bit and the search busy state. ``scan_en`` drives its test enable
+and forces it open. Clock buffers are not spread away from the matched filter
+to relieve the drop, because that spends insertion delay.
+
+
+15  Test
+========
+
+15.1  Scan
+----------
+
+Scan replaces every flop. Four chains run from ``scan_in[3:0]`` to
+``scan_out[3:0]``, stitched in placement order and balanced so that their
+lengths differ by at most one flop. With about 5,000 flops each chain holds
+about 1,250, and the lengths are set by scan insertion. Placement order keeps
+the scan connections short, as *DFT Course Day 3 — Scan Insertion &
+Compression* explains in its section on scan chain reordering.
+
+Flops clocked on the falling edge come first in their chain, nearest
+``scan_in``. Every change of edge along a chain then goes from falling to
+rising, so each flop keeps its own bit through a shift without a lockup latch.
+No chain ends on the first stage of a synchronizer, so that the scan output
+route never loads a flop that may go metastable in func mode.
+
+Scan shift runs at 25 MHz on the core clock pad, which keeps shift power below
+the virus power. The same section of the course notes that shift power can
+reach several times the functional power. There is no compression between the
+pads and the chains, so shift cycle k presents chain position k at
+``scan_out``. The scan ports stand in the RTL with ``scan_out`` tied low and
+``scan_in`` unread until scan insertion stitches them. ``scan_out`` is gated by
+``test_mode``.
+
+A shift simulation of the final netlist pushes a pattern through every chain.
+Its patterns place a 1 at the SOFT_RESET and CAPTURE_ENABLE flops while
+``spi_cs_n`` is high, to show that the functional resets stay masked in shift.
+
+15.2  Memory BIST
+-----------------
+
+``mbist_ctrl`` runs March C- with solid backgrounds of 0 and 1 on all 12 macros
+in parallel, through their BIST ports (``A_BIST_*`` and ``B_BIST_*``, selected
+by ``A_BIST_EN`` and ``B_BIST_EN``). A two-port macro is tested through port A
+and then again through port B. COMMAND.START_BIST starts the test, BIST_BUSY is
+set while it runs and BIST_DONE at its end. BIST_RESULT keeps one sticky fail
+bit per macro, cleared at the start, in the order of Table 7. A run takes about
+2 x 10 x 256 x 2 = 10,240 clk cycles, and the exact count is set by the BIST
+run of the testbench, which also checks the test on the final netlist.
+
+Each collar delays the check and expected bits of the BIST bus to match its own
+read latency. The BIST overwrites the memories, so its start sets
+SNAPSHOT_WORDS to 0.
+
+15.3  Chain hand-off
+--------------------
+
+For failure analysis each chain is handed off as a table, written from the
+final routed database that also wrote the GDS. A fail seen at shift cycle k of
+a chain must map to one placed flop, so the table is taken from the
+stitched netlist itself and not from a report of the test tool (*ATE fail log
+to defect location via scan chains*, sections 2.1 and 3.3). The netlist and
+the coordinates must come from the same database, or the located flop moves
+away from the defect (the same document, section 3.4, and *Layout-aware logic
+diagnosis*, section 4). The table is therefore written again after every ECO.
+Chain defects are located before logic defects, and a chain position that maps
+straight to a cell and its coordinates makes that step direct (*Layout-aware
+logic diagnosis*, section 2).
+
+Table 18 gives the columns. Rows are in chain order from ``scan_out``, and
+position 0 is the flop that drives ``scan_out``, which is the first bit out.
+
+.. table:: Table 18  Chain hand-off columns
+
+   ==========  ============================================================
+   Column      Content
+   ==========  ============================================================
+   chain       0 to 3, the index of ``scan_out``
+   position    0 at ``scan_out``, rising toward ``scan_in``
+   instance    full hierarchical instance name of the flop
+   cell        library cell of the flop
+   clock gate  instance of the ``clock_gate`` cell on its clock path, or
+               ``none``
+   x, y        lower-left corner of the placed cell in die coordinates,
+               micrometres with three decimals
+   ==========  ============================================================
+
+The kit's database unit is 1 nm, so three decimals give the location exactly,
+which is the precision that *ATE fail log to defect location via scan chains*
+asks for in section 4.5.
+
+
+16  Figures set by later runs
+=============================
+
+Table 19 lists the planned figures that a later run replaces.
+
+.. table:: Table 19  Figures set by later runs
+
+   ===================================  ===================  ==========================
+   Figure                               Plan                 Set by
+   ===================================  ===================  ==========================
+   ``TAPS``                             64                   trial synthesis
+   Standard cell area after scan        0.60 to 0.70 mm²     trial synthesis
+   Matched filter cell area             0.31 to 0.35 mm²     trial synthesis
+   Chain lengths                        about 1,250 flops    scan insertion
+   Pass cycles at the chosen ``TAPS``   Table 5              workload run
+   Virus power                          about 100 mW         workload run, routed
+                                                             parasitics
+   Static IR drop                       19 mV                IR analysis of the routed
+                                                             database
+   Clock insertion delay                2.5 to 3 ns          clock tree run
+   BIST cycles                          about 10,240         BIST run
+   ===================================  ===================  ==========================
