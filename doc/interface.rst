@@ -448,11 +448,12 @@ ends.
    =============  =====================================  =================================================
    Reset          End of reset                           First access
    =============  =====================================  =================================================
-   Chip           ``rst_n`` rises, and the clk domain    A frame is ignored until the clk side has seen
-                  is released on the second rising       ``spi_cs_n`` high once. Its write words are
-                  ``clk`` edge                           dropped and its read words are 0. A frame whose
-                                                         ``spi_cs_n`` falls after at least 50 ns of high
-                                                         time that began after ``rst_n`` rose is accepted.
+   Chip           ``rst_n`` rises, and the clk domain    A frame in progress when ``rst_n`` rises is
+                  is released on the second rising       ignored. Its write words are dropped and its read
+                  ``clk`` edge                           words are 0. The next frame whose ``spi_cs_n``
+                                                         falls after a high time of at least 50 ns is
+                                                         accepted, and so is a frame that starts when
+                                                         ``rst_n`` rose while ``spi_cs_n`` was high.
    Core           SOFT_RESET written 0, and the core is  The next register write can come no sooner than
                   released on the second rising          32 ``spi_sck`` periods later, when the core is
                   ``clk`` edge                           running. A search start in the next word is checked

@@ -433,7 +433,6 @@ the crossings between the domains.
                                 clk
    SPI read data                clk to         Data held in a clk register, acknowledge toggle
                                 spi_sck        through two spi_sck flops
-   ``spi_cs_n`` arming          pin to clk     ``sync_bit``, armed flop on chip reset only
    CAPTURE_ENABLE               clk to fe_clk  Front-end reset through ``reset_sync`` on fe_clk
    ``rst_n`` and soft reset     to clk         ``reset_sync`` on clk
    ===========================  =============  ==================================================
@@ -461,7 +460,7 @@ one clears when it is asserted alone.
    ==========  ============================  ===========================================  ===================
    Chip        ``rst_n`` pad                 All three domains, including ``reg_file``,   ``reset_sync`` on
                                              SNAPSHOT_WORDS, the SPI crossings and the    clk
-                                             armed flop
+                                             frame arming flop
    Core        CONTROL.SOFT_RESET, or chip   The clk domain except ``reg_file`` and the   ``reset_sync`` on
                                              SPI crossing logic                           clk
    Front end   CONTROL.CAPTURE_ENABLE = 0,   The fe_clk domain                            ``reset_sync`` on
@@ -486,9 +485,14 @@ write and read request toggles, the held write word and address and the
 read acknowledge synchronizer are outside the frame reset and are cleared by
 the chip reset alone, because ``spi_cs_n`` may rise 25 ns after the last
 rising edge while the core needs up to 28.6 ns (four clk periods) to take the
-word. After a chip reset the clk side ignores frames until it has seen
-``spi_cs_n`` high once through ``sync_bit``. Until then write requests are
-dropped and read requests are answered with 0.
+word. After a chip reset the target ignores frames until ``spi_cs_n`` has
+been high once. A flop with asynchronous set and reset (``u_frame_armed`` in
+``clock_reset``) is cleared by the chip reset and set while ``spi_cs_n`` is
+high, and the frame reset holds until it is set. A frame in progress when
+``rst_n`` rises therefore sends no request, and its read words are 0. The
+arming stays in the ``spi_sck`` domain, so no path runs from ``spi_cs_n`` into
+the clk domain, where the 10 ns input budget would exceed the one-period
+crossing bound.
 
 While ``test_mode`` is 1 every domain's reset comes from ``rst_n`` alone.
 SOFT_RESET, CAPTURE_ENABLE and ``spi_cs_n`` are masked, because the first two
