@@ -42,8 +42,22 @@
     "files": ["tb/burnet_acq_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 6,
+    "plusargs": [
+      "+test=spi_resets",
+      "+test=bist",
+      "+test=capture_edges",
+      "+test=acq_basic",
+      "+test=two_searches",
+      "+test=dumps2",
+      "+test=edges",
+      "+test=bound",
+      "+test=max_window",
+      "+test=saturation",
+      "+test=workload",
+      "+test=gating"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/acq_model.py",
