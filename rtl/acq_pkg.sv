@@ -5,7 +5,7 @@
 package acq_pkg;
 
   // matched filter size, set at trial synthesis
-  localparam int TAPS     = 64;
+  localparam int TAPS     = 48;
   localparam int SEGMENTS = (2048 + TAPS - 1) / TAPS;
   localparam int BANKS    = 4;
   localparam int PEAKS    = 4;
