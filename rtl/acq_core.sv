@@ -91,6 +91,8 @@ module acq_core
   logic [3:0]  replay_sample;
   logic [3:0]  wiped_i;
   logic [3:0]  wiped_q;
+
+  // delay line taps
   logic [4*TAPS-1:0] taps_i;
   logic [4*TAPS-1:0] taps_q;
 
@@ -124,7 +126,7 @@ module acq_core
   logic [7:0]  peak_phase_index;
 
   // banks
-  logic [BANKS-1:0]       bank_ready;
+  logic [BANKS-1:0]          bank_ready;
   logic [32*PEAKS*BANKS-1:0] peak_power;
   logic [8*PEAKS*BANKS-1:0]  peak_phase;
 

@@ -5,7 +5,8 @@
 module adder_tree #(
   parameter  int INPUTS           = 64,
   parameter  int WIDTH            = 4,
-  parameter  int LEVELS_PER_STAGE = 2,
+  parameter  int LEVELS_PER_STAGE = 3,
+  parameter  int BIAS             = 0,
   localparam int LEVELS           = $clog2(INPUTS),
   localparam int SUM_WIDTH        = WIDTH + LEVELS
 ) (
@@ -20,8 +21,9 @@ module adder_tree #(
   // ------------------------------------------------------------------
 
   // Level 0 holds the leaves. Every later level adds pairs and widens by
-  // one bit, an odd node passes through. The root also adds the offset,
-  // which the caller presents in the cycle of the last stage.
+  // one bit, an odd node passes through. A constant BIAS enters as carries
+  // of the first BIAS pairs, and the root adds the offset, which the
+  // caller presents in the cycle of the last stage.
   // Registers close a stage every LEVELS_PER_STAGE levels counted from
   // the leaves, where the node count has already fallen, and at the
   // root.
@@ -51,6 +53,8 @@ module adder_tree #(
           assign right = NODE_WIDTH'(g_level[level-1].node[2*n+1]);
           if (level == LEVELS) begin : g_root
             assign total = left + right + offset;
+          end else if ((level == 1) && (n < BIAS)) begin : g_carry
+            assign total = left + right + NODE_WIDTH'(1);
           end else begin : g_plain
             assign total = left + right;
           end

@@ -57,16 +57,30 @@ module carrier_nco (
 
   assign octant = phase[31:29];
 
+  // cos and sin of the octant, scaled to 1 and 2
   always_comb begin
     case (octant)
-      3'd0:    begin cosine =  3'sd2; sine =  3'sd1; end
-      3'd1:    begin cosine =  3'sd1; sine =  3'sd2; end
-      3'd2:    begin cosine = -3'sd1; sine =  3'sd2; end
-      3'd3:    begin cosine = -3'sd2; sine =  3'sd1; end
-      3'd4:    begin cosine = -3'sd2; sine = -3'sd1; end
-      3'd5:    begin cosine = -3'sd1; sine = -3'sd2; end
-      3'd6:    begin cosine =  3'sd1; sine = -3'sd2; end
-      default: begin cosine =  3'sd2; sine = -3'sd1; end
+      3'd0:    cosine =  3'sd2;
+      3'd1:    cosine =  3'sd1;
+      3'd2:    cosine = -3'sd1;
+      3'd3:    cosine = -3'sd2;
+      3'd4:    cosine = -3'sd2;
+      3'd5:    cosine = -3'sd1;
+      3'd6:    cosine =  3'sd1;
+      default: cosine =  3'sd2;
+    endcase
+  end
+
+  always_comb begin
+    case (octant)
+      3'd0:    sine =  3'sd1;
+      3'd1:    sine =  3'sd2;
+      3'd2:    sine =  3'sd2;
+      3'd3:    sine =  3'sd1;
+      3'd4:    sine = -3'sd1;
+      3'd5:    sine = -3'sd2;
+      3'd6:    sine = -3'sd2;
+      default: sine = -3'sd1;
     endcase
   end
 

@@ -22,10 +22,17 @@ module coherent_acc
   output logic                            bist_fail
 );
 
-  logic [31:0]       stored;
+  logic [31:0]        stored;
   logic signed [16:0] total_i;
   logic signed [16:0] total_q;
-  logic [31:0]       result;
+  logic [31:0]        result;
+
+  function automatic logic [15:0] saturate(input logic signed [16:0] value);
+    if (value[16] != value[15]) begin
+      return value[16] ? 16'h8000 : 16'h7fff;
+    end
+    return value[15:0];
+  endfunction
 
   // ------------------------------------------------------------------
   // Sum memory
@@ -59,12 +66,5 @@ module coherent_acc
 
   assign result[31:16] = saturate(total_i);
   assign result[15:0]  = saturate(total_q);
-
-  function automatic logic [15:0] saturate(input logic signed [16:0] value);
-    if (value[16] != value[15]) begin
-      return value[16] ? 16'h8000 : 16'h7fff;
-    end
-    return value[15:0];
-  endfunction
 
 endmodule

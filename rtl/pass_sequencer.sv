@@ -56,6 +56,7 @@ module pass_sequencer
   localparam int READ_AGE      = 2 + TREE_STAGES;
   localparam int WRITE_AGE     = 4 + TREE_STAGES;
   localparam int SEGMENT_WIDTH = $clog2(SEGMENTS);
+  localparam int INDEX_WIDTH   = $clog2(SEGMENT_END + 1);
 
   // Dump cycles count from the first noncoherent read of the coherent
   // memory (cycle 0). The dump state is entered READ_AGE cycles earlier,
@@ -78,7 +79,7 @@ module pass_sequencer
   } state_t;
 
   state_t                   state;
-  logic [8:0]               index;
+  logic [INDEX_WIDTH-1:0]   index;
   logic [SEGMENT_WIDTH-1:0] segment;
   logic [2:0]               millisecond;
   logic [2:0]               dump;
@@ -102,10 +103,10 @@ module pass_sequencer
   assign launch        = ((state == IDLE) && start || (state == WAIT_CODE)) && code_ready;
   assign streaming     = state == STREAM;
   assign last_segment  = segment == SEGMENT_WIDTH'(SEGMENTS - 1);
-  assign segment_end   = streaming && (index == 9'(SEGMENT_END));
+  assign segment_end   = streaming && (index == INDEX_WIDTH'(SEGMENT_END));
   assign dump_end      = segment_end && last_segment && (millisecond == dump_ms - 3'd1);
   assign last_dump     = dump == dumps - 3'd1;
-  assign output_valid  = streaming && (index >= 9'(FIRST_OUTPUT));
+  assign output_valid  = streaming && (index >= INDEX_WIDTH'(FIRST_OUTPUT));
   assign first_segment = (segment == '0) && (millisecond == 3'd0);
   assign in_dump       = state == DUMP;
   assign dump_finish   = in_dump && (dump_cycle == 11'(FLUSH));
@@ -152,7 +153,7 @@ module pass_sequencer
               segment <= segment + 1'b1;
             end
           end else begin
-            index <= index + 9'd1;
+            index <= index + 1'b1;
           end
         end
 
@@ -190,20 +191,20 @@ module pass_sequencer
   assign head_load    = launch;
   assign head_jump    = segment_end && !dump_end || dump_finish && !last_dump;
   assign head_advance = streaming && !segment_end;
-  assign head_mark    = streaming && (index == 9'(last_segment ? REMAINDER : TAPS));
+  assign head_mark    = streaming && (index == INDEX_WIDTH'(last_segment ? REMAINDER : TAPS));
 
   // ------------------------------------------------------------------
   // Control pipeline
   // ------------------------------------------------------------------
 
-  logic [3:0]           nco_pipe   [NCO_AGE];
-  logic                 swap_pipe  [DELAY_AGE];
-  logic                 tail_pipe  [DELAY_AGE-1];
-  logic [1:0]           phase_pipe [WRITE_AGE];
-  logic                 read_valid;
-  logic                 read_overwrite;
-  logic                 write_valid;
-  logic [7:0]           read_count;
+  logic [3:0] nco_pipe   [NCO_AGE];
+  logic       swap_pipe  [DELAY_AGE];
+  logic       tail_pipe  [DELAY_AGE-1];
+  logic [1:0] phase_pipe [WRITE_AGE];
+  logic       read_valid;
+  logic       read_overwrite;
+  logic       write_valid;
+  logic [7:0] read_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -246,7 +247,7 @@ module pass_sequencer
   assign code_swap = swap_pipe[DELAY_AGE-1];
   assign tail_next = tail_pipe[DELAY_AGE-2];
 
-  assign {read_valid, read_overwrite}  = phase_pipe[READ_AGE-1];
+  assign {read_valid, read_overwrite}      = phase_pipe[READ_AGE-1];
   assign {write_valid, coherent_overwrite} = phase_pipe[WRITE_AGE-1];
 
   // ------------------------------------------------------------------
@@ -282,11 +283,19 @@ module pass_sequencer
   // next to its squarer.
   logic signed [10:0] upcoming;
   logic [7:0]         upcoming_half;
+  logic               upcoming_read;
+  logic               upcoming_lead;
+  logic               upcoming_square;
+  logic               upcoming_write;
   logic               dump_read;
   logic [7:0]         dump_read_phase;
 
-  assign upcoming      = dump_cycle + 11'sd1;
-  assign upcoming_half = upcoming[8:1];
+  assign upcoming        = dump_cycle + 11'sd1;
+  assign upcoming_half   = upcoming[8:1];
+  assign upcoming_read   = in_dump && !upcoming[0] && (upcoming >= 0) && (upcoming <= 11'(LAST_READ));
+  assign upcoming_lead   = in_dump && upcoming[0] && (upcoming >= 11'(FIRST_SQUARE - 1)) && (upcoming <= 11'(LAST_SQUARE - 1));
+  assign upcoming_square = in_dump && !upcoming[0] && (upcoming >= 11'(FIRST_SQUARE)) && (upcoming <= 11'(LAST_SQUARE));
+  assign upcoming_write  = in_dump && upcoming[0] && (upcoming >= 11'(FIRST_WRITE)) && (upcoming <= 11'(LAST_WRITE));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -302,20 +311,15 @@ module pass_sequencer
       peak_flush             <= 1'b0;
       peak_phase             <= 8'd0;
     end else begin
-      dump_read              <= in_dump && (upcoming >= 0) && (upcoming <= 11'(LAST_READ))
-                                && !upcoming[0];
+      dump_read              <= upcoming_read;
       dump_read_phase        <= upcoming_half;
-      square_next            <= in_dump && (upcoming >= 11'(FIRST_SQUARE - 1))
-                                && (upcoming <= 11'(LAST_SQUARE - 1)) && upcoming[0];
+      square_next            <= upcoming_lead;
       noncoherent_accumulate <= dump != 3'd0;
-      noncoherent_read       <= in_dump && (upcoming >= 11'(FIRST_SQUARE))
-                                && (upcoming <= 11'(LAST_SQUARE)) && !upcoming[0] && (dump != 3'd0);
-      noncoherent_write      <= in_dump && (upcoming >= 11'(FIRST_WRITE))
-                                && (upcoming <= 11'(LAST_WRITE)) && upcoming[0];
+      noncoherent_read       <= upcoming_square && (dump != 3'd0);
+      noncoherent_write      <= upcoming_write;
       noncoherent_address    <= upcoming[0] ? upcoming_half - 8'd2 : upcoming_half - 8'd1;
       peak_clear             <= dump_end && last_dump;
-      peak_update            <= in_dump && last_dump && (upcoming >= 11'(FIRST_WRITE))
-                                && (upcoming <= 11'(LAST_WRITE)) && upcoming[0];
+      peak_update            <= upcoming_write && last_dump;
       peak_flush             <= in_dump && last_dump && (upcoming == 11'(FLUSH));
       peak_phase             <= upcoming_half - 8'd2;
     end

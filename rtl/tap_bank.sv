@@ -5,7 +5,7 @@
 module tap_bank
   import acq_pkg::*;
 #(
-  parameter  int LEVELS_PER_STAGE = 2,
+  parameter  int LEVELS_PER_STAGE = 3,
   localparam int PARTIAL_WIDTH    = 5 + $clog2(TAPS)
 ) (
   input  logic                            clk,
@@ -22,10 +22,10 @@ module tap_bank
   output logic signed [PARTIAL_WIDTH-1:0] partial_q
 );
 
-  localparam int REMAINDER  = 2048 - (SEGMENTS - 1) * TAPS;
-  localparam int LEVELS     = $clog2(TAPS);
-  localparam int STAGES     = (LEVELS + LEVELS_PER_STAGE - 1) / LEVELS_PER_STAGE;
-  localparam int SUM_WIDTH  = 4 + LEVELS;
+  localparam int REMAINDER = 2048 - (SEGMENTS - 1) * TAPS;
+  localparam int LEVELS    = $clog2(TAPS);
+  localparam int STAGES    = (LEVELS + LEVELS_PER_STAGE - 1) / LEVELS_PER_STAGE;
+  localparam int SUM_WIDTH = 4 + LEVELS;
 
   logic [TAPS-1:0]             code_idle;
   logic [TAPS-1:0]             code_active;
@@ -69,9 +69,10 @@ module tap_bank
   // Live tap count
   // ------------------------------------------------------------------
 
-  // Half of the count is added at the tree root, and the odd bit becomes
-  // the LSB of the partial sum. The last segment has REMAINDER live taps.
-  // Its flag is registered here and follows the tree stages.
+  // Half of the count enters the trees, REMAINDER / 2 as carries of the
+  // first level and the rest at the root outside the last segment. The
+  // odd bit becomes the LSB of the partial sum. The last segment flag is
+  // registered here and follows the tree stages.
   if (REMAINDER < TAPS) begin : g_tail
     logic [STAGES:0] tail_pipe;
 
@@ -79,10 +80,10 @@ module tap_bank
       tail_pipe <= {tail_pipe[STAGES-1:0], tail_next};
     end
 
-    assign offset   = tail_pipe[STAGES-1] ? SUM_WIDTH'(REMAINDER / 2) : SUM_WIDTH'(TAPS / 2);
+    assign offset   = tail_pipe[STAGES-1] ? '0 : SUM_WIDTH'(TAPS / 2 - REMAINDER / 2);
     assign odd_taps = tail_pipe[STAGES] ? 1'(REMAINDER % 2) : 1'(TAPS % 2);
   end else begin : g_whole
-    assign offset   = SUM_WIDTH'(TAPS / 2);
+    assign offset   = '0;
     assign odd_taps = 1'(TAPS % 2);
   end
 
@@ -93,23 +94,25 @@ module tap_bank
   adder_tree #(
     .INPUTS           (TAPS),
     .WIDTH            (4),
-    .LEVELS_PER_STAGE (LEVELS_PER_STAGE)
+    .LEVELS_PER_STAGE (LEVELS_PER_STAGE),
+    .BIAS             (REMAINDER / 2)
   ) u_tree_i (
-    .clk      (clk),
-    .leaves   (leaves_i),
-    .offset   (offset),
-    .sum      (sum_i)
+    .clk    (clk),
+    .leaves (leaves_i),
+    .offset (offset),
+    .sum    (sum_i)
   );
 
   adder_tree #(
     .INPUTS           (TAPS),
     .WIDTH            (4),
-    .LEVELS_PER_STAGE (LEVELS_PER_STAGE)
+    .LEVELS_PER_STAGE (LEVELS_PER_STAGE),
+    .BIAS             (REMAINDER / 2)
   ) u_tree_q (
-    .clk      (clk),
-    .leaves   (leaves_q),
-    .offset   (offset),
-    .sum      (sum_q)
+    .clk    (clk),
+    .leaves (leaves_q),
+    .offset (offset),
+    .sum    (sum_q)
   );
 
   assign partial_i = {sum_i, odd_taps};
