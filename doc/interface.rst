@@ -162,10 +162,10 @@ write only and W1C for write 1 to clear.
    0x11 + 8b + 2e   PEAK_PHASE         RO        0x00000000      code phase of bank b, entry e
    ===============  =================  ========  ==============  ===========================================
 
-The ID reset value ends in *tt*, the value of ``TAPS`` (0x42410140 at 64
-taps). The peak table of bank b (0 to 3) occupies addresses 0x10 + 8b to
-0x17 + 8b, and entry e (0 to 3) of it is the e-th strongest peak, entry 0 the
-strongest.
+The ID reset value ends in *tt*, the value of ``TAPS``, so it is 0x42410130
+at the 48 taps of this chip. The peak table of bank b (0 to 3) occupies
+addresses 0x10 + 8b to 0x17 + 8b, and entry e (0 to 3) of it is the e-th
+strongest peak, entry 0 the strongest.
 
 3.2  Fields
 -----------
@@ -290,7 +290,7 @@ and starts again. Each search replaces the peak tables of the enabled banks,
 and nothing of an earlier search enters the new result.
 
 One pass (N = D = 1) takes at most the budget of the specification, section
-6.1, which is 10,752 clk cycles (76.8 us) at 64 taps, counted from the rising
+6.1, which is 13,584 clk cycles (97.0 us) at 48 taps, counted from the rising
 ``spi_cs_n`` that ends the START_SEARCH write to the rising edge of ``irq``.
 
 4.3  Memory BIST

@@ -12,19 +12,25 @@ the front end is switched off. The host reads the four strongest code-phase
 peaks of each satellite over SPI and computes the fix itself.
 
 The chip is one flat level, ``burnet_acq``, inside a ring of 52 pads. It
-contains 12 SRAM macros and about 30,000 standard cells. The core clock runs at
+contains 12 SRAM macros and about 39,000 standard cells. The core clock runs at
 140 MHz (7.1428 ns) at the slow corner (1.08 V, 125 C), and hold is also
 checked at the fast corner. There is no hardened partition, so every sign-off
 figure and the whole IR-drop budget belong to this one level.
 
-The number of code taps per bank is the parameter ``TAPS`` in ``acq_pkg``. It
-is planned at 64, and any value from 48 to 96 is allowed. ``TAPS`` is chosen at
-trial synthesis as the value that comes nearest to 30,000 cells, and the ID
-register reports it.
+The number of code taps per bank is the parameter ``TAPS`` in ``acq_pkg``, and
+it is 48. The plan allowed 48 to 96 taps and asked for the count nearest
+30,000 cells. Trial synthesis gave 38,805 logic cells at 48 taps, 41,458 at 64
+and 56,794 at 96 (slow-corner mapping, buffers and ties aside), so every count
+lay above 30,000 and the smallest was taken. The runs are recorded in *Trial
+synthesis and the choice of TAPS*. The cell limit of sign-off is 60,000, and
+the ID register reports ``TAPS``.
 
 
 2  Units and data flow
 ======================
+
+2.1  Units
+----------
 
 The front end delivers one 2-bit I and one 2-bit Q sample per ``fe_clk``
 period (2.048 MS/s). Capture packs them into 64-bit words and writes the words
@@ -52,12 +58,13 @@ file of its own.
                                                                       word, counts words up to the set length
    Sample store              ``sample_store``            clk          Four 256x64 single-port memories, 1024
                                                                       words or 16,384 samples (8 ms)
-   Replay                    ``replay``                  clk          One sample per cycle from any offset, next
-                                                                      word prefetched
+   Replay                    ``replay``                  clk          One sample per cycle from any offset, one
+                                                                      word read per 16 samples
    Carrier NCO               ``carrier_nco``             clk          32-bit phase accumulator and 3-bit
                                                                       cos/sin table, wipes one Doppler bin
-   Delay line                ``delay_line``              clk          ``TAPS`` stages of wiped I and Q, common
-                                                                      to the four banks
+                                                                      into the head of the delay line
+   Delay line                ``delay_line``              clk          ``TAPS`` - 1 further stages of wiped I
+                                                                      and Q, common to the four banks
    Code generator            ``gold_code`` (x4)          clk          C/A code at 2.048 MS/s, fills the idle
                                                                       half of its bank's code buffer
    Tap bank                  ``tap_bank`` (x4)           clk, gated   Double-buffered code segment, sign
@@ -91,6 +98,38 @@ is valid from the next cycle until the next read. ``reg_file`` makes every
 check of the interface specification, section 5, and hands the core one-cycle
 ``start_search`` and ``start_bist`` pulses that have already passed them.
 
+2.2  Matched filter
+-------------------
+
+The carrier NCO registers each wiped sample, and that register is the head of
+the delay line. ``delay_line`` holds the further ``TAPS`` - 1 stages. Tap t of
+every bank reads the sample T - 1 - t places behind the head, so tap 0 holds
+the oldest sample of the segment, as in section 4.4.
+
+Every wiped value v is odd, so the line carries h = (v - 1) / 2 in 4 bits
+instead of v in 5. A code weight of -1 turns h into its bitwise complement,
+because -v = 2(-h - 1) + 1. The sign multiply is therefore an XOR of h with the
+code bit, and the partial correlation of a segment is 2 x sum(h') + L, where h'
+are the multiplied values and L is the number of live taps. At 48 taps L is 48
+in segments 0 to 41 and 32 in segment 42, whose last 16 taps carry weight
+zero. For those taps the delay line forces h to 0 and ``gold_code`` loads a
+code bit of 0, so they add nothing. Their mask flag passes along a chain of
+registers, one per group of eight masked taps, to avoid one net driving them
+all. Group g is masked g cycles late, inside the fill cycles of the segment.
+
+Half of L enters the trees as a constant. Half the live taps of the last
+segment (16 at 48 taps) enter as carries into the first adders of the first
+level, and the rest of a full segment (8 at 48 taps) is added at the root in
+the segments before the last. The low bit of L becomes the LSB of the partial
+correlation, and it is 0 at 48 taps. The last segment flag travels with the
+tree stages, so the root correction meets the sums of its own segment.
+
+Each tree is binary over ``TAPS`` leaves and widens one bit per level, so it
+has 6 levels at 48 taps and its sum is 10 bits wide. A register closes every
+third level counted from the leaves, where the node count has already fallen,
+and the root level is always registered (``LEVELS_PER_STAGE`` = 3 in
+``acq_core``). This gives two tree stages at 48 and 64 taps and three at 96.
+
 
 3  Number formats
 =================
@@ -108,10 +147,12 @@ Table 2 gives the width and range of each quantity on the search path.
    ======================  ===========================  ==================================
    Sample I, Q             2-bit sign and magnitude     -3, -1, +1, +3
    Carrier cos, sin        table entry                  -2, -1, +1, +2
-   Wiped I', Q'            5-bit two's complement       -9 to +9
+   Wiped I', Q'            5-bit two's complement, odd  -9 to +9
+   Delay line entry h      4-bit two's complement,      -5 to +4
+                           (v - 1) / 2 of wiped v
    Code weight             sign, or zero past tap 2047  -1, 0, +1
    Partial correlation     11-bit two's complement      at most 9 x ``TAPS`` in magnitude
-                                                        (576 at 64 taps, 864 at 96)
+                                                        (432 at 48 taps)
    Coherent sum C_I, C_Q   16-bit two's complement,     -32,768 to +32,767
                            saturating at every add
    Power C_I² + C_Q²       32-bit unsigned              at most 2\ :sup:`31`
@@ -121,10 +162,12 @@ Table 2 gives the width and range of each quantity on the search path.
    ======================  ===========================  ==================================
 
 The carrier table gives ``|cos| + |sin| = 3`` at every index, so a wiped value
-never exceeds 9 in magnitude. One millisecond contributes at most 9 x 2048 =
-18,432 to a coherent sum, so the 16-bit saturation can be reached only in
-dumps of 2 ms or more. Two dumps of the largest power already exceed 2\ :sup:`32` - 1,
-so the noncoherent saturation is reachable from N = 2.
+never exceeds 9 in magnitude. One of cos and sin is odd and the other even, so
+every wiped value is odd. The partial correlation is 5 + ceil(log2 T) bits
+wide, which is 11 bits at 48 taps. One millisecond contributes at most
+9 x 2048 = 18,432 to a coherent sum, so the 16-bit saturation can be reached
+only in dumps of 2 ms or more. Two dumps of the largest power already exceed
+2\ :sup:`32` - 1, so the noncoherent saturation is reachable from N = 2.
 
 
 4  Search definition
@@ -151,8 +194,8 @@ Table 3 lists the search parameters and the registers that hold them.
    P0      carrier phase of sample W           DOPPLER_PHASE[31:0]
    PRN     satellite of each bank, minus one   BANK_PRN, 5 bits per bank
    E       bank enables                        BANK_ENABLE[3:0]
-   T       taps per bank                       ``TAPS``, fixed in the RTL
-   S       segments per millisecond,           fixed in the RTL
+   T       taps per bank                       ``TAPS`` = 48 in the RTL
+   S       segments per millisecond,           ``SEGMENTS`` = 43 in the RTL
            ceil(2048 / T)
    ======  ==================================  ==============================
 
@@ -273,25 +316,28 @@ A pass searches one Doppler bin and a window of 256 code phases, for four PRNs,
 over one millisecond (2048 samples, one code period). For segment k of
 millisecond q the replay streams T + 255 samples from index 2048q + kT. After
 T - 1 fill cycles each bank delivers one partial correlation per cycle, for
-phases 0 to 255 in order. Segments follow each other without a gap cycle,
-because the replay prefetches the next word and each code buffer is double
-buffered. While a bank correlates segment k from one half of its code buffer,
-its ``gold_code`` fills the other half with segment k + 1.
+phases 0 to 255 in order. Segments follow each other without a gap cycle.
+The replay reads a word at each segment start and at each word boundary, and
+its read pipeline hides the jump to the next segment's first sample. Each code
+buffer is double buffered, so while a bank correlates segment k from one half
+of its code buffer, its ``gold_code`` fills the other half with segment k + 1.
 
 The coherent accumulator reads each entry through port A and writes the
-saturated sum through port B. After the last millisecond of a dump the
-pipeline drains, and the noncoherent phase then reads every coherent entry
-once, squares I and Q and updates the noncoherent memory with one read and one
-write per phase on alternate cycles. The next dump starts after the
-noncoherent phase ends. During the last dump's noncoherent phase the peak sort
-sees the final sums, and the search ends with SEARCH_DONE when the phase is
-complete.
+saturated sum through port B. The first segment of a dump is not read. After
+the last millisecond of a dump the pipeline drains, and the noncoherent phase
+then reads every coherent entry once, squares I and Q and updates the
+noncoherent memory with one read and one write per phase on alternate cycles.
+The next dump starts after the noncoherent phase ends. During the last dump's
+noncoherent phase the peak sort sees the final sums, and the search ends with
+SEARCH_DONE when the phase is complete.
 
 Each ``gold_code`` must hold segment 0 in the idle half of its buffer before a
-search starts. It refills that half within ``TAPS`` plus a few cycles after a
-BANK_PRN write or the end of a search, and a start waits for it. At legal SPI
-rates the refill is always complete first, because a start frame takes 40
-``spi_sck`` periods.
+search starts. After a reset or a BANK_PRN write it fills that half within
+``TAPS`` plus a few cycles, and a start waits for it. At legal SPI rates the
+fill is always complete first, because a start frame takes 40 ``spi_sck``
+periods. During a search each enabled bank loads segment 0 again in the last
+segment of every millisecond, so it is ready for the next millisecond, the
+next dump and the next search.
 
 5.2  Start checks
 -----------------
@@ -315,31 +361,37 @@ refused start is given in the interface specification.
 -------------
 
 One pass (N = D = 1, four banks) must take at most S x (T + 256) + 512 cycles
-from the start command to the search end, which is 10,752 cycles at 64 taps.
+from the start command to the search end, which is 13,584 cycles at 48 taps.
 The testbench measures the pass in clk rising edges from the rising
 ``spi_cs_n`` that ends the START_SEARCH write to the rising edge of ``irq``
-with SEARCH_DONE enabled. The measurement therefore also contains the SPI
-write synchronizer and the ``irq`` register, about 6 cycles.
+with SEARCH_DONE enabled.
 
-The plan spends S x (T + 255) cycles streaming, at most 10 cycles of drain, 512
-cycles of noncoherent phase and 8 cycles for the start synchronizer, the
-pipeline ends and the ``irq`` register. That leaves S - 18 cycles of margin.
-Table 5 gives the budget at the smallest, planned and largest tap counts.
+The sequencer spends S x (T + 255) cycles streaming, with segments back to
+back. The drain that follows lets the last accumulate reads pass port A of the
+coherent memory and lasts 2 cycles plus one per tree stage. The noncoherent
+phase takes two cycles per phase and 5 cycles of pipeline, 517 in all. At
+20 MHz, with ``spi_cs_n`` rising half a period after the last edge, the SPI
+write synchronizer has mostly passed when the measurement starts. The start
+pulse, the launch of the sequencer, the STATUS bit and the ``irq`` register
+then add 4 cycles. The margin is therefore S - 9 cycles less the drain.
+Table 5 gives the budget at the chosen tap count and at 64 and 96 taps for
+comparison.
 
 .. table:: Table 5  Pass budget in clk cycles
 
-   ====  ==  =======  =========  =====  ===========  ==========  ======
-   T     S   Budget   Streaming  Drain  Noncoherent  Start, irq  Margin
-   ====  ==  =======  =========  =====  ===========  ==========  ======
-   48    43  13,584   13,029     10     512          8           25
-   64    32  10,752   10,208     10     512          8           14
-   96    22  8,256    7,722      10     512          8           4
-   ====  ==  =======  =========  =====  ===========  ==========  ======
+   ====  ==  =======  =========  =====  ===========  ==========  ======  ======
+   T     S   Budget   Streaming  Drain  Noncoherent  Start, irq  Total   Margin
+   ====  ==  =======  =========  =====  ===========  ==========  ======  ======
+   48    43  13,584   13,029     4      517          4           13,554  30
+   64    32  10,752   10,208     4      517          4           10,733  19
+   96    22  8,256    7,722      5      517          4           8,248   8
+   ====  ==  =======  =========  =====  ===========  ==========  ======  ======
 
-The tap count must also satisfy S x T >= 2048 and 2048 - (S - 1) x T >= 1, so
-that the last segment holds at least one real tap. The workload run of the
-testbench reports ``pass_cycles``, ``taps`` and ``segments``, and the measured
-pass time is set by that run.
+The 48-tap total is the ``pass_cycles`` that the workload run of the testbench
+measured (``test=workload``), with ``taps`` 48 and ``segments`` 43. The other
+rows follow from the sequencer's schedule. The tap count must also satisfy
+S x T >= 2048 and 2048 - (S - 1) x T >= 1, so that the last segment holds at
+least one real tap.
 
 6.2  Replay to coherent write
 -----------------------------
@@ -348,7 +400,8 @@ The latency from the replay's sample memory read to the coherent write must be
 at most 10 cycles, and the accumulate-and-saturate step takes one cycle. Every
 SRAM output is registered at the macro in the cycle after the read, because the
 macros' clock-to-output time is 5.2 to 5.4 ns at the slow corner. Table 6 gives
-the stage at each clock edge.
+the stage at each clock edge at 48 taps, for the newest sample of a partial
+correlation.
 
 .. table:: Table 6  Replay to coherent write
 
@@ -358,15 +411,17 @@ the stage at each clock edge.
    0        Sample memory read, address registered
    1        Sample word captured at the macro
    2        Sample selected by offset
-   3        Carrier wiped
-   4        Delay line head
-   5 to 7   Code multiply and adder tree, three stages at 64
-            taps
-   7        Coherent entry captured at the macro, read started
-            at edge 6
-   8        Sum saturated and written through port B
-   9, 10    Spare for a deeper tree or a wire stage
+   3        Carrier wiped into the NCO register, the head of
+            the delay line
+   4        Code multiply and first tree stage (levels 1 to 3)
+   5        Tree root (levels 4 to 6), and coherent entry
+            captured at the macro, read started at edge 4
+   6        Sum saturated and written through port B
+   7 to 10  Spare for a deeper tree or a wire stage
    =======  ==================================================
+
+The latency is 6 cycles at 48 and 64 taps. At 96 taps the tree has a third
+stage, so the entry is read one edge later and the write falls at edge 7.
 
 
 7  Memories
@@ -435,6 +490,9 @@ the crossings between the domains.
                                 spi_sck        through two spi_sck flops
    CAPTURE_ENABLE               clk to fe_clk  Front-end reset through ``reset_sync`` on fe_clk
    ``rst_n`` and soft reset     to clk         ``reset_sync`` on clk
+   ``rst_n``                    to fe_clk      ``reset_sync`` on fe_clk
+   ``rst_n`` and ``spi_cs_n``   to spi_sck     Released without a spi_sck edge, ``spi_cs_n``
+                                               through the frame arming flop (section 9)
    ===========================  =============  ==================================================
 
 The SPI shift register loads a read word only when the acknowledge equals the
@@ -447,11 +505,12 @@ their hold checks are cut.
 9  Resets
 =========
 
-Every reset asserts asynchronously. The chip, core and front-end resets
-release synchronously to their own clock through ``reset_sync``. The SPI frame
-reset is the exception, because ``spi_sck`` idles low and its first rising
-edge must already sample the read bit. Table 10 lists the resets and what each
-one clears when it is asserted alone.
+Every reset asserts asynchronously. In the clk and fe_clk domains the chip,
+core and front-end resets release synchronously to their own clock through
+``reset_sync``. In the spi_sck domain the chip reset and the frame reset
+release without a clock edge, because ``spi_sck`` idles low and its first
+rising edge must already sample the read bit. Table 10 lists the resets and
+what each one clears when it is asserted alone.
 
 .. table:: Table 10  Resets
 
@@ -459,15 +518,15 @@ one clears when it is asserted alone.
    Reset       Source                        Clears                                       Release
    ==========  ============================  ===========================================  ===================
    Chip        ``rst_n`` pad                 All three domains, including ``reg_file``,   ``reset_sync`` on
-                                             SNAPSHOT_WORDS, the SPI crossings and the    clk
-                                             frame arming flop
+                                             SNAPSHOT_WORDS, the SPI crossings and the    clk and fe_clk, at
+                                             frame arming flop                            once on spi_sck
    Core        CONTROL.SOFT_RESET, or chip   The clk domain except ``reg_file`` and the   ``reset_sync`` on
                                              SPI crossing logic                           clk
    Front end   CONTROL.CAPTURE_ENABLE = 0,   The fe_clk domain                            ``reset_sync`` on
                or chip                                                                    fe_clk, two rising
                                                                                           edges
-   SPI frame   ``spi_cs_n`` high, or chip    Bit counter, shift register, command and     asynchronous, when
-                                             address                                      ``spi_cs_n`` falls
+   SPI frame   ``spi_cs_n`` high, or chip,   Bit counter, shift registers, command,       asynchronous, when
+               or arming flop clear          address and the ``spi_miso`` flop            ``spi_cs_n`` falls
    ==========  ============================  ===========================================  ===================
 
 A core soft reset aborts a running search, capture or BIST. The busy bits
@@ -485,14 +544,18 @@ write and read request toggles, the held write word and address and the
 read acknowledge synchronizer are outside the frame reset and are cleared by
 the chip reset alone, because ``spi_cs_n`` may rise 25 ns after the last
 rising edge while the core needs up to 28.6 ns (four clk periods) to take the
-word. After a chip reset the target ignores frames until ``spi_cs_n`` has
-been high once. A flop with asynchronous set and reset (``u_frame_armed`` in
-``clock_reset``) is cleared by the chip reset and set while ``spi_cs_n`` is
-high, and the frame reset holds until it is set. A frame in progress when
-``rst_n`` rises therefore sends no request, and its read words are 0. The
-arming stays in the ``spi_sck`` domain, so no path runs from ``spi_cs_n`` into
-the clk domain, where the 10 ns input budget would exceed the one-period
-crossing bound.
+word.
+
+After a chip reset the target ignores frames until ``spi_cs_n`` has been high
+once. The arming flop ``u_frame_armed`` in ``clock_reset`` is the kit's
+``sg13g2_sdfbbp_1``, a flop with asynchronous set and reset, clocked by
+``spi_sck`` and holding its own value. ``rst_n`` clears it, and it is set
+while ``spi_cs_n`` is high, ``rst_n`` is high and ``test_mode`` is low. The
+frame reset holds until it is set. A frame in progress when ``rst_n`` rises
+therefore sends no request, and ``spi_miso`` carries 0 for its read words. The
+arming needs no ``spi_sck`` edge and stays in the spi_sck domain, so
+``spi_cs_n`` has no path into the clk domain, where its 10 ns input delay alone
+would exceed the one-period bound on crossings.
 
 While ``test_mode`` is 1 every domain's reset comes from ``rst_n`` alone.
 SOFT_RESET, CAPTURE_ENABLE and ``spi_cs_n`` are masked, because the first two
@@ -563,8 +626,10 @@ supply pad instances carry a keep attribute.
 
 The core is a rectangle at 53% starting utilization, counting the macros and
 the whole rectangle. Its outline is fixed at RTL freeze from the synthesized,
-scan-inserted cell area. Table 13 derives the planned outline. The cell area
-figures are estimates until trial synthesis gives them.
+scan-inserted cell area. Table 13 derives it from trial synthesis at 48 taps
+(*Trial synthesis and the choice of TAPS*). The cell areas rest on synthesis
+before placement and are estimates until the scan-inserted netlist of RTL
+freeze gives them.
 
 .. table:: Table 13  Core and die size
 
@@ -572,18 +637,28 @@ figures are estimates until trial synthesis gives them.
    Item                              Value               Derivation
    ================================  ==================  ============================================
    Macro area                        955,740 um²         sum of Table 7
-   Standard cells after scan         0.60 to 0.70 mm²    estimate, about 5,000 flops at 64 um² and no
-                                                         full-adder cell in the kit
-   Standard cells, trial synthesis   to be set at trial  scan-inserted netlist at the chosen ``TAPS``
-                                     synthesis
-   Core needed at 53%                2.94 to 3.12 mm²    (macros + cells) / 0.53
-   Planned core                      2,400 x 1,300 um    3.12 mm², the top of the range
+   Standard cells, trial synthesis   0.521 mm²           38,805 logic cells with 4,202 flops at 48
+                                                         taps, buffers and ties aside
+   Scan replacement                  0.061 mm²           estimate, 4,201 flops from
+                                                         ``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``,
+                                                         14.5 um² each
+   Standard cells after scan         0.582 mm²           estimate, sum of the two rows above
+   Core needed at 53%                2.90 mm²            (macros + cells) / 0.53
+   Planned core                      2,400 x 1,300 um    3.12 mm², sized for the plan's estimate of
+                                                         0.60 to 0.70 mm² of cells after scan
+   Utilization of the planned core   49%                 (0.956 + 0.582) / 3.12
    Cell area the plan holds at 53%   0.698 mm²           0.53 x 3.12 mm² - 0.956 mm²
    Pad cell depth                    180 um              ``sg13g2_IOPadIn`` and corner cells
    Pad to core on each side          190 um              core ring and pad connections
    Die                               about 3,140 x       core + 2 x (180 + 190) um
                                      2,040 um
    ================================  ==================  ============================================
+
+The planned core would start at 49% with the trial synthesis area, below the
+53% target. At RTL freeze the outline is set from the scan-inserted netlist,
+which on the present estimate gives a core of about 2.90 mm². The rest of this
+section describes the planned 2,400 x 1,300 um core that the present floorplan
+uses.
 
 Table 14 checks that each side of the ring holds its pads. Every pad cell is
 80 um wide, and the corner cells take 180 um at each end.
@@ -654,13 +729,14 @@ delay cells that the SRAM inputs need for hold.
 ---------------------------
 
 The matched filter (delay line, code buffers, sign multipliers and trees) is
-estimated at 0.31 to 0.35 mm² of cells at 64 taps and 0.48 to 0.50 mm² at 96.
-Its region is sized from its cell count at no more than 60% density, because an
+fenced in a region of the middle band. The region is 1,400 um wide and as many
+whole rows tall as the filter's cell area needs at 60% density, because an
 adder-tree array packed tighter will not route once the Metal5 straps and the
-clock buffers join it. At 64 taps the region is about 1,400 x 450 um
-(0.63 mm²), which puts the estimate at 49 to 56% density. At 96 taps the same
-rule asks for 0.80 to 0.83 mm², which the 486 um band holds over a width of
-1,650 to 1,720 um. The region size is set from the trial synthesis cell count.
+clock buffers join it. It is centred in the band and clear of the two
+accumulator bands. At 48 taps the placement flow finds about 0.21 mm² of filter
+cells after scan replacement, so the region is 67 rows (253 um) tall and
+0.35 mm² in area. This is an estimate from global placement, and it leaves
+most of the 486 um of the band free.
 
 The delay line runs from east to west, and each tap column holds its delay
 stage and the four banks' sign multipliers. Each bank's tree reduces toward its
@@ -722,10 +798,13 @@ estimated at 2.5 to 3 ns and is set by the clock tree run.
 
 The SRAM clock pins are balanced with the registers and are not clocked early
 on a separate tree. One ``clock_gate`` (``sg13g2_slgcp_1``) gates each bank's
-tap bank, accumulators and peak sort, with the enable taken from the bank's
-BANK_ENABLE bit and the search busy state. ``scan_en`` drives its test enable
-and forces it open. Clock buffers are not spread away from the matched filter
-to relieve the drop, because that spends insertion delay.
+tap bank, accumulators and peak sort. It opens while a search runs with the
+bank's BANK_ENABLE bit set, while the bank's ``gold_code`` fills the code
+buffer and while the BIST runs. It stays open one cycle after the BIST,
+because the collars take the fall of the BIST enable one edge late.
+``scan_en`` drives its test enable and forces it open. Clock buffers are not
+spread away from the matched filter to relieve the drop, because that spends
+insertion delay.
 
 
 15  Test
@@ -736,8 +815,10 @@ to relieve the drop, because that spends insertion delay.
 
 Scan replaces every flop. Four chains run from ``scan_in[3:0]`` to
 ``scan_out[3:0]``, stitched in placement order and balanced so that their
-lengths differ by at most one flop. With about 5,000 flops each chain holds
-about 1,250, and the lengths are set by scan insertion. Placement order keeps
+lengths differ by at most one flop. Trial synthesis gives 4,202 flops at 48
+taps, so each chain holds about 1,050, and the lengths are set by scan
+insertion. The frame arming flop is instantiated as the kit's scan flop, so
+scan replacement leaves it as it is. Placement order keeps
 the scan connections short, as *DFT Course Day 3 — Scan Insertion &
 Compression* explains in its section on scan chain reordering.
 
@@ -813,25 +894,30 @@ which is the precision that *ATE fail log to defect location via scan chains*
 asks for in section 4.5.
 
 
-16  Figures set by later runs
-=============================
+16  Figures set by runs
+=======================
 
-Table 19 lists the planned figures that a later run replaces.
+Table 19 lists the figures that a run sets, with the value that this
+specification uses now. Values marked as estimates are replaced when their run
+is made.
 
-.. table:: Table 19  Figures set by later runs
+.. table:: Table 19  Figures set by runs
 
-   ===================================  ===================  ==========================
-   Figure                               Plan                 Set by
-   ===================================  ===================  ==========================
-   ``TAPS``                             64                   trial synthesis
-   Standard cell area after scan        0.60 to 0.70 mm²     trial synthesis
-   Matched filter cell area             0.31 to 0.35 mm²     trial synthesis
-   Chain lengths                        about 1,250 flops    scan insertion
-   Pass cycles at the chosen ``TAPS``   Table 5              workload run
-   Virus power                          about 100 mW         workload run, routed
-                                                             parasitics
-   Static IR drop                       19 mV                IR analysis of the routed
-                                                             database
-   Clock insertion delay                2.5 to 3 ns          clock tree run
-   BIST cycles                          about 10,240         BIST run
-   ===================================  ===================  ==========================
+   ===================================  ==========================  ==========================
+   Figure                               Value                       Set by
+   ===================================  ==========================  ==========================
+   ``TAPS``                             48, set                     trial synthesis
+   Pass cycles at 48 taps               13,554, measured            workload run
+   Standard cell area after scan        0.582 mm², estimate         scan-inserted netlist at
+                                                                    RTL freeze
+   Core outline                         2,400 x 1,300 um planned,   scan-inserted netlist at
+                                        about 2.90 mm² at 53%       RTL freeze
+   Matched filter cell area             0.21 mm², estimate          placement at RTL freeze
+   Chain lengths                        about 1,050 flops           scan insertion
+   Virus power                          about 100 mW                workload run, routed
+                                                                    parasitics
+   Static IR drop                       19 mV                       IR analysis of the routed
+                                                                    database
+   Clock insertion delay                2.5 to 3 ns                 clock tree run
+   BIST cycles                          about 10,240                BIST run
+   ===================================  ==========================  ==========================
