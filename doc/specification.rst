@@ -19,8 +19,8 @@ figure and the whole IR-drop budget belong to this one level.
 
 The number of code taps per bank is the parameter ``TAPS`` in ``acq_pkg``, and
 it is 48. The plan allowed 48 to 96 taps and asked for the count nearest
-30,000 cells. Trial synthesis gave 38,805 logic cells at 48 taps, 41,458 at 64
-and 56,794 at 96 (slow-corner mapping, buffers and ties aside), so every count
+30,000 cells. Trial synthesis gave 38,263 logic cells at 48 taps, 40,243 at 64
+and 56,195 at 96 (slow-corner mapping, buffers and ties aside), so every count
 lay above 30,000 and the smallest was taken. The runs are recorded in *Trial
 synthesis and the choice of TAPS*. The cell limit of sign-off is 60,000, and
 the ID register reports ``TAPS``.
@@ -637,7 +637,7 @@ freeze gives them.
    Item                              Value               Derivation
    ================================  ==================  ============================================
    Macro area                        955,740 um²         sum of Table 7
-   Standard cells, trial synthesis   0.521 mm²           38,805 logic cells with 4,202 flops at 48
+   Standard cells, trial synthesis   0.517 mm²           38,263 logic cells with 4,202 flops at 48
                                                          taps, buffers and ties aside
    Scan replacement                  0.061 mm²           estimate, 4,201 flops from
                                                          ``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``,
