@@ -5,7 +5,7 @@
 source flow/config.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/5_gpl.odb
+read_db $build_dir/5_rsz.odb
 
 # ------------------------------------------------------------------
 # Legalization

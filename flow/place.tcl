@@ -61,6 +61,17 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
 # ------------------------------------------------------------------
+# Tie cells
+# ------------------------------------------------------------------
+
+# Synthesis leaves one tie cell of each kind, and the high one holds
+# about 3,800 pins (reset pins of flops without a reset, SRAM masks and
+# delay pins), far beyond the slew limit. Each pin gets a tie of its own
+# here, ahead of the region sizing, so the filter's ties count in it.
+repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
+
+# ------------------------------------------------------------------
 # Matched filter region
 # ------------------------------------------------------------------
 
@@ -155,7 +166,12 @@ set band_high   [expr {($north_low - [$core yMin]) / double($dbu) - $accumulator
 
 set site_width    [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 set region_width  [expr {ceil(1400.0 / $site_width) * $site_width}]
-set region_rows   [expr {int(ceil($filter_area / $filter_density / $region_width / $row_height))}]
+
+# Repair buffers that land inside join the filter's group, and the
+# clock tree and hold repair add more, so the region is sized for 5%
+# more cell area than the filter has now. Repair alone added 1.3%.
+set filter_growth 1.05
+set region_rows   [expr {int(ceil($filter_area * $filter_growth / $filter_density / $region_width / $row_height))}]
 set region_height [expr {$region_rows * $row_height}]
 if {$region_height > $band_high - $band_low} {
   utl::error FLW 13 [format "matched filter needs %.0f um of height, the band has %.0f" \
@@ -186,7 +202,7 @@ foreach inst [dict keys $filter] {
 
 # Timing-driven placement only weights the nets here. Buffers that it
 # keeps join no group, land inside the filter's fence and are pushed
-# out by legalization, so none is kept and repair follows the tree.
+# out by legalization, so none is kept and the repair stage buffers.
 set place_density 0.60
 global_placement \
   -density $place_density \
