@@ -1,0 +1,96 @@
+<!-- ------------------------------------------------------------------
+     README.md    Burnet-ACQ implementation repository
+     ------------------------------------------------------------------ -->
+
+# Burnet-ACQ
+
+Burnet-ACQ is a snapshot GPS L1 C/A acquisition chip in IHP SG13G2. It stores
+up to 8 ms of 2-bit I/Q samples from an external front end, then searches the
+stored snapshot for four satellites at a time with a 48-tap matched filter per
+satellite, while the front end sleeps. A host reads the four strongest
+code-phase peaks of each satellite over SPI. The chip is one flat level,
+`burnet_acq`, with a 52-pad ring, 12 SRAM macros and about 39,000 logic cells,
+and its core clock is 140 MHz at the slow corner.
+
+![Placed chip, run rsz-6](runs/placed.png)
+
+The chip is placed and its placed timing meets the target. It is not routed
+and **not signed off**: clock tree, routing, GDS, power, IR drop and the full
+sign-off run are still to come.
+
+## Targets and results
+
+The table compares each target of the specification with the latest
+measurement. Every figure names the run and the commit that produced it.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Logic cells (buffers and ties aside) | about 30,000, at most 60,000 | 38,263 at 48 taps | trial synthesis, 8c8bf34 |
+| One-pass cycles, 48 taps | at most 13,584 | 13,554 | bench `test=workload`, 6804550 |
+| Bench runs | all pass | 12 of 12 | `signoff --only design,bench`, 9ceb098 |
+| Mutants caught | 26 of 30 and 14 of 20 | 24 of 30 (open), 19 of 20 | `signoff --only mutants`, a576a98 |
+| Starting utilization | 53% | 54.6% after placement repair | check-floorplan, 346b5bd |
+| Setup WNS, func, slow, placed | no worse than -0.36 ns | +0.430 ns (TNS 0) | rsz-6, 346b5bd |
+| Hold WNS, func, fast, placed | met after the clock tree | -0.270 ns, ideal clocks | rsz-6, 346b5bd |
+| Matched filter density | at most 60% | 57.4% of 1,400 x 276 um | check-floorplan, 346b5bd |
+| Kept south-east corner | no cells or metal below TopMetal1 | met | check-floorplan, 346b5bd |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | not measured yet | none |
+| Static IR drop at the virus load | 1.6% per rail | not measured yet | none |
+| DRC and LVS | clean | not run yet | none |
+
+Placed figures rest on parasitics estimated from placement and on the kit's
+SRAM Liberty, so they are estimates until extraction after routing.
+
+## Open items
+
+- Mutants: 24 of 30 are caught against a bar of 26. The six survivors act only
+  in test mode or scan shift, in the unused port-B pass of single-port
+  macros, on redundant carrier-phase logic, or on a synchronizer stage while
+  capture is off (`tb/pending`).
+- Clock tree, routing, metal fill, seal ring, GDS, power at the virus load, IR
+  drop, DRC, LVS and the full `signoff run` are not done.
+- Scan chains are not stitched yet, and the scan shift simulation, the
+  four-state simulation and the clock insertion check are not part of the
+  build yet.
+
+## Tools
+
+The project needs the installed `signoff` command (the sign-off), Yosys with
+`read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with
+NumPy, GNU make and the IHP SG13G2 process kit in `$PDK_ROOT`.
+
+## Use
+
+The test command is `bash .ci/run`. It installs what it uses, runs
+`signoff` on the lock, the design, the bench and the mutants, checks the
+reference model and that the committed cases are what the model writes, runs
+the flow through detailed placement, runs `signoff --early` on the placed
+database and holds the placement to the floorplan targets. It takes about six
+minutes.
+
+| Command | Result |
+|---|---|
+| `make synth` | `build/burnet_acq/1_synth.v` and the cell counts |
+| `make dpl` | floorplan, scan replacement, power grid, placement, repair and `5_dpl_timing.txt` |
+| `make check-floorplan` | utilization, kept corner, pad sides, macro orientation and layers |
+| `make cases` | regenerates `tests/cases/` from `model/make_cases.py` |
+| `python3 model/acq_model.py --self-test` | the reference model's own checks |
+
+`build/` is a link to a folder outside the checkout, or a plain folder in a
+new clone. Each flow stage writes a database there and reruns only when the
+content of its inputs changes.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface and plan review record |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the self-checking top-level bench |
+| `model/` | bit-exact reference model and case writer |
+| `tests/` | generated cases and the floorplan check's faults |
+| `constraints/` | SDC by mode, clock and interface |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | run table, run records and pictures |
