@@ -29,6 +29,7 @@ measurement. Every figure names the run and the commit that produced it.
 | One-pass cycles, 48 taps | at most 13,584 | 13,554 | bench `test=workload`, 6804550 |
 | Bench runs | all pass | 12 of 12 | `signoff --only design,bench`, 9ceb098 |
 | Mutants caught | 26 of 30 and 14 of 20 | 24 of 30 (open), 19 of 20 | `signoff --only mutants`, a576a98 |
+| Coverage, lines and branches | 90% each | 98.6%, 96.7% | `signoff --only coverage`, 668b83d |
 | Starting utilization | 53% | 54.6% after placement repair | check-floorplan, 346b5bd |
 | Setup WNS, func, slow, placed | no worse than -0.36 ns | +0.430 ns (TNS 0) | rsz-6, 346b5bd |
 | Hold WNS, func, fast, placed | met after the clock tree | -0.270 ns, ideal clocks | rsz-6, 346b5bd |
@@ -62,7 +63,7 @@ NumPy, GNU make and the IHP SG13G2 process kit in `$PDK_ROOT`.
 ## Use
 
 The test command is `bash .ci/run`. It installs what it uses, runs
-`signoff` on the lock, the design, the bench and the mutants, checks the
+`signoff` on the lock, the design, the bench, coverage and the mutants, checks the
 reference model and that the committed cases are what the model writes, runs
 the flow through detailed placement, runs `signoff --early` on the placed
 database and holds the placement to the floorplan targets. It takes about six
