@@ -36,12 +36,13 @@ failing case, its severity, the fix and the test or run that covers it.
          cleared the clk domain mid-shift, and             the capture enable and ``spi_cs_n``         at the soft reset and
          ``spi_cs_n`` is a free pin, so the                masked.                                     capture flops and
          chains could not shift.                                                                       ``spi_cs_n`` high
-   R4    With no full-adder cell the matched     high      Core planned at 2,400 x 1,300 um with a     placement density map and
-         filter is 0.31 to 0.35 mm² at 64                  686 um middle band. The matched filter      zero global-route
-         taps. The first region (about                     region is sized at no more than 60%         overflow in runs/, and the
-         1,000 x 406 um) would be 77 to 86%                density, about 1,400 x 450 um at 64 taps.   floorplan check in CI
-         full before clock buffers, hold cells             The outline is still fixed at RTL freeze
-         and straps.                                       from 53% starting utilization.
+   R4    With no full-adder cell the matched     high      The matched filter region is sized for at   placement density map and
+         filter is 0.31 to 0.35 mm² at 64                  most 60% density. The core of               zero global-route
+         taps. The first region (about                     2,400 x 1,209.6 um leaves a 595.7 um        overflow in runs/, and the
+         1,000 x 406 um) would be 77 to 86%                middle band, and the region is 1,400 x      floorplan check in CI
+         full before clock buffers, hold cells             276 um at 48 taps. The outline is still
+         and straps.                                       fixed at RTL freeze from 53% starting
+                                                           utilization.
    R5    A satellite on a sample gives P at its  medium    A phase enters the table only if its        test=edges, and model
          phase and 0.25P at each neighbour, so             power is at least that of the phase         cases on a sample and
          at 45 dB-Hz three of the four entries             before and above that of the phase after.   between samples

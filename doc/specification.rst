@@ -625,54 +625,69 @@ supply pad instances carry a keep attribute.
 ------------------
 
 The core is a rectangle at 53% starting utilization, counting the macros and
-the whole rectangle. Its outline is fixed at RTL freeze from the synthesized,
-scan-inserted cell area. Table 13 derives it from trial synthesis at 48 taps
-(*Trial synthesis and the choice of TAPS*). The cell areas rest on synthesis
-before placement and are estimates until the scan-inserted netlist of RTL
-freeze gives them.
+the whole rectangle. Its width is set by the south macro row and its height by
+the synthesized, scan-inserted cell area at 48 taps (*Trial synthesis and the
+choice of TAPS*). Table 13 derives the outline that the flow builds, and this
+is the outline that RTL freeze will fix. Its cell areas come from synthesis
+and placement, not from a routed database, so they are estimates.
 
 .. table:: Table 13  Core and die size
 
-   ================================  ==================  ============================================
-   Item                              Value               Derivation
-   ================================  ==================  ============================================
-   Macro area                        955,740 um²         sum of Table 7
-   Standard cells, trial synthesis   0.517 mm²           38,263 logic cells with 4,202 flops at 48
-                                                         taps, buffers and ties aside
-   Scan replacement                  0.061 mm²           estimate, 4,201 flops from
-                                                         ``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``,
-                                                         14.5 um² each
-   Standard cells after scan         0.582 mm²           estimate, sum of the two rows above
-   Core needed at 53%                2.90 mm²            (macros + cells) / 0.53
-   Planned core                      2,400 x 1,300 um    3.12 mm², sized for the plan's estimate of
-                                                         0.60 to 0.70 mm² of cells after scan
-   Utilization of the planned core   49%                 (0.956 + 0.582) / 3.12
-   Cell area the plan holds at 53%   0.698 mm²           0.53 x 3.12 mm² - 0.956 mm²
-   Pad cell depth                    180 um              ``sg13g2_IOPadIn`` and corner cells
-   Pad to core on each side          190 um              core ring and pad connections
-   Die                               about 3,140 x       core + 2 x (180 + 190) um
-                                     2,040 um
-   ================================  ==================  ============================================
+   ================================  ======================  ============================================
+   Item                              Value                   Derivation
+   ================================  ======================  ============================================
+   Macro area                        955,743 um²             sum of Table 7
+   Standard cells, synthesis         0.517 mm²               38,263 logic cells with 4,202 flops at 48
+                                                             taps, buffers and ties aside
+   Scan replacement                  0.061 mm²               4,201 flops from ``sg13g2_dfrbpq_1`` to
+                                                             ``sg13g2_sdfrbpq_1``, 14.5 um² each
+   Standard cells after scan         0.578 mm²               sum of the two rows above
+   Core area needed at 53%           2.894 mm²               (0.956 + 0.578) / 0.53
+   Core width                        2,400 um                south row and its gaps (Table 16)
+   Core height needed                1,205.8 um              2.894 mm² / 2,400 um
+   Core                              2,400 x 1,209.6 um      320 rows of 3.78 um, 2.903 mm²
+   Utilization after scan            52.8%                   (0.956 + 0.578) / 2.903
+   Utilization after repair          54.6%                   (0.956 + 0.629) / 2.903, run ``rsz-6``
+   Seal ring and bond pad            70 + 70 um              at each die edge
+   Pad cell depth                    180 um                  ``sg13g2_IOPadIn`` and corner cells
+   Core ring band                    50 um                   between the pad cells and the core
+   Die edge to core                  370.08 um (x),          370 um rounded up to 771 sites of 0.48 um
+                                     370.44 um (y)           and to 98 rows of 3.78 um
+   Die                               3,140.16 x 1,950.48 um  core + 2 x 370.08 um wide, core + 2 x
+                                                             370.44 um tall
+   ================================  ======================  ============================================
 
-The planned core would start at 49% with the trial synthesis area, below the
-53% target. At RTL freeze the outline is set from the scan-inserted netlist,
-which on the present estimate gives a core of about 2.90 mm². The rest of this
-section describes the planned 2,400 x 1,300 um core that the present floorplan
-uses.
+The height needs 319 rows. The flow builds 320, which starts at 52.8% and
+leaves one row of margin. The plan's height of
+1,300 um came from its larger estimate of 0.60 to 0.70 mm² of cells after scan.
 
-Table 14 checks that each side of the ring holds its pads. Every pad cell is
-80 um wide, and the corner cells take 180 um at each end.
+The floorplan check holds the placed design to 53% ± 2 points. The
+utilization after scan was read on an earlier build of this outline, before
+tie cells and repair were added. Run ``rsz-6`` gives every tied pin its own tie
+cell and adds the repair buffers, which brings the cells to 629,314 um² and the
+placed utilization to 54.6%. The check reads the placed database, so the clock
+tree and the hold delay cells added later do not count against it.
+
+Table 14 checks that each side of the ring holds its pads. The pad cells sit
+140 um in from the die edge, behind the seal ring and the bond pads, and a
+corner cell takes 180 um at each end of a side. The pads of a side are 80 um
+wide, centred on it and placed at a 120 um pitch, so n pads span
+(n - 1) x 120 + 80 um.
 
 .. table:: Table 14  Pad ring length
 
    ===========  ===========  ====  ===========  ==========
-   Side         Length       Pads  Pad length   Spare
+   Side         Length       Pads  Pad span     Spare
    ===========  ===========  ====  ===========  ==========
-   North        2,780 um     13    1,040 um     1,740 um
-   South        2,780 um     20    1,600 um     1,180 um
-   West         1,680 um     11    880 um       800 um
-   East         1,680 um     8     640 um       1,040 um
+   North        2,500 um     13    1,520 um     980 um
+   South        2,500 um     20    2,360 um     140 um
+   West         1,310 um     11    1,280 um     30 um
+   East         1,310 um     8     920 um       390 um
    ===========  ===========  ====  ===========  ==========
+
+The length is the die side less 2 x (140 + 180) um, on the 1 um grid of the
+I/O sites. The west side is the tightest, with 15 um between each end pad and
+its corner cell.
 
 12.2  Macro rows and middle band
 --------------------------------
@@ -684,18 +699,21 @@ south-west corner. Table 15 gives the rows.
 
 .. table:: Table 15  Macro rows
 
-   ==============  ====================================  ================  ==================
-   Row             Macros, west to east                  y (um)            Orientation
-   ==============  ====================================  ================  ==================
-   North           noncoherent 0, coherent 0,            1,163 to 1,300    R0, pins face
-                   coherent 1, noncoherent 1                               south
-   South           noncoherent 2, coherent 2,            340 to 477        MX, pins face
-                   coherent 3, noncoherent 3                               north
-   Sample, upper   sample 0, sample 1                    181 to 300        R0, pins face
-                                                                           south
-   Sample, lower   sample 2, sample 3                    0 to 119          MX, pins face
-                                                                           north
-   ==============  ====================================  ================  ==================
+   ==============  ====================================  ====================  ==================
+   Row             Macros, west to east                  y (um)                Orientation
+   ==============  ====================================  ====================  ==================
+   North           noncoherent 0, coherent 0,            1,072.6 to 1,209.6    R0, pins face
+                   coherent 1, noncoherent 1                                   south
+   South           noncoherent 2, coherent 2,            340 to 477            MX, pins face
+                   coherent 3, noncoherent 3                                   north
+   Sample, upper   sample 0, sample 1                    181 to 300            R0, pins face
+                                                                               south
+   Sample, lower   sample 2, sample 3                    0 to 119              MX, pins face
+                                                                               north
+   ==============  ====================================  ====================  ==================
+
+The north row is flush with the top of the core, so the noncoherent memories
+there start at 1,090.8 um and the taller coherent memories at 1,072.6 um.
 
 Table 16 derives the vertical and horizontal margins from these rows.
 
@@ -704,9 +722,9 @@ Table 16 derives the vertical and horizontal margins from these rows.
    ====================================  ==========  =======================================
    Margin                                Value       Derivation
    ====================================  ==========  =======================================
-   Middle band height                    686 um      1,163.03 - (340 + 136.97)
+   Middle band height                    595.7 um    1,072.63 - (340 + 136.97)
    Accumulator bands                     2 x 100 um  at each row's pins
-   Left for the matched filter           486 um      686 - 200
+   Left for the matched filter           395.7 um    595.7 - 200
    Sample read register channel          62 um       181 - 118.78
    Sample block to south row             40 um       340 - 299.78
    Row width, north                      2,239 um    2 x 416.64 + 2 x 702.83
@@ -733,10 +751,15 @@ fenced in a region of the middle band. The region is 1,400 um wide and as many
 whole rows tall as the filter's cell area needs at 60% density, because an
 adder-tree array packed tighter will not route once the Metal5 straps and the
 clock buffers join it. It is centred in the band and clear of the two
-accumulator bands. At 48 taps the placement flow finds about 0.21 mm² of filter
-cells after scan replacement, so the region is 67 rows (253 um) tall and
-0.35 mm² in area. This is an estimate from global placement, and it leaves
-most of the 486 um of the band free.
+accumulator bands.
+
+At 48 taps the placement flow finds 0.219 mm² of filter cells after scan
+replacement, including one tie cell per tied pin. Repair, the clock tree and
+hold repair add cells inside the region, so it is sized for 5% more than that
+area. This makes it 73 rows tall, 1,400 x 276 um (0.386 mm²), and it leaves
+about 120 um of the 395.7 um band free. After placement repair in run
+``rsz-6`` the region is 57.4% full. These figures come from placement and are
+estimates until RTL freeze.
 
 The delay line runs from east to west, and each tap column holds its delay
 stage and the four banks' sign multipliers. Each bank's tree reduces toward its
@@ -908,11 +931,11 @@ is made.
    ===================================  ==========================  ==========================
    ``TAPS``                             48, set                     trial synthesis
    Pass cycles at 48 taps               13,554, measured            workload run
-   Standard cell area after scan        0.582 mm², estimate         scan-inserted netlist at
+   Standard cell area after scan        0.578 mm², estimate         scan-inserted netlist at
                                                                     RTL freeze
-   Core outline                         2,400 x 1,300 um planned,   scan-inserted netlist at
-                                        about 2.90 mm² at 53%       RTL freeze
-   Matched filter cell area             0.21 mm², estimate          placement at RTL freeze
+   Core outline                         2,400 x 1,209.6 um, built   scan-inserted netlist at
+                                        at 52.8%                    RTL freeze
+   Matched filter cell area             0.219 mm², estimate         placement at RTL freeze
    Chain lengths                        about 1,050 flops           scan insertion
    Virus power                          about 100 mW                workload run, routed
                                                                     parasitics

@@ -27,8 +27,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # From each die edge inwards: 70 um seal ring, 70 um bond pad, the
 # 180 um pad cell and a 50 um band for the core ring, so the core
 # starts 370 um in on the site grid. The core is 2400 um wide for the
-# south macro row and as many rows tall as 53% utilization needs
-# (320 rows, 1209.6 um), so the die is 3140.16 x 1950.48 um.
+# south macro row and about as tall as 53% utilization needs: 320 rows
+# (1209.6 um) start at 52.8% with the scan-inserted cells, so the die is
+# 3140.16 x 1950.48 um.
 set core_x        370.08
 set core_y        [expr {98 * $row_height}]
 set core_height   [expr {$core_rows * $row_height}]
