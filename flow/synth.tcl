@@ -102,7 +102,7 @@ opt_clean -purge
 # Netlist
 # ------------------------------------------------------------------
 
-splitnets -ports
+splitnets
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
