@@ -11,12 +11,12 @@ module burnet_acq (
   input  logic       spi_sck,
   input  logic       spi_cs_n,
   input  logic       spi_mosi,
-  output logic       spi_miso,
-  output logic       irq,
+  output wire        spi_miso,
+  output wire        irq,
   input  logic       test_mode,
   input  logic       scan_en,
   input  logic [3:0] scan_in,
-  output logic [3:0] scan_out
+  output wire  [3:0] scan_out
 );
 
   logic       clk_core;

@@ -1,0 +1,66 @@
+.. ------------------------------------------------------------------
+.. own_checks.rst    Own checks on good and faulted inputs
+.. ------------------------------------------------------------------
+
+Own checks on good and faulted inputs
+=====================================
+
+The project's own checks cover what the sign-off command does not measure:
+a four-state simulation after reset, the clock insertion delay and skew from
+the pad, and a scan shift through every chain. Each was run on the netlists
+and databases that existed at commit 4fa74ee, and each was shown to fail on
+faulted copies, which were written in a scratch folder and not kept. None has
+run on a routed database yet.
+
+1. Four-state simulation
+------------------------
+
+``scripts/four_state.sh`` runs ``tests/four_state_tb.sv`` in Icarus and checks
+``irq``, ``spi_miso`` (high impedance while ``spi_cs_n`` is high), ``scan_out``
+and 29 internal resets and control flops after reset, plus two SPI reads.
+
+.. table:: Table 1  Four-state runs
+
+   ==========================================  ============================================
+   Input                                       Result
+   ==========================================  ============================================
+   RTL                                         pass, 33 items, 2 s
+   ``build/burnet_acq/1_synth.v``              pass, 33 items, 8 s
+   netlist of a clock-tree database            pass
+   RTL with the sequencer state reset removed  fail, ``sequencer_state`` unknown from 192.8 ns
+   netlist with the ``spi_miso`` pad enable    fail, 12 items, "0 with spi_cs_n high at
+   tied high and a BIST state reset tied off   21.4 ns" and ``bist_state`` unknown
+   ==========================================  ============================================
+
+The top's pad outputs are declared ``wire``, because Icarus joins an inout
+pad pin only to a net.
+
+2. Clock insertion delay and skew
+---------------------------------
+
+``scripts/clock_tree.tcl`` traces all 3,972 clock pins of clk (registers and
+every SRAM clock pin) back to ``u_pad_clk``, one corner per session. On the
+placed database without a tree it fails with "no clock tree is built: 3972 of
+3972 pins are reached from the pad with no clock buffer". On a trial clock
+tree that put the SRAMs on their own early tree it failed on skew (1.907 ns
+slow, 0.846 ns fast). On the first clock tree of the back-end flow it read
+2.254 ns insertion and 0.324 ns skew at the slow corner, and 1.021 ns and
+0.153 ns at the fast corner, with placement-estimated parasitics.
+
+3. Scan shift
+-------------
+
+``scripts/scan_shift.sh`` shifts at 40 ns with ``test_mode``, ``scan_en`` and
+``spi_cs_n`` high and checks each chain's latency against the order file,
+the balance, and every flop's bit after two random loads and an all-ones
+load. The loads put a 1 at the soft reset and capture enable flops (review
+finding R3). On a netlist of the first clock-tree database with its order
+file (chains of 1,051, 1,051, 1,050 and 1,050 flops) it passed 18 items in
+130 to 159 s. It failed on a netlist whose soft reset also cleared the core
+in test mode (about 2,100 of 3,155 bits wrong), on an order file with two
+flops swapped (position 500 of chain 2), on an order file one flop short
+(balance and latency), and on a netlist without chains.
+
+The kit's flop models switch Q with no delay, so behind a clock tree a chain
+loses bits in simulation. The script gives Q and Q_N 100 ps in a copy of the
+cell models that it writes into its run folder.
