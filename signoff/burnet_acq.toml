@@ -47,6 +47,16 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# the virus load: every bank correlating at full rate, streaming part only
+[power]
+workload = "test=workload"
+from_ns  = "stream_from_ns"
+to_ns    = "stream_to_ns"
+
+# ------------------------------------------------------------------
 # Memories
 # ------------------------------------------------------------------
 
