@@ -89,3 +89,72 @@ check-floorplan: $(BUILD)/5_dpl.odb
 
 cases:
 	python3 model/make_cases.py
+
+# ------------------------------------------------------------------
+# Scan chains, clock tree, routing and layout
+# ------------------------------------------------------------------
+
+.PHONY: chains cts route final chain-order
+
+chains:      $(BUILD)/6_chains.odb
+cts:         $(BUILD)/7_cts.odb
+route:       $(BUILD)/9_route.odb
+final:       $(BUILD)/final.gds
+chain-order: $(BUILD)/scan_chains.tsv
+
+$(BUILD)/6_chains.sha256: flow/scan_chains.tcl flow/config.tcl $(SDC) $(BUILD)/5_dpl.odb
+$(BUILD)/7_cts.sha256:    flow/cts.tcl flow/config.tcl $(SDC) $(BUILD)/6_chains.odb
+$(BUILD)/9_route.sha256:  flow/route.tcl flow/config.tcl $(SDC) $(BUILD)/7_cts.odb
+$(BUILD)/final.sha256:    flow/finish.tcl flow/stream_gds.py flow/fill_gds.py flow/config.tcl $(BUILD)/9_route.odb
+
+$(BUILD)/6_chains.odb: $(BUILD)/6_chains.sha256
+	$(OPENROAD) -log $(BUILD)/6_chains.log flow/scan_chains.tcl
+
+$(BUILD)/7_cts.odb: $(BUILD)/7_cts.sha256
+	$(OPENROAD) -log $(BUILD)/7_cts.log flow/cts.tcl
+
+# Global route (8_grt.odb) and detailed route share one session, so the
+# router keeps its guides.
+$(BUILD)/9_route.odb: $(BUILD)/9_route.sha256
+	$(OPENROAD) -log $(BUILD)/9_route.log flow/route.tcl
+
+$(BUILD)/final.gds: $(BUILD)/final.sha256
+	$(OPENROAD) -log $(BUILD)/10_final.log flow/finish.tcl
+
+# The chain order is traced from the database that wrote the GDS.
+$(BUILD)/scan_chains.tsv: flow/chain_order.tcl $(BUILD)/final.gds
+	$(OPENROAD) -log $(BUILD)/scan_chains.log flow/chain_order.tcl
+
+# ------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------
+
+.PHONY: four-state clock-tree scan-shift
+
+four-state: $(BUILD)/1_synth.v $(BUILD)/final.gds
+	scripts/four_state.sh
+	scripts/four_state.sh $(BUILD)/1_synth.v
+	scripts/four_state.sh $(BUILD)/final.v
+
+clock-tree: $(BUILD)/final.gds
+	CLOCK_TREE_DB=$(BUILD)/10_final.odb $(OPENROAD) scripts/clock_tree.tcl
+
+scan-shift: $(BUILD)/scan_chains.tsv
+	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.tsv
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# The command and the own checks all run, and the target fails if any
+# of them failed.
+.PHONY: signoff
+
+signoff: $(BUILD)/final.gds $(BUILD)/scan_chains.tsv
+	status=0; \
+	signoff run signoff/burnet_acq.toml || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) clock-tree || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
