@@ -27,13 +27,14 @@ set_dont_use $dont_use_cells
 
 # Metal2 and Metal3 keep back more capacity than the upper layers,
 # because the detailed router slows down on crowded lower layers. With
-# 0.65, 0.5 and 0.15 the global router was still removing overflow
-# after 30 rounds, while these values route without overflow in a minute.
+# 0.30 on Metal3 and 0.10 on Metal5 the repaired placement overflowed by
+# one track in 13 cells of the channel between the sample memories,
+# whose read buses run east-west on those two layers.
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2 0.40
-set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.10
+set_global_routing_layer_adjustment Metal5 0.05
 
 global_route \
   -congestion_iterations    50 \
