@@ -37,7 +37,6 @@ set_case_analysis 1 [get_pins -of_objects $bist_enable_flops -filter "lib_pin_na
 # ------------------------------------------------------------------
 
 source $constraints_dir/pads.sdc
-source /opt/signoff/sdc.tcl
 source $constraints_dir/front_end.sdc
 source $constraints_dir/spi.sdc
 source $constraints_dir/control.sdc

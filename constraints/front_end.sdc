@@ -6,7 +6,9 @@
 # Sample inputs
 # ------------------------------------------------------------------
 
-set front_end_clock [at_mean_arrival fe_clk]
+# Budgets count from the edge at the clock's pad, not from the mean
+# arrival at the registers, because every clock enters through a pad.
+set front_end_clock [list -clock fe_clk]
 set samples [get_ports {fe_i* fe_q*}]
 
 set_input_delay {*}$front_end_clock -max 220.0 $samples

@@ -29,9 +29,10 @@ set_case_analysis 1 [get_ports rst_n]
 # ------------------------------------------------------------------
 
 source $constraints_dir/pads.sdc
-source /opt/signoff/sdc.tcl
 
-set tester_clock [at_mean_arrival clk]
+# Budgets count from the edge at the clock's pad, not from the mean
+# arrival at the registers, because every clock enters through a pad.
+set tester_clock [list -clock clk]
 set tester_inputs [all_inputs -no_clocks]
 
 set_input_delay  {*}$tester_clock -max 10.0 $tester_inputs

@@ -6,7 +6,9 @@
 # Target pins
 # ------------------------------------------------------------------
 
-set spi_clock [at_mean_arrival spi_sck]
+# Budgets count from the edge at the clock's pad, not from the mean
+# arrival at the registers, because every clock enters through a pad.
+set spi_clock [list -clock spi_sck]
 
 # Mode 0. The host changes spi_mosi and spi_cs_n after falling spi_sck
 # and samples spi_miso on rising spi_sck.
