@@ -8,22 +8,29 @@ Runs
 Each row is one run of the flow, named so that the run records can cite
 it. Timing is in func mode with ideal clocks and parasitics estimated from
 placement: setup at the slow corner and hold at the fast corner, in ns.
-Overflow is the final overflow of global placement. Area is the design
+Overflow is the final overflow of global placement, or of global routing
+for the routed runs. Area is the design
 area that OpenROAD reports at the last stage reached (cells and macros, in
-um2). No run was routed, so none has a DRC count.
+um2). The DRC count is the detailed router's final marker count. Timing of the
+routed trial is sign-off's, with extracted parasitics, in func mode.
 
-==========  ====================================  ==========  ========  ============  ======  ========  ========  =========
-Run         Commit or state                       Stage       WNS       TNS           Hold    Overflow  DRC       Area
-==========  ====================================  ==========  ========  ============  ======  ========  ========  =========
-place-base  8c8bf34                               legal       -150.081  -208,998.2    -0.210  0.099     unrouted  1,533,758
-rsz-1       8c8bf34 and the repair stage          repair      +0.092    0.000         unread  0.099     unrouted  1,556,287
-rsz-2       rsz-1 and one tie cell per pin        legal       +0.071    0.000         -0.286  0.099     unrouted  1,584,456
-rsz-3       rsz-2 and BIST enables repaired       legal       +0.071    0.000         -0.286  0.099     unrouted  1,584,510
-rsz-4       rsz-3 with a setup margin of 0.3 ns   legal       +0.285    0.000         -0.286  0.099     unrouted  1,584,576
-rsz-5       rsz-3 with a setup margin of 0.5 ns   legal       +0.472    0.000         -0.286  0.099     unrouted  1,584,694
-rsz-6       rsz-5 and 5% filter region growth     legal       +0.430    0.000         -0.270  0.099     unrouted  1,585,056
-==========  ====================================  ==========  ========  ============  ======  ========  ========  =========
+===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
+Run          Commit or state                      Stage   WNS       TNS         Hold    Overflow  DRC       Area
+===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
+place-base   8c8bf34                              legal   -150.081  -208,998.2  -0.210  0.099     unrouted  1,533,758
+rsz-1        8c8bf34 and the repair stage         repair  +0.092    0.000       unread  0.099     unrouted  1,556,287
+rsz-2        rsz-1 and one tie cell per pin       legal   +0.071    0.000       -0.286  0.099     unrouted  1,584,456
+rsz-3        rsz-2 and BIST enables repaired      legal   +0.071    0.000       -0.286  0.099     unrouted  1,584,510
+rsz-4        rsz-3 with a setup margin of 0.3 ns  legal   +0.285    0.000       -0.286  0.099     unrouted  1,584,576
+rsz-5        rsz-3 with a setup margin of 0.5 ns  legal   +0.472    0.000       -0.286  0.099     unrouted  1,584,694
+rsz-6        rsz-5 and 5% filter region growth    legal   +0.430    0.000       -0.270  0.099     unrouted  1,585,056
+grt-1        8547f14 and the back-end stages      global  unread    unread      unread  13        unrouted  unread
+grt-2        grt-1, adjustments 0.20 and 0.05     global  -0.79     -18.72      -0.05   0         unrouted  unread
+route-trial  8c8bf34 and the back-end stages      routed  -10.896   -2,079      -0.086  0         0         1,625,400
+===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
 
 The runs are described in the records Placement repair stage (place-base
 and rsz-1), Tie cells (rsz-2), BIST enable net (rsz-3) and Setup margin
-and filter region headroom (rsz-4 to rsz-6).
+and filter region headroom (rsz-4 to rsz-6). Runs grt-1 and grt-2 are
+described in the comment of ``flow/route.tcl`` and route-trial in First
+routed trial.
