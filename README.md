@@ -14,9 +14,10 @@ and its core clock is 140 MHz at the slow corner.
 
 ![Placed chip, run rsz-6](runs/placed.png)
 
-The chip is placed and its placed timing meets the target. It is not routed
-and **not signed off**: clock tree, routing, GDS, power, IR drop and the full
-sign-off run are still to come.
+The chip is placed and its placed timing meets the target. A first routed
+trial (run route-trial) reached a filled GDS with a seal ring and no router
+markers, but the committed flow has not yet been run through routing to a
+sign-off run, and the chip is **not signed off**.
 
 ## Targets and results
 
@@ -35,12 +36,18 @@ measurement. Every figure names the run and the commit that produced it.
 | Hold WNS, func, fast, placed | met after the clock tree | -0.270 ns, ideal clocks | rsz-6, 346b5bd |
 | Matched filter density | at most 60% | 57.4% of 1,400 x 276 um | check-floorplan, 346b5bd |
 | Kept south-east corner | no cells or metal below TopMetal1 | met | check-floorplan, 346b5bd |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | not measured yet | none |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | 2.254 ns, 0.324 ns slow; 1.021 ns, 0.153 ns fast (estimate) | `scripts/clock_tree.tcl`, route-trial |
+| Router markers after detailed route | none | 0 | route-trial |
+| Antenna rule | no violation | 31 nets (open) | `signoff --only layout`, route-trial |
+| Routed setup WNS, func, slow | 0 | -10.896 ns (open, tie net) | `signoff --only timing`, route-trial |
 | Static IR drop at the virus load | 1.6% per rail | not measured yet | none |
-| DRC and LVS | clean | not run yet | none |
+| DRC and LVS | clean | not run to the end yet | none |
 
 Placed figures rest on parasitics estimated from placement and on the kit's
-SRAM Liberty, so they are estimates until extraction after routing.
+SRAM Liberty, so they are estimates until extraction after routing. Run
+route-trial routed a placement from before the repair stage and the bus-port
+fix (see `runs/first_routed_trial.rst`), so its routed figures describe the
+stages, not the committed flow.
 
 ## Open items
 
@@ -48,11 +55,15 @@ SRAM Liberty, so they are estimates until extraction after routing.
   in test mode or scan shift, in the unused port-B pass of single-port
   macros, on redundant carrier-phase logic, or on a synchronizer stage while
   capture is off (`tb/pending`).
-- Clock tree, routing, metal fill, seal ring, GDS, power at the virus load, IR
-  drop, DRC, LVS and the full `signoff run` are not done.
-- Scan chains are not stitched yet, and the scan shift simulation, the
-  four-state simulation and the clock insertion check are not part of the
-  build yet.
+- The committed flow has not been run from placement to GDS in one make run,
+  and no whole `signoff run` has been made. Open from the routed trial:
+  antenna violations on 31 nets, supply nets without feed points for the grid
+  and IR checks, the core reset's recovery at the slow corner, clock slew in
+  the front-end reset synchronizer, the falling-edge SPI flop's port skew in
+  shift, local metal density in 18 windows, and well shapes of the cells that
+  abut the kept corner.
+- Power at the virus load, IR drop, DRC, LVS, equivalence and the final
+  netlist's gate-level runs are not measured. RTL freeze is not declared.
 
 ## Tools
 
@@ -66,14 +77,17 @@ The test command is `bash .ci/run`. It installs what it uses, runs
 `signoff` on the lock, the design, the bench, coverage and the mutants, checks the
 reference model and that the committed cases are what the model writes, runs
 the flow through detailed placement, runs `signoff --early` on the placed
-database and holds the placement to the floorplan targets. It takes about six
-minutes.
+database, runs the four-state simulation on the RTL and the synthesized
+netlist, and holds the placement to the floorplan targets. It takes about
+eight minutes.
 
 | Command | Result |
 |---|---|
 | `make synth` | `build/burnet_acq/1_synth.v` and the cell counts |
 | `make dpl` | floorplan, scan replacement, power grid, placement, repair and `5_dpl_timing.txt` |
 | `make check-floorplan` | utilization, kept corner, pad sides, macro orientation and layers |
+| `make final` | scan chains, clock tree, routing, fill, seal ring and `final.gds` |
+| `make signoff` | the whole sign-off run and the own checks, with their verdicts |
 | `make cases` | regenerates `tests/cases/` from `model/make_cases.py` |
 | `python3 model/acq_model.py --self-test` | the reference model's own checks |
 
