@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/burnet_acq/1_synth.v"
-odb   = "build/burnet_acq/5_dpl.odb"
+odb   = "build/burnet_acq/10_final.odb"
 gds   = "build/burnet_acq/final.gds"
 
 # ------------------------------------------------------------------
