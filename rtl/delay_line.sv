@@ -18,8 +18,10 @@ module delay_line
 
   localparam int REMAINDER = 2048 - (SEGMENTS - 1) * TAPS;
 
-  logic [3:0] stage_i [TAPS-1];
-  logic [3:0] stage_q [TAPS-1];
+  // Packed, so that synthesis keeps one register per stage under the
+  // stage's own name instead of folding the first stages into a memory.
+  logic [TAPS-2:0][3:0] stage_i;
+  logic [TAPS-2:0][3:0] stage_q;
   logic [3:0] line_i  [TAPS];
   logic [3:0] line_q  [TAPS];
 

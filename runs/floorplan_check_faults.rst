@@ -48,8 +48,9 @@ other items            10 PASS, 1 OPEN   10 PASS, 1 OPEN
 exit status            0                 1
 =====================  ================  ================
 
-The open item is the utilization, 49.1% against 53% +/- 2, which stands
-in ``tb/pending`` until the outline is set at RTL freeze. The mirrored
+The open item was the utilization, 49.1% against 53% +/- 2, in the
+2,400 x 1,300 um core of that run. The core has since been sized for 53%,
+and the item passes. The mirrored
 macro keeps its lower-left corner, so ``macro_rows`` still passed and the
 orientation item alone caught it.
 

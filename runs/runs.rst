@@ -27,10 +27,11 @@ rsz-6        rsz-5 and 5% filter region growth    legal   +0.430    0.000       
 grt-1        8547f14 and the back-end stages      global  unread    unread      unread  13        unrouted  unread
 grt-2        grt-1, adjustments 0.20 and 0.05     global  -0.79     -18.72      -0.05   0         unrouted  unread
 route-trial  8c8bf34 and the back-end stages      routed  -10.896   -2,079      -0.086  0         0         1,625,400
+route-1      e5d31bb, route continued             routed  -8.899    -2,020      -0.065  0         0         1,654,680
 ===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
 
 The runs are described in the records Placement repair stage (place-base
 and rsz-1), Tie cells (rsz-2), BIST enable net (rsz-3) and Setup margin
 and filter region headroom (rsz-4 to rsz-6). Runs grt-1 and grt-2 are
-described in the comment of ``flow/route.tcl`` and route-trial in First
-routed trial.
+described in the comment of ``flow/route.tcl``, route-trial in First routed
+trial, and route-1 in First routed database of the committed flow.

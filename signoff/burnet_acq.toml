@@ -52,7 +52,7 @@ sdc  = ["constraints/shift.sdc"]
 
 # the virus load: every bank correlating at full rate, streaming part only
 [power]
-workload = "test=workload"
+workload = "test=workload +fe_period_ns=488.28125"
 from_ns  = "stream_from_ns"
 to_ns    = "stream_to_ns"
 

@@ -111,6 +111,7 @@ module burnet_acq_tb;
   logic [31:0] busy_status;
 
   real         fe_period_ns;
+  real         case_fe_period_ns;
   bit          fe_busy;
 
   logic [31:0] write_words [0:127];
@@ -681,7 +682,10 @@ module burnet_acq_tb;
     identify();
     if (sample_words == 0 || search_count == 0)
       return;
-    capture_snapshot(sample_words, FE_FAST_NS, name);
+    // the power run asks for the signed-off fe_clk period
+    if (!$value$plusargs("fe_period_ns=%f", case_fe_period_ns))
+      case_fe_period_ns = FE_FAST_NS;
+    capture_snapshot(sample_words, case_fe_period_ns, name);
     for (int block = 0; block < search_count; block++) begin
       run_search_block(block, block == 0, cycles, start_ns);
       if (name == "workload" && !figures_done && cycles > 0 && search_word(block, 1) == 32'h101) begin

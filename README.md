@@ -14,10 +14,12 @@ and its core clock is 140 MHz at the slow corner.
 
 ![Placed chip, run rsz-6](runs/placed.png)
 
-The chip is placed and its placed timing meets the target. A first routed
-trial (run route-trial) reached a filled GDS with a seal ring and no router
-markers, but the committed flow has not yet been run through routing to a
-sign-off run, and the chip is **not signed off**.
+The committed flow runs from RTL to a filled GDS with a seal ring (run
+route-1): the gate-level bench, equivalence, crossings, LVS, power and the
+project's own scan, clock and four-state checks pass on it. Routed timing,
+electrical rules, antennas, the grid's feed points, IR drop and local metal
+density are still open, and the chip is **not signed off**. No whole
+`signoff run` has been made yet; each group was run alone.
 
 ## Targets and results
 
@@ -36,34 +38,42 @@ measurement. Every figure names the run and the commit that produced it.
 | Hold WNS, func, fast, placed | met after the clock tree | -0.270 ns, ideal clocks | rsz-6, 346b5bd |
 | Matched filter density | at most 60% | 57.4% of 1,400 x 276 um | check-floorplan, 346b5bd |
 | Kept south-east corner | no cells or metal below TopMetal1 | met | check-floorplan, 346b5bd |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | 2.254 ns, 0.324 ns slow; 1.021 ns, 0.153 ns fast (estimate) | `scripts/clock_tree.tcl`, route-trial |
-| Router markers after detailed route | none | 0 | route-trial |
-| Antenna rule | no violation | 31 nets (open) | `signoff --only layout`, route-trial |
-| Routed setup WNS, func, slow | 0 | -10.896 ns (open, tie net) | `signoff --only timing`, route-trial |
-| Static IR drop at the virus load | 1.6% per rail | not measured yet | none |
-| DRC and LVS | clean | not run to the end yet | none |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | 2.254 ns, 0.317 ns slow; 1.033 ns, 0.163 ns fast (estimate) | `scripts/clock_tree.tcl`, route-1 |
+| Scan shift, four chains | balanced within one flop | 1,051, 1,051, 1,050, 1,050, pass | `scripts/scan_shift.sh`, route-1 |
+| Four-state after reset | no unknown control output | pass on RTL, synthesized and final netlists | `scripts/four_state.sh`, route-1 |
+| Gate-level bench | all runs pass | 24 of 24 | `signoff --only gatesim`, route-1 |
+| Equivalence, crossings | pass | pass, pass | `signoff --only logic`, route-1 |
+| Router markers, LVS | none, clean | 0, pass | route-1 |
+| Routed setup WNS, func, slow | 0 | -8.899 ns (open) | `signoff --only timing`, route-1 |
+| Routed hold WNS, func, fast | 0 | -0.065 ns (open) | `signoff --only timing`, route-1 |
+| Antenna rule | no violation | 52 nets (open) | `signoff --only layout`, route-1 |
+| Power at the virus load | measured | 93.8 mW, typical corner | `signoff --only power`, route-1 |
+| Static IR drop at the virus load | 1.6% per rail | cannot run yet (no feed points) | route-1 |
+| Metal density | kit's deck | 18 windows under 25% (open) | `signoff --only decks`, route-trial |
 
-Placed figures rest on parasitics estimated from placement and on the kit's
-SRAM Liberty, so they are estimates until extraction after routing. Run
-route-trial routed a placement from before the repair stage and the bus-port
-fix (see `runs/first_routed_trial.rst`), so its routed figures describe the
-stages, not the committed flow.
+Placed and clock figures rest on parasitics estimated from placement, and
+every timing figure on the kit's SRAM Liberty. Run route-1 is the committed
+flow of commit e5d31bb, with its detailed route continued in a second session
+(`runs/route_1.rst`); route-trial routed an older placement
+(`runs/first_routed_trial.rst`).
 
 ## Open items
 
+Every miss stands in `signoff/pending` with its figure and run. In short:
+
+- Routed timing: the flow has no repair after global routing, so routed nets
+  reach 9.6 ns of slew and setup misses by 8.9 ns at the slow corner on the
+  sample memories' read path; shift hold at the scan inputs, the SPI frame
+  recovery from `rst_n` and the falling-edge SPI flop in shift are also open.
+- Antennas on 52 nets, the supply nets' feed points for the grid and IR
+  checks, IR drop at the virus load, and local metal density in 18 windows.
 - Mutants: 24 of 30 are caught against a bar of 26. The six survivors act only
   in test mode or scan shift, in the unused port-B pass of single-port
   macros, on redundant carrier-phase logic, or on a synchronizer stage while
-  capture is off (`tb/pending`).
-- The committed flow has not been run from placement to GDS in one make run,
-  and no whole `signoff run` has been made. Open from the routed trial:
-  antenna violations on 31 nets, supply nets without feed points for the grid
-  and IR checks, the core reset's recovery at the slow corner, clock slew in
-  the front-end reset synchronizer, the falling-edge SPI flop's port skew in
-  shift, local metal density in 18 windows, and well shapes of the cells that
-  abut the kept corner.
-- Power at the virus load, IR drop, DRC, LVS, equivalence and the final
-  netlist's gate-level runs are not measured. RTL freeze is not declared.
+  capture is off.
+- The `rtl` check named 80 delay-line flops apart from the RTL; the array is
+  packed since then, which has not been through the flow.
+- RTL freeze is not declared.
 
 ## Tools
 
