@@ -12,7 +12,7 @@ code-phase peaks of each satellite over SPI. The chip is one flat level,
 `burnet_acq`, with a 52-pad ring, 12 SRAM macros and about 39,000 logic cells,
 and its core clock is 140 MHz at the slow corner.
 
-![Placed chip, run rsz-6](runs/placed.png)
+![Routed chip, run route-1](runs/routed.png)
 
 The committed flow runs from RTL to a filled GDS with a seal ring (run
 route-1): the gate-level bench, equivalence, crossings, LVS, power and the
