@@ -66,7 +66,12 @@ Table 2 lists each group's result on the final database.
    clocks                 fail, clock slew 274.6 ps at the front-end reset
                           synchronizer, port skew 1.275 ns in shift
    lvs                    pass, 24 of 24
-   drc                    running when this record was written
+   drc                    not finished at landing (the deck's extra part 0 was
+                          still running after 45 minutes); the finished parts
+                          front, back, wells and extra 1 to 5 held no marker,
+                          and the density deck 17 windows under 25% (Metal2 8,
+                          Metal5 6, Metal4 2, Metal1 1), read from their own
+                          reports
    =====================  ==========================================================
 
 The project's own checks on the same database all passed: the four-state

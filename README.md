@@ -49,7 +49,7 @@ measurement. Every figure names the run and the commit that produced it.
 | Antenna rule | no violation | 52 nets (open) | `signoff --only layout`, route-1 |
 | Power at the virus load | measured | 93.8 mW, typical corner | `signoff --only power`, route-1 |
 | Static IR drop at the virus load | 1.6% per rail | cannot run yet (no feed points) | route-1 |
-| Metal density | kit's deck | 18 windows under 25% (open) | `signoff --only decks`, route-trial |
+| DRC | clean | no marker in the finished rule parts; density 17 windows under 25% (open); not finished | `signoff --only decks`, route-1 |
 
 Placed and clock figures rest on parasitics estimated from placement, and
 every timing figure on the kit's SRAM Liberty. Run route-1 is the committed
@@ -66,7 +66,8 @@ Every miss stands in `signoff/pending` with its figure and run. In short:
   sample memories' read path; shift hold at the scan inputs, the SPI frame
   recovery from `rst_n` and the falling-edge SPI flop in shift are also open.
 - Antennas on 52 nets, the supply nets' feed points for the grid and IR
-  checks, IR drop at the virus load, and local metal density in 18 windows.
+  checks, IR drop at the virus load, and local metal density in 17 windows; the DRC
+  run of route-1 had not finished.
 - Mutants: 24 of 30 are caught against a bar of 26. The six survivors act only
   in test mode or scan shift, in the unused port-B pass of single-port
   macros, on redundant carrier-phase logic, or on a synchronizer stage while
