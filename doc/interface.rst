@@ -468,4 +468,6 @@ ends.
    =============  =====================================  =================================================
 
 While ``test_mode`` is 1 every reset comes from ``rst_n`` alone, and the
-functional ports are not in use.
+functional ports are not in use. The front end and the SPI target then run on
+``clk``, and the SPI frame reset is masked, so the first frame after
+``test_mode`` falls must follow a ``spi_cs_n`` high time of at least 50 ns.

@@ -46,6 +46,7 @@ module burnet_acq_tb;
   localparam real SPI_HALF_NS     = 25.0;
   localparam real FE_FAST_NS      = 40.0;
   localparam real FE_REAL_NS      = 488.28125;
+  localparam real SHIFT_NS        = 40.0;
   localparam int  SNAPSHOT_LIMIT  = 1024;
   localparam int  SEARCH_LIMIT    = 1 + 48 * 20;
 
@@ -158,9 +159,9 @@ module burnet_acq_tb;
     irq_rises     = irq_rises + 1;
   end
 
-  // scan_out is gated by test_mode, so it must stay low in every run
+  // scan_out is gated by test_mode, so it must stay low outside test mode
   always @(posedge clk) begin
-    if (outputs_watched && scan_out !== 4'b0000)
+    if (outputs_watched && test_mode === 1'b0 && scan_out !== 4'b0000)
       fail($sformatf("scan_out is %b with test_mode low", scan_out));
   end
 
@@ -324,6 +325,25 @@ module burnet_acq_tb;
     fe_stream(16 * first_word, 16 * words);
     fe_filler(4);
     fe_busy      = 1'b0;
+  endtask
+
+  // Test mode for a number of rising clk edges at the shift period. It
+  // starts and ends with clk low, so the clock muxes switch without an
+  // edge of their own. The SPI frame state runs on clk in test mode, and
+  // only spi_cs_n high after test mode clears it, so the next frame waits.
+  task automatic test_mode_edges(input int edges);
+    real func_ns;
+    func_ns = clk_period_ns;
+    @(negedge clk);
+    clk_period_ns = SHIFT_NS;
+    #(1.0);
+    test_mode = 1'b1;
+    repeat (edges) @(posedge clk);
+    @(negedge clk);
+    clk_period_ns = func_ns;
+    #(1.0);
+    test_mode = 1'b0;
+    #(spi_gap_ns);
   endtask
 
   // ================================================================
@@ -1280,6 +1300,26 @@ module burnet_acq_tb;
     check_word("CAPTURE_LAST_WORD after a chip reset in mid-capture", read_words[5], 32'h3FF);
     check_word("SNAPSHOT_WORDS after a chip reset in mid-capture", read_words[6], 32'h0);
     check_word("SEARCH_WINDOW after a chip reset", read_words[7], 32'h0);
+
+    // front end on clk in test mode
+    reg_write(REG_CAPTURE_LAST_WORD, 32'd1);
+    reg_write(REG_INT_ENABLE, CAPTURE_DONE);
+    reg_write(REG_CONTROL, CAPTURE_ENABLE);
+    #(200.0);
+    fe_period_ns = FE_FAST_NS;
+    fe_filler(2);
+    test_mode_edges(31);
+    spi_read_burst(REG_STATUS, 4);
+    check_word("STATUS after 31 samples in test mode", read_words[0], CAPTURE_BUSY);
+    check_word("SNAPSHOT_WORDS after 31 samples in test mode", read_words[3], 32'd1);
+    check_irq(1'b0, "second word not complete in test mode");
+    test_mode_edges(1);
+    wait_irq(100, "CAPTURE_DONE after 32 samples in test mode", seen);
+    spi_read_burst(REG_STATUS, 4);
+    check_word("STATUS after 32 samples in test mode", read_words[0], CAPTURE_DONE);
+    check_word("SNAPSHOT_WORDS after 32 samples in test mode", read_words[3], 32'd2);
+    reg_write(REG_STATUS, CAPTURE_DONE);
+    check_irq(1'b0, "CAPTURE_DONE of the test-mode capture cleared");
   endtask
 
   // ================================================================

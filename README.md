@@ -37,7 +37,7 @@ on the RTL of c2b9ff2; its sign-off figures come from the whole run.
 | Logic cells (buffers and ties aside) | about 30,000, at most 60,000 | 38,463 | route-3, sign-off `size` |
 | One-pass cycles, 48 taps | at most 13,584 | 13,554 | bench `test=workload`, c2b9ff2 |
 | Bench runs | all pass | 12 of 12 (17 items) | route-3 sign-off `bench` |
-| Mutants caught | 85% of all, 70% of control | 80% (24 of 30, open), 95% (19 of 20) | `signoff --only mutants`, c2b9ff2 |
+| Mutants caught | 85% of all, 70% of control | 83% (25 of 30, open), 95% (19 of 20) | `signoff --only mutants`, RTL c2b9ff2 |
 | Coverage, lines and branches | 90% each | pass (3 of 3 items) | route-3 sign-off `coverage` |
 | Starting utilization | 53% | 53.2% (scan database), 55.4% placed | check-floorplan, place-rc4 |
 | Core and die at freeze | rectangle at 53% | core 2,400 x 1,209.6 um, die 3,140.16 x 1,950.48 um | place-rc4, c2b9ff2 |
@@ -81,10 +81,11 @@ Every miss stands in `signoff/pending` with its figure and run. In short:
 - LVS finds one short in the GDS, between nets `_23285_` and `_23289_` at
   pins B and C of one `sg13g2_nor3_1`; the database has none, and the
   joining shape has not been found.
-- Mutants: 80% against 85%. The six survivors act only in test mode or
-  scan shift, in the unused port-B pass of single-port macros, on
-  redundant carrier-phase logic, or on a synchronizer stage while capture
-  is off.
+- Mutants: 83% against 85%. None of the five survivors changes a pin in
+  any legal use. They sit on the bank clock gate's scan enable, in the
+  unused port B pass of single-port macros, on carrier-phase logic that a
+  load or jump always overrides, and on a synchronizer stage whose input
+  is held low whenever it is reset (`signoff/pending`).
 - The whole run was made from a second checkout, where the lock check had
   nothing to compare (N/A); CI runs the lock check. No run was made with
   `--record`, so the `record` check fails.
