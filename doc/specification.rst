@@ -712,7 +712,7 @@ south-west corner. Table 15 gives the rows.
                    coherent 1, noncoherent 1                                   south
    South           noncoherent 2, coherent 2,            340 to 477            MX, pins face
                    coherent 3, noncoherent 3                                   north
-   Sample, upper   sample 0, sample 1                    181 to 300            R0, pins face
+   Sample, upper   sample 0, sample 1                    211 to 330            R0, pins face
                                                                                south
    Sample, lower   sample 2, sample 3                    0 to 119              MX, pins face
                                                                                north
@@ -731,8 +731,8 @@ Table 16 derives the vertical and horizontal margins from these rows.
    Middle band height                    595.7 um    1,072.63 - (340 + 136.97)
    Accumulator bands                     2 x 100 um  at each row's pins
    Left for the matched filter           395.7 um    595.7 - 200
-   Sample read register channel          62 um       181 - 118.78
-   Sample block to south row             40 um       340 - 299.78
+   Sample read register channel          92 um       211 - 118.78
+   Sample block to south row             10 um       340 - 329.78, halo only
    Row width, north                      2,239 um    2 x 416.64 + 2 x 702.83
    Gaps, south row                       40, 80, 40  40 um minimum, 80 um for the replay
                                          um          output
@@ -746,8 +746,18 @@ Table 16 derives the vertical and horizontal margins from these rows.
 Each bank's accumulate, square and noncoherent logic lies in the 100 um band at
 its row's pins. The replay output rises into the middle band through the 80 um
 gap between coherent 2 and coherent 3. Gaps between macros in a row are at
-least 40 um, with a placement halo, and the channels are sized to hold the
-delay cells that the SRAM inputs need for hold.
+least 40 um, with a 10 um placement halo on each macro. A row piece narrower
+than 30 um between two halos gets no cells, because it can fall between two
+TopMetal1 straps of one net (Section 13). The delay cells that the SRAM inputs
+need for hold are therefore placed in the bands at the rows' pins and in the
+80 um gap.
+
+The read registers of all four sample memories lie in the channel between the
+two sample rows, which also carries both rows' pin escapes. At 62 um this
+channel ran out of horizontal tracks in run route-3, and the router took nets
+of the sample store around the lower memories, one of them 2,716 um long for an
+876 um span. The channel is therefore 92 um, and the upper sample row sits
+within one halo of the south row.
 
 12.3  Matched filter region
 ---------------------------
@@ -802,7 +812,9 @@ in its commit.
 
 A core ring on TopMetal1 and TopMetal2 joins the 12 core supply pads. TopMetal1
 straps run north to south and TopMetal2 straps east to west over the whole
-core, with via stacks down to the Metal1 rails. Metal5 straps cross the SRAMs'
+core, with via stacks down to the Metal1 rails. The TopMetal1 straps are 3 um
+wide, with one strap of each net every 30 um, so no rail runs more than 15 um to
+its feed. The TopMetal2 straps are 5 um wide, with one of each net every 60 um. Metal5 straps cross the SRAMs'
 Metal4 supply pins and are added over the matched filter where the drop needs
 them. Those straps take Metal4 and Metal5 tracks that the trees and the
 accumulator buses also need, so their pitch is set from the congestion map and

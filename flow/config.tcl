@@ -145,9 +145,28 @@ set filter_patterns   {*u_tap_bank* *u_delay_line*}
 # the tester's earliest arrival of the shift mode (0 ns after the clock
 # pad's edge) in place of the functional mode's hold exception. No setup
 # path starts at scan_en, which has no input delay here.
+#
+# In shift the front-end samples fe_i and fe_q reach the fe_capture
+# registers' D pins from the tester 0 ns after the clock pad's edge,
+# while those registers are clocked from clk through the fe_clk test
+# mux, 2 to 3 ns later at the slow corner. The flow's view clocks them
+# by fe_clk, whose tree from its own pad is shorter than that by the
+# clk tree's top levels (0.7 ns at slow, run route-3). Their earliest
+# arrival is therefore set 2 ns ahead of the fe_clk edge here, so that
+# hold repair puts the delay that shift needs on the pad's core side.
+# Run route-3 missed shift hold there by 2.276 ns at slow and 1.024 ns
+# at fast. Setup keeps the functional 220 ns input delay and loses at
+# most the added delay out of 268 ns of slack.
+#
+# The SPI inputs spi_mosi and spi_cs_n reach the spi_sck registers in
+# the same way (0.945 ns short at fast in route-3). Their functional
+# arrival follows the falling edge, so an earliest arrival 2 ns ahead of
+# the rising edge is added beside it, for hold only.
 proc time_scan_paths {} {
   unset_case_analysis [get_ports scan_en]
   set scan_inputs [get_ports {scan_in[*]}]
   unset_path_exceptions -hold -from $scan_inputs
   set_input_delay -clock clk -min 0.0 $scan_inputs
+  set_input_delay -clock fe_clk -min -2.0 [get_ports {fe_i[*] fe_q[*]}]
+  set_input_delay -clock spi_sck -min -2.0 -add_delay [get_ports {spi_mosi spi_cs_n}]
 }

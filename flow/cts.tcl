@@ -259,7 +259,7 @@ time_scan_paths
 estimate_parasitics -placement
 report_clock_latency -clocks clk -scenes slow
 
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 

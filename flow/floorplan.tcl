@@ -206,7 +206,13 @@ set macro_inst(power)    [macros_by_index $block $power_master]
 # Core-relative lower-left corners. Banks 0 and 1 use the north row,
 # banks 2 and 3 the south row, and every row faces its pins to the
 # middle band. Coherent 2 and 3 leave 80 um between them for the
-# replay path, and the sample block is centred under that gap.
+# replay path, and the sample block is centred under that gap. The two
+# sample rows face their pins into one channel, which holds the read
+# registers and both rows' pin escapes: at 62 um (run route-3) its
+# horizontal tracks ran out and the detailed router took nets of the
+# sample store round the lower memories (2,716 um of wire for an 876 um
+# span, at 709 fF). The upper samples therefore sit 30 um higher, which
+# leaves 92 um for that channel and only the halo to the south row.
 set macro_plan {
   power     0      0.00   north    R0
   coherent  0    456.96   north    R0
@@ -216,8 +222,8 @@ set macro_plan {
   coherent  2    456.96   340.00   MX
   coherent  3   1239.84   340.00   MX
   power     3   1983.36   340.00   MX
-  sample    0    395.04   181.00   R0
-  sample    1   1219.68   181.00   R0
+  sample    0    395.04   211.00   R0
+  sample    1   1219.68   211.00   R0
   sample    2    395.04     0.00   MX
   sample    3   1219.68     0.00   MX
 }
@@ -310,6 +316,26 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites $spacing
   }
 }
+
+# ------------------------------------------------------------------
+# Slivers
+# ------------------------------------------------------------------
+
+# A piece of row narrower than 30 um, in a gap between two macros'
+# halos, can lie between the TopMetal1 straps of one net, which run
+# every 30 um, so its rail of that net would hang free. The grid
+# builder cannot mend that (PDN-0179 in the 40 um gaps of the south
+# row, once the upper samples moved up and the rows below those gaps
+# went). Such pieces get no cells.
+set sliver_width [expr {round(30.0 * $dbu)}]
+set slivers 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] dx] < $sliver_width} {
+    odb::dbRow_destroy $row
+    incr slivers
+  }
+}
+utl::info FLW 13 "$slivers row pieces narrower than 30 um removed"
 
 # ------------------------------------------------------------------
 # Report and checkpoint

@@ -41,7 +41,15 @@ add_pdn_ring -grid core_grid \
   -connect_to_pads
 
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0  -pitch 60.0 -offset 20.0 -extend_to_core_ring
+# TopMetal1 straps of each net every 30 um, so that no Metal1 rail runs
+# more than 15 um to its feed. At every 60 um (run route-3) the rails'
+# drop put VSS at 2.06% and VDD at 1.71% against 1.6%, worst in the
+# 40 um channel between the sample block and the south row. The straps
+# are 3 um wide, so that their via stacks block half as much again of
+# Metal2 to Metal5 as the 4 um straps at twice the pitch did. At 2 um
+# no TopVia1 fitted where they cross the memories' Metal5 straps
+# (PDN-0110), which left the memories' Metal4 pins unfed (PSM-0038).
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.0  -pitch 30.0 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 5.0  -pitch 60.0 -offset 20.0 -extend_to_core_ring
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}

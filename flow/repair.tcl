@@ -47,7 +47,7 @@ report_tns -digits 3
 # here for the repair.
 set_max_fanout 8 [current_design]
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3

@@ -61,7 +61,7 @@ time_scan_paths
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators -format end
 
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/8_grt_congestion_design.rpt
@@ -73,6 +73,21 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/8_grt_congestion_timing.rpt
 estimate_parasitics -global_routing
+
+# The timing round's moves reroute some nets, which can break slew or
+# capacitance again where they no longer fit their old tracks (run
+# route-3 ended with 77 pins over the slew limit at sign-off). Those
+# are repaired once more on the last incremental route.
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+utl::info FLW 51 "after the timing round: $slew_misses slew and $cap_misses capacitance misses"
+if {$slew_misses + $cap_misses > 0} {
+  repair_design -slew_margin 20 -cap_margin 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/8_grt_congestion_final.rpt
+  estimate_parasitics -global_routing
+}
 
 report_worst_slack -max
 report_tns -max

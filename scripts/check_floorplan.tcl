@@ -488,7 +488,7 @@ item macro_rows {
     switch $row {
       north        { set good [expr {[$box yMax] == [$core yMax]}] }
       south        { set good [expr {abs($low - $south_row_y) < 1.0}] }
-      sample_upper { set good [expr {$low >= 181.0 - 0.5 && $high <= 300.0 + 0.5}] }
+      sample_upper { set good [expr {$low >= 211.0 - 0.5 && $high <= 330.0 + 0.5}] }
       sample_lower { set good [expr {$low >= 0.0 && $high <= 119.0 + 0.5}] }
     }
     if {!$good} {
@@ -498,7 +498,7 @@ item macro_rows {
   if {[llength $wrong] > 0} {
     error "FAIL [join $wrong {, }]"
   }
-  format "north flush with the top, south at %.0f, samples at 181 and 0" $south_row_y
+  format "north flush with the top, south at %.0f, samples at 211 and 0" $south_row_y
 }
 
 item macro_order {
