@@ -94,11 +94,12 @@ cases:
 # Scan chains, clock tree, routing and layout
 # ------------------------------------------------------------------
 
-.PHONY: chains cts route eco final chain-order
+.PHONY: chains cts route edges eco final chain-order
 
 chains:      $(BUILD)/6_chains.odb
 cts:         $(BUILD)/7_cts.odb
 route:       $(BUILD)/9_route.odb
+edges:       $(BUILD)/9_edges.odb
 eco:         $(BUILD)/9_eco.odb
 final:       $(BUILD)/final.gds
 chain-order: $(BUILD)/scan_chains.tsv
@@ -107,7 +108,8 @@ $(BUILD)/6_chains.sha256: flow/scan_chains.tcl flow/config.tcl $(SDC) $(BUILD)/5
 $(BUILD)/7_cts.sha256:    flow/cts.tcl flow/repair_lib.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/6_chains.odb
 $(BUILD)/9_route.sha256:  flow/route.tcl flow/repair_lib.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/7_cts.odb
 $(BUILD)/9_eco.sha256:    flow/eco.tcl flow/repair_lib.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_route.odb
-$(BUILD)/final.sha256:    flow/finish.tcl flow/stream_gds.py flow/fill_gds.py flow/config.tcl $(BUILD)/9_route.odb
+$(BUILD)/9_edges.sha256:  flow/macro_edges.tcl flow/config.tcl $(BUILD)/9_route.odb
+$(BUILD)/final.sha256:    flow/finish.tcl flow/stream_gds.py flow/fill_gds.py flow/config.tcl $(BUILD)/9_edges.odb
 
 $(BUILD)/6_chains.odb: $(BUILD)/6_chains.sha256
 	$(OPENROAD) -log $(BUILD)/6_chains.log flow/scan_chains.tcl
@@ -119,6 +121,11 @@ $(BUILD)/7_cts.odb: $(BUILD)/7_cts.sha256
 # router keeps its guides.
 $(BUILD)/9_route.odb: $(BUILD)/9_route.sha256
 	$(OPENROAD) -log $(BUILD)/9_route.log flow/route.tcl
+
+# Rows, rails and cells cleared from the macros' halos on the routed
+# database, with the moved cells' nets routed again.
+$(BUILD)/9_edges.odb: $(BUILD)/9_edges.sha256
+	$(OPENROAD) -log $(BUILD)/9_edges.log flow/macro_edges.tcl
 
 # The timing ECO on the routed database, from its own extraction. It is
 # run on its own and not yet in the chain to the GDS (runs/route_2_3.rst).

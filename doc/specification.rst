@@ -598,8 +598,11 @@ shift, ``scan_en`` is left free so that shift and capture are both timed at
 The ring has 22 signal pads, six VDD and six VSS core pads and nine IOVDD and
 nine IOVSS pads, 52 in all. Every output uses ``sg13g2_IOPadOut16mA`` (or
 ``sg13g2_IOPadTriOut16mA`` for ``spi_miso``), because the 4 mA pad's tables end
-at 10 pF and the board loads each output with at least 10 pF. Table 12 gives
-the pads of each side.
+at 10 pF and the board loads each output with at least 10 pF. The tables of
+``sg13g2_IOPadOut16mA`` reach 15 pF. Every tri-state pad of the kit, the 16 mA
+and 30 mA ones included, is characterized only to 10 pF, and the pad's own
+0.24 pF comes on top of the board's 10 pF, so the ``spi_miso`` pad works
+2.4% beyond its tables. Table 12 gives the pads of each side.
 
 .. table:: Table 12  Pads by side
 
@@ -752,6 +755,12 @@ TopMetal1 straps of one net (Section 13). The delay cells that the SRAM inputs
 need for hold are therefore placed in the bands at the rows' pins and in the
 80 um gap.
 
+The row cutter leaves three rows inside the halo of sample memory 0 at its
+north-east corner, the first of them 0.92 um into the memory. After routing,
+a stage of its own cuts every Metal1 rail back to 0.18 um outside the macros
+and moves the cells in a macro's halo out of it, with their nets routed
+again.
+
 The read registers of all four sample memories lie in the channel between the
 two sample rows, which also carries both rows' pin escapes. At 62 um this
 channel ran out of horizontal tracks in run route-3, and the router took nets
@@ -771,12 +780,13 @@ accumulator bands.
 
 At 48 taps the placement flow finds 0.219 mm² of filter cells after scan
 replacement, including one tie cell per tied pin. Repair, the clock tree and
-hold repair add cells inside the region, so it is sized for 12% more than that
+hold repair add cells inside the region, so it is sized for 16% more than that
 area: with wires estimated as extracted, placement repair alone added 3.5%,
-and at 5% room legalization found no site for one cell (run place-rc3). This
-makes it 78 rows tall, 1,400 x 295 um (0.413 mm²), and it leaves about 100 um
-of the 395.7 um band free. After placement repair in run place-rc4 the region
-is 54.6% full.
+and legalization found no site for one cell at 5% room (run place-rc3) and,
+with repair to 20% slew and capacitance margins, at 12% room (route-5). This
+makes it 81 rows tall, 1,400 x 306 um (0.428 mm²), and it leaves about 90 um
+of the 395.7 um band free. After placement repair in run route-5 the region
+is 53.1% full.
 
 The delay line runs from east to west, and each tap column holds its delay
 stage and the four banks' sign multipliers. Each bank's tree reduces toward its
