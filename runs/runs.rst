@@ -35,6 +35,11 @@ place-rc4    place-rc3, filter region 12% room    legal   -0.272    -0.537      
 route-2      place-rc4 and the back-end stages    global  -0.88     -10.45      -1.08   187       unrouted  1,678,759
 route-3      route-2 and port nets kept           routed  -3.346    -21.21      +0.027  0         0         1,688,191
 route-4      route-3 repair with a slew target    global  -0.91     -54.24      -0.27   allowed   unrouted  unread
+route-5      2da8417, 92 um sample channel        routed  -0.444    -6.36       +0.002  0         0         1,691,302
+route-6      route-5 and a shift hold stage       global  unread    unread      unread  0         unrouted  unread
+route-7      route-6 with rows cut in floorplan   legal   unread    unread      unread  unread    unrouted  unread
+route-8      route-6 without chain removal        global  -1.99     -16.00      +0.04   0         unrouted  unread
+route-9      route-5 and the macro edges stage    routed  -0.893    -7.75       +0.002  0         0         1,691,319
 ===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
 
 Rows place-rc1 onwards use wire estimates that follow extraction
@@ -46,9 +51,15 @@ antenna repair. Route-3's are sign-off's, with extracted parasitics, in
 func mode (setup at slow, hold at fast). Overflow of the place-rc runs
 was not read.
 
+Route-5 and route-9 are sign-off's figures, like route-3's. Route-6
+stopped in setup repair after global routing, route-7 in legalization and
+route-8 was stopped after its last global route; route-8's columns are the
+flow's own there.
+
 The runs are described in the records Placement repair stage (place-base
 and rsz-1), Tie cells (rsz-2), BIST enable net (rsz-3) and Setup margin
 and filter region headroom (rsz-4 to rsz-6). Runs grt-1 and grt-2 are
 described in the comment of ``flow/route.tcl``, route-trial in First routed
 trial, route-1 in First routed database of the committed flow, and
-route-2 and route-3 in Routing with repair after global routing.
+route-2 and route-3 in Routing with repair after global routing, and
+route-5 to route-9 in Second whole sign-off pass.
