@@ -94,12 +94,13 @@ cases:
 # Scan chains, clock tree, routing and layout
 # ------------------------------------------------------------------
 
-.PHONY: chains cts route edges eco final chain-order
+.PHONY: chains cts route edges eco-func eco final chain-order
 
 chains:      $(BUILD)/6_chains.odb
 cts:         $(BUILD)/7_cts.odb
 route:       $(BUILD)/9_route.odb
 edges:       $(BUILD)/9_edges.odb
+eco-func:    $(BUILD)/9_eco_func.odb
 eco:         $(BUILD)/9_eco.odb
 final:       $(BUILD)/final.gds
 chain-order: $(BUILD)/scan_chains.tsv
@@ -107,9 +108,10 @@ chain-order: $(BUILD)/scan_chains.tsv
 $(BUILD)/6_chains.sha256: flow/scan_chains.tcl flow/config.tcl $(SDC) $(BUILD)/5_dpl.odb
 $(BUILD)/7_cts.sha256:    flow/cts.tcl flow/repair_lib.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/6_chains.odb
 $(BUILD)/9_route.sha256:  flow/route.tcl flow/repair_lib.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/7_cts.odb
-$(BUILD)/9_eco.sha256:    flow/eco.tcl flow/repair_lib.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_route.odb
 $(BUILD)/9_edges.sha256:  flow/macro_edges.tcl flow/config.tcl $(BUILD)/9_route.odb
-$(BUILD)/final.sha256:    flow/finish.tcl flow/stream_gds.py flow/fill_gds.py flow/config.tcl $(BUILD)/9_edges.odb
+$(BUILD)/9_eco_func.sha256: flow/eco_func.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_edges.odb
+$(BUILD)/9_eco.sha256:    flow/eco_shift.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_func.odb
+$(BUILD)/final.sha256:    flow/finish.tcl flow/stream_gds.py flow/fill_gds.py flow/config.tcl $(BUILD)/9_eco.odb
 
 $(BUILD)/6_chains.odb: $(BUILD)/6_chains.sha256
 	$(OPENROAD) -log $(BUILD)/6_chains.log flow/scan_chains.tcl
@@ -127,10 +129,13 @@ $(BUILD)/9_route.odb: $(BUILD)/9_route.sha256
 $(BUILD)/9_edges.odb: $(BUILD)/9_edges.sha256
 	$(OPENROAD) -log $(BUILD)/9_edges.log flow/macro_edges.tcl
 
-# The timing ECO on the routed database, from its own extraction. It is
-# run on its own and not yet in the chain to the GDS (runs/route_2_3.rst).
+# The timing ECO on the routed database, from its own extraction:
+# functional setup by sizing, then shift-mode hold by delay cells.
+$(BUILD)/9_eco_func.odb: $(BUILD)/9_eco_func.sha256
+	$(OPENROAD) -log $(BUILD)/9_eco_func.log flow/eco_func.tcl
+
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.sha256
-	$(OPENROAD) -log $(BUILD)/9_eco.log flow/eco.tcl
+	$(OPENROAD) -log $(BUILD)/9_eco_shift.log flow/eco_shift.tcl
 
 $(BUILD)/final.gds: $(BUILD)/final.sha256
 	$(OPENROAD) -log $(BUILD)/10_final.log flow/finish.tcl

@@ -873,6 +873,12 @@ because the collars take the fall of the BIST enable one edge late.
 spread away from the matched filter to relieve the drop, because that spends
 insertion delay.
 
+The ``spi_miso`` register is the only register clocked on a falling edge. Its
+clock inverter takes the ``spi_sck`` tree two levels above the leaves, so
+that the falling edge, which leaves the clock pads later than the rising
+one, still reaches it within the port skew limit of its port registers (the
+functional ECO stage, ``flow/eco_func.tcl``).
+
 
 15  Test
 ========
@@ -902,6 +908,16 @@ pads and the chains, so shift cycle k presents chain position k at
 ``scan_out``. The scan ports stand in the RTL with ``scan_out`` tied low and
 ``scan_in`` unread until scan insertion stitches them. ``scan_out`` is gated by
 ``test_mode``.
+
+In shift the tester drives ``scan_en`` and the scan inputs 0 ns after the
+clock pad's edge, while the clock reaches the registers 1 to 3.5 ns later, and
+the ``fe_clk`` and ``spi_sck`` registers join ``clk`` through their test
+clock muxes. Hold in shift is therefore met on the routed database by delay
+cells (the shift ECO stage, ``flow/eco_shift.tcl``): ``sg13g2_dlygate4sd3_1``
+cells between the ``scan_en`` pad and its whole buffer tree, which is held low
+in func and bist, and one such cell in front of each chain link or capture pin
+that misses hold in shift, where the pin keeps at least 1.5 ns of functional
+setup slack and 2 ns in shift.
 
 A shift simulation of the final netlist pushes a pattern through every chain.
 Its patterns place a 1 at the SOFT_RESET and CAPTURE_ENABLE flops while

@@ -1,0 +1,177 @@
+# ------------------------------------------------------------------
+# eco_func.tcl    Functional ECO on the routed database
+# ------------------------------------------------------------------
+#
+# Repair after global routing works on estimated wires, and each
+# incremental route after it gave part of the slack back (run route-5:
+# +0.001 ns at repair, -0.444 ns after the last incremental route). This
+# session extracts the routed database with the kit's RC rules, at the
+# scale that sign-off gives each corner, and repairs on those parasitics
+# with moves that keep the wiring: cells are sized, not buffered, so
+# that only the nets on a resized cell's pins are routed again.
+#
+# 9_edges.odb -> 9_eco_func.odb, and 9_eco_func_slack.tsv, the setup
+# slack of each register data pin in the functional view, which the
+# shift-mode session reads before it puts delay on a pin.
+
+source flow/config.tcl
+source flow/pad_nets.tcl
+source flow/eco_lib.tcl
+set_thread_count $thread_count
+
+eco_load $build_dir/9_edges.odb $sdc_files
+set block [ord::get_db_block]
+
+eco_extract $build_dir/9_edges.odb 9_eco_func_before
+eco_report "functional view before the ECO"
+
+set before [eco_begin]
+
+# ------------------------------------------------------------------
+# clk sinks
+# ------------------------------------------------------------------
+
+# The spread of clk's sinks at the slow corner is logged before and
+# after the ECO. A trial that moved the latest leaf buffers up their
+# branches closed it to 0.76 ns on estimated wires and left it at
+# 0.89 ns once routed (run route-10 trial, runs/route_10.rst), so the
+# tree is not edited here.
+proc clk_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    foreach clock [get_property $pin clocks] {
+      if {[get_name $clock] eq "clk"} {
+        lappend sinks [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+        break
+      }
+    }
+  }
+  return [lsort -real -index 0 $sinks]
+}
+
+proc report_clock_sinks {title} {
+  set sinks [clk_sinks]
+  utl::info FLW 106 "$title: clk sinks at the slow corner from [format %.3f [lindex $sinks 0 0]] to [format %.3f [lindex $sinks end 0]] ns"
+  set miso [get_pins {u_core.u_spi_target.miso_bit$_DFF_NN0_/CLK}]
+  utl::info FLW 107 "$title: spi_miso register clock at [format %.3f [get_property $miso arrival_max_rise]] ns"
+}
+
+report_clock_sinks "before the ECO"
+
+# ------------------------------------------------------------------
+# spi_miso register's clock
+# ------------------------------------------------------------------
+
+# The spi_miso register is the only falling-edge register. Its clock
+# inverter hung on a leaf of the spi_sck tree, so its clock came 1.32 ns
+# after the mean of the spi_sck port registers at the slow corner in
+# func, and 1.248 ns after the mean of clk's in shift, against 1.2 (port
+# skew, run route-9): the leaf's falling edge plus the inverter. The
+# inverter moves two levels up its own branch, which takes out two
+# buffer stages. Its data arrives half a period before the falling edge
+# and its output goes to the pad, so setup and hold only gain.
+set miso_clock [[$block findInst {u_core.u_spi_target.miso_bit$_DFF_NN0_}] findITerm CLK]
+set miso_inverter [[[$miso_clock getNet] getFirstOutput] getInst]
+if {![string match sg13g2_inv_* [[$miso_inverter getMaster] getName]]} {
+  utl::error FLW 103 "spi_miso register's clock is not driven by an inverter"
+}
+set clock_input [$miso_inverter findITerm A]
+set clock_net [$clock_input getNet]
+for {set level 1} {$level <= 2} {incr level} {
+  set driver [[$clock_net getFirstOutput] getInst]
+  if {![string match clkbuf_* [$driver getName]]} {
+    utl::error FLW 104 "spi_sck branch above [$clock_net getName] is not a tree buffer"
+  }
+  set clock_net [[$driver findITerm A] getNet]
+}
+utl::info FLW 105 "spi_miso clock inverter [$miso_inverter getName]: [[$clock_input getNet] getName] -> [$clock_net getName]"
+$clock_input disconnect
+$clock_input connect $clock_net
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# A driver over its capacitance limit gets the next drive strength of
+# its cell. repair_design is not used: it counts the antenna diodes
+# into the fanout limit, which sign-off leaves out, and in a trial it
+# buffered such a net with an sg13g2_buf_1 whose routed load then cost
+# 0.78 ns (run route-10 trial).
+proc upsize_capacitance_violators {stage} {
+  set report $::build_dir/${stage}_capacitance.txt
+  report_check_types -max_capacitance -violators > $report
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set upsized 0
+  foreach line $lines {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set inst [get_cells [string map {[ \\[ ] \\]} $name]]
+    set master [get_property $inst ref_name]
+    if {[string match sg13g2_IOPad* $master]} {
+      continue
+    }
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+      continue
+    }
+    set bigger ""
+    foreach size {2 4 8 16} {
+      if {$size > $drive && [llength [get_lib_cells -quiet */${family}_$size]] > 0} {
+        set bigger ${family}_$size
+        break
+      }
+    }
+    if {$bigger eq ""} {
+      utl::warn FLW 117 "$name ($master) is over its capacitance limit and has no larger drive"
+      continue
+    }
+    utl::info FLW 118 "$name: $master -> $bigger for its capacitance"
+    replace_cell $inst $bigger
+    incr upsized
+  }
+  return $upsized
+}
+
+# Round 1: capacitance, setup by sizing and pin swaps only, then hold
+# with the setup slack kept. The hold buffers' nets carry no extracted
+# parasitics until they are routed.
+upsize_capacitance_violators 9_eco_func_1
+repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+eco_report "functional view after round 1's repair, before routing"
+eco_finish $before 9_eco_func_1
+write_db $build_dir/9_eco_func_1.odb
+
+# Round 2: the routed round 1 extracted again, and sized once more,
+# now with the hold buffers' wires known.
+eco_extract $build_dir/9_eco_func_1.odb 9_eco_func_1
+eco_report "functional view after round 1, routed"
+set before [eco_begin]
+upsize_capacitance_violators 9_eco_func_2
+repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.05 -repair_tns 100
+eco_report "functional view after round 2's repair, before routing"
+
+# ------------------------------------------------------------------
+# Functional slack of the register data pins
+# ------------------------------------------------------------------
+
+set channel [open $build_dir/9_eco_func_slack.tsv w]
+puts $channel "# pin\tsetup slack (ns), functional view, worst corner; eco_func.tcl writes it"
+foreach pin [get_pins -hierarchical */D] {
+  puts $channel "[get_full_name $pin]\t[get_property $pin slack_max]"
+}
+foreach pin [get_pins -hierarchical */SCD] {
+  puts $channel "[get_full_name $pin]\t[get_property $pin slack_max]"
+}
+close $channel
+
+eco_finish $before 9_eco_func_2
+
+report_design_area
+write_db $build_dir/9_eco_func.odb
+
+eco_extract $build_dir/9_eco_func.odb 9_eco_func_after
+eco_report "functional view after the ECO"
+report_clock_sinks "routed result"

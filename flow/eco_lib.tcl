@@ -1,0 +1,167 @@
+# ------------------------------------------------------------------
+# eco_lib.tcl    Shared steps of the ECO sessions on the routed database
+# ------------------------------------------------------------------
+
+# Reads the corners' views, the database and one mode's constraints.
+proc eco_load {db sdc_list} {
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach lib $::liberty_files($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $db
+  set ::clock_tree_built 1
+  foreach sdc $sdc_list {
+    read_sdc $sdc
+  }
+  set_flow_rc
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layers -clock $::signal_layers
+  keep_pad_nets
+}
+
+# Parasitics of a database from flow/eco_extract.tcl in a session of
+# its own, read here for each corner.
+proc eco_extract {db stage} {
+  set ::env(ECO_DB) $db
+  set ::env(ECO_STAGE) $stage
+  exec openroad -no_init -no_splash -threads $::thread_count -exit \
+    -log $::build_dir/${stage}_extract.log flow/eco_extract.tcl >@ stdout 2>@ stderr
+  foreach corner $::corners {
+    read_spef -corner $corner $::build_dir/${stage}_$corner.spef
+  }
+}
+
+proc eco_report {title} {
+  utl::info FLW 100 "$title"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Each cell's master, place and pin nets, so that the nets whose pins
+# change or move can be found after an edit.
+proc eco_snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $state
+}
+
+# The nets of every cell that was added, removed, resized, moved or
+# connected anew between two snapshots.
+proc eco_changed_nets {before after} {
+  set changed [dict create]
+  dict for {name entry} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $entry} {
+      continue
+    }
+    foreach net [lindex $entry 3] {
+      dict set changed $net 1
+    }
+    if {[dict exists $before $name]} {
+      foreach net [lindex [dict get $before $name] 3] {
+        dict set changed $net 1
+      }
+    }
+  }
+  dict for {name entry} $before {
+    if {![dict exists $after $name]} {
+      foreach net [lindex $entry 3] {
+        dict set changed $net 1
+      }
+    }
+  }
+  set names {}
+  dict for {name unused} $changed {
+    if {$name ne ""} {
+      lappend names $name
+    }
+  }
+  return [lsort $names]
+}
+
+# Opens the edit: fillers out, every placed cell locked, the global
+# router in incremental mode. Returns the snapshot before the edit.
+proc eco_begin {} {
+  set_global_routing_layer_adjustment Metal2 0.40
+  set_global_routing_layer_adjustment Metal3 0.20
+  set_global_routing_layer_adjustment Metal4 0.10
+  set_global_routing_layer_adjustment Metal5 0.05
+  remove_fillers
+  set ::eco_locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::eco_locked $inst
+    }
+  }
+  global_route -start_incremental
+  return [eco_snapshot]
+}
+
+# Closes the edit: new and resized cells are legalized with the others
+# locked, the changed nets lose their wires and are routed again, then
+# antenna repair, fill and detailed routing.
+proc eco_finish {before stage} {
+  set block [ord::get_db_block]
+  # A resized cell keeps its LOCKED status; it is freed so that the
+  # legalizer can take it off a neighbour.
+  foreach inst $::eco_locked {
+    set entry [dict get $before [$inst getName]]
+    if {[[$inst getMaster] getName] ne [lindex $entry 0]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  set nets [eco_changed_nets $before [eco_snapshot]]
+  set rerouted 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  utl::info FLW 101 "$stage: $rerouted nets to route again"
+  global_route -end_incremental -congestion_report_file $::build_dir/${stage}_congestion.rpt
+
+  set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $::build_dir/${stage}_drc.rpt -verbose 1
+
+  for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $::build_dir/${stage}_antenna.rpt]
+    utl::info FLW 102 "$stage antenna round $round: $violations nets over the ratio"
+    if {$violations == 0} {
+      break
+    }
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $::build_dir/${stage}_drc.rpt -verbose 1
+  }
+  check_antennas -report_file $::build_dir/${stage}_antenna.rpt
+}

@@ -112,11 +112,11 @@ placement to the floorplan targets. It takes about eight minutes.
 | `make synth` | `build/burnet_acq/1_synth.v` and the cell counts |
 | `make dpl` | floorplan, scan replacement, power grid, placement, repair and `5_dpl_timing.txt` |
 | `make check-floorplan` | utilization, kept corner, pad sides, macro orientation and layers |
-| `make final` | scan chains, clock tree, routing, the macro edges stage, fill, seal ring and `final.gds` |
+| `make final` | scan chains, clock tree, routing, the macro edges stage, the functional and shift ECO stages, fill, seal ring and `final.gds` |
 | `make chain-order` | `scan_chains.tsv`, each chain's order from `scan_out`, from the final database |
 | `make views` | hand-off views: LEF, SDC, SPEF and Liberty for the slow and fast corners |
 | `make picture` | `final.png`, the routed chip (copied to `runs/routed.png`) |
-| `make eco` | the timing ECO on the routed database (not yet in the chain) |
+| `make eco-func`, `make eco` | the two ECO stages on the routed database: functional setup and capacitance by sizing, then shift hold by delay cells |
 | `make signoff` | the whole sign-off run, the IR statement and the own checks, with their verdicts |
 | `make cases` | regenerates `tests/cases/` from `model/make_cases.py` |
 | `python3 model/acq_model.py --self-test` | the reference model's own checks |
