@@ -92,48 +92,6 @@ $clock_input connect $clock_net
 # Repair
 # ------------------------------------------------------------------
 
-# A driver over its capacitance limit gets the next drive strength of
-# its cell. repair_design is not used: it counts the antenna diodes
-# into the fanout limit, which sign-off leaves out, and in a trial it
-# buffered such a net with an sg13g2_buf_1 whose routed load then cost
-# 0.78 ns (run route-10 trial).
-proc upsize_capacitance_violators {stage} {
-  set report $::build_dir/${stage}_capacitance.txt
-  report_check_types -max_capacitance -violators > $report
-  set channel [open $report]
-  set lines [split [read $channel] \n]
-  close $channel
-  set upsized 0
-  foreach line $lines {
-    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
-      continue
-    }
-    set inst [get_cells [string map {[ \\[ ] \\]} $name]]
-    set master [get_property $inst ref_name]
-    if {[string match sg13g2_IOPad* $master]} {
-      continue
-    }
-    if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
-      continue
-    }
-    set bigger ""
-    foreach size {2 4 8 16} {
-      if {$size > $drive && [llength [get_lib_cells -quiet */${family}_$size]] > 0} {
-        set bigger ${family}_$size
-        break
-      }
-    }
-    if {$bigger eq ""} {
-      utl::warn FLW 117 "$name ($master) is over its capacitance limit and has no larger drive"
-      continue
-    }
-    utl::info FLW 118 "$name: $master -> $bigger for its capacitance"
-    replace_cell $inst $bigger
-    incr upsized
-  }
-  return $upsized
-}
-
 # Round 1: capacitance, setup by sizing and pin swaps only, then hold
 # with the setup slack kept. The hold buffers' nets carry no extracted
 # parasitics until they are routed.

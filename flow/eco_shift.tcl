@@ -139,6 +139,11 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 utl::info FLW 114 "$scan_en_cells delay cells on scan_en, $mended at single pins"
 
+# Nets that are constant in func and bist, such as scan_en's tree, meet
+# their capacitance limit only here (run route-10 trial: a scan_en
+# fanout buffer at 314 fF against 300 at slow).
+upsize_capacitance_violators 9_eco_shift
+
 eco_report "shift view after the delay cells, before routing"
 
 eco_finish $before 9_eco_shift
