@@ -803,7 +803,7 @@ TopMetal1 and TopMetal2 may cross it.
 
 
 12.5  RTL freeze
----------------
+----------------
 
 The RTL is frozen at commit c2b9ff2, the last RTL change, which registers the
 peak sort's inputs beside each bank (section 4.7). At freeze the outline is:
@@ -998,11 +998,11 @@ is made.
    Matched filter cell area             0.219 mm², set              placement at RTL freeze
    Chain lengths                        1,094, 1,094, 1,093 and     scan insertion, route-3
                                         1,093 flops, measured
-   Virus power                          97.19 mW, measured          workload run, routed
-                                                                    parasitics
-   Static IR drop                       24.8 mV (VSS), measured,    IR analysis of the routed
-                                                                    database
-   Clock insertion delay                2.987 ns slow, 1.381 ns     clock tree run, route-3
+   Virus power                          97.29 mW, measured          workload run, routed
+                                                                    parasitics (route-10)
+   Static IR drop                       18.7 mV (VDD), measured     IR analysis of the routed
+                                                                    database (route-10)
+   Clock insertion delay                3.144 ns slow, 1.477 ns     clock tree check, route-10
                                         fast, measured
    BIST cycles                          about 10,240                BIST run
    ===================================  ==========================  ==========================

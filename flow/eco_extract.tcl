@@ -2,10 +2,11 @@
 # eco_extract.tcl    Parasitics of a routed database, in a session apart
 # ------------------------------------------------------------------
 
-# Extraction reorders the database's wires, and the detailed router
-# then reads some of them as non-orthogonal (DRT-1010 on a routed
-# database of run route-9). The ECO sessions therefore take their
-# parasitics from this session, which writes SPEF and no database.
+# After extraction in the same session, the detailed router read a
+# routed wire as non-orthogonal and stopped (DRT-1010, route-10 trial on
+# route-9's database), while the database read fresh routed past it.
+# The ECO sessions therefore take their parasitics from this session,
+# which writes SPEF and no database.
 # ECO_DB is the database, ECO_STAGE the files' prefix.
 
 source flow/config.tcl

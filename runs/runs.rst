@@ -40,6 +40,7 @@ route-6      route-5 and a shift hold stage       global  unread    unread      
 route-7      route-6 with rows cut in floorplan   legal   unread    unread      unread  unread    unrouted  unread
 route-8      route-6 without chain removal        global  -1.99     -16.00      +0.04   0         unrouted  unread
 route-9      route-5 and the macro edges stage    routed  -0.893    -7.75       +0.002  0         0         1,691,319
+route-10     route-9 and the ECO stages           routed  +0.137    0           +0.031  0         0         1,695,071
 ===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
 
 Rows place-rc1 onwards use wire estimates that follow extraction
@@ -51,7 +52,7 @@ antenna repair. Route-3's are sign-off's, with extracted parasitics, in
 func mode (setup at slow, hold at fast). Overflow of the place-rc runs
 was not read.
 
-Route-5 and route-9 are sign-off's figures, like route-3's. Route-6
+Route-5, route-9 and route-10 are sign-off's figures, like route-3's. Route-6
 stopped in setup repair after global routing, route-7 in legalization and
 route-8 was stopped after its last global route; route-8's columns are the
 flow's own there.
@@ -61,5 +62,6 @@ and rsz-1), Tie cells (rsz-2), BIST enable net (rsz-3) and Setup margin
 and filter region headroom (rsz-4 to rsz-6). Runs grt-1 and grt-2 are
 described in the comment of ``flow/route.tcl``, route-trial in First routed
 trial, route-1 in First routed database of the committed flow, and
-route-2 and route-3 in Routing with repair after global routing, and
-route-5 to route-9 in Second whole sign-off pass.
+route-2 and route-3 in Routing with repair after global routing,
+route-5 to route-9 in Second whole sign-off pass, and route-10 in ECO
+stages on the routed database.
