@@ -151,10 +151,14 @@ proc eco_begin {} {
   return [eco_snapshot]
 }
 
+# Rounds of diode repair before a pin over the antenna ratio gets a
+# buffer beside it.
+set eco_diode_rounds 2
+
 # Closes the edit: new and resized cells are legalized with the others
 # locked, the changed nets lose their wires and are routed again, then
 # antenna repair, fill and detailed routing.
-proc eco_finish {before stage} {
+proc eco_finish {before stage {antenna_buffers 1}} {
   set block [ord::get_db_block]
   # A resized cell keeps its LOCKED status; it is freed so that the
   # legalizer can take it off a neighbour.
@@ -193,10 +197,10 @@ proc eco_finish {before stage} {
   global_connect
   detailed_route -output_drc $::build_dir/${stage}_drc.rpt -verbose 1
 
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {1} {incr round} {
     set violations [check_antennas -report_file $::build_dir/${stage}_antenna.rpt]
     utl::info FLW 102 "$stage antenna round $round: $violations nets over the ratio"
-    if {$violations == 0} {
+    if {$violations == 0 || $round > $::eco_diode_rounds} {
       break
     }
     remove_fillers
@@ -205,5 +209,52 @@ proc eco_finish {before stage} {
     global_connect
     detailed_route -output_drc $::build_dir/${stage}_drc.rpt -verbose 1
   }
-  check_antennas -report_file $::build_dir/${stage}_antenna.rpt
+  if {$violations == 0} {
+    return
+  }
+
+  # Diodes are placed on the global route, and the detailed route can
+  # join them to the net above the piece of wire that breaks the ratio
+  # (route-12: a 340 um Metal3 piece into an sg13g2_sdfrbpq_1 D pin
+  # kept its ratio of 340.6 through three rounds with diodes beside the
+  # pin). A pin that still breaks the ratio gets an sg13g2_buf_8 beside
+  # it, whose input has 3.2 times the gate area of a flop's D pin, so
+  # the long wire ends on a larger gate and the pin on a short net.
+  set pins [eco_antenna_pins $::build_dir/${stage}_antenna.rpt]
+  if {!$antenna_buffers || [llength $pins] == 0} {
+    utl::warn FLW 103 "$stage: $violations nets stay over the antenna ratio"
+    return
+  }
+  set again [eco_begin]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach name $pins {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_antenna_buffer_*]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_antenna_buffer_$index -net_name eco_antenna_net_$index
+    utl::info FLW 104 "$stage: buffer beside $name for its antenna ratio"
+    incr count
+  }
+  eco_finish $again ${stage}_antenna 0
+}
+
+# Pins that break an antenna ratio in a check_antennas report
+proc eco_antenna_pins {report} {
+  set channel [open $report]
+  set pins {}
+  set pin ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      lappend pins [string map {\\ {}} $pin]
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
 }

@@ -39,6 +39,36 @@ foreach path [find_timing_paths -path_delay max -slack_max 0.05 -group_path_coun
   }
 }
 
+# A routed net over its slew limit gets the same buffer beside its
+# driver, in every mode where sign-off times it. Route-12 ended with an
+# sg13g2_nand3_1 in sample memory 0's collar driving 314 um of wire at
+# 3.54 ns against its 2.51 ns limit at slow. Pads, whose board side is
+# judged against the macro pin limits, and clock nets are left out.
+set report $build_dir/9_eco_setup_slew.txt
+report_check_types -max_slew -violators > $report
+set channel [open $report]
+set slew_pins 0
+foreach line [split [read $channel] \n] {
+  if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  incr slew_pins
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  set net [get_nets -of_objects $pin]
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    continue
+  }
+  foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {[string match sg13g2_IOPad* $master]} {
+      continue
+    }
+    dict set drivers [get_full_name $driver] [sta::sta_to_db_pin $driver]
+  }
+}
+close $channel
+utl::info FLW 112 "$slew_pins pins over their slew limit"
+
 set before [eco_begin]
 set count 0
 dict for {name iterm} $drivers {
