@@ -349,9 +349,9 @@ that the released views come from.
    Scan chain order            ``../scan_chains.tsv``          ``make final``          route-12
    ==========================  ==============================  ======================  ===================
 
-The SPEF files are extracted with the flow's rules and scaled by 1.12 at the
-slow corner, 1.00 at the typical corner and 0.88 at the fast one, as sign-off
-scales its own extraction. The Liberty models time the func mode and leave
+The SPEF files are extracted with the flow's rules, with the capacitance
+scaled by 1.12 at the slow corner, 1.00 at the typical corner and 0.88 at the
+fast one and the resistance unscaled, as sign-off scales its own extraction. The Liberty models time the func mode and leave
 out the 5% timing derates of the chip's constraints, so a top level that
 uses them must add about 0.6 ns of margin at the ports at the slow corner or
 time the chip flat (record Hand-off views).

@@ -107,9 +107,12 @@ array set via_rc {
   TopVia2 0.22e-3
 }
 
-# Sign-off scales the extracted parasitics by 1.12 at the slow corner
-# and by 0.88 at the fast one, and so do the estimates. The typical
-# corner keeps the nominal extraction.
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner
+# and by 0.88 at the fast one (the C_UNIT of its SPEF files) and keeps
+# the resistance. The estimates here, and the ECO stages' extraction,
+# scale resistance as well, which reads setup at the slow corner about
+# 0.13 ns worse than sign-off (route-12) and is kept as margin. The
+# typical corner keeps the nominal extraction.
 array set rc_scale {
   slow 1.12
   typ  1.00

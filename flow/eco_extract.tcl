@@ -17,7 +17,8 @@ set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patter
 define_process_corner -ext_model_index 0 nominal
 
 # The kit's pattern rules at nominal process, scaled by 1.12 for the
-# slow corner and by 0.88 for the fast one, as sign-off scales them.
+# slow corner and by 0.88 for the fast one. Sign-off scales only the
+# capacitance; scaling the resistance too is kept as setup margin.
 foreach corner $corners {
   set scale $rc_scale($corner)
   extract_parasitics -ext_model_file $rules

@@ -24,13 +24,14 @@ read_db $build_dir/10_final.odb
 # Parasitics
 # ------------------------------------------------------------------
 
-# The kit's pattern rules at nominal process, scaled for the corner as
-# the ECO sessions and sign-off scale them
+# The kit's pattern rules at nominal process, with the capacitance scaled
+# for the corner as sign-off scales it (the C_UNIT of its SPEF files:
+# 1.12 slow, 1.00 typical, 0.88 fast) and the resistance kept
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set scale $rc_scale($corner)
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rules
-adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
 write_spef $views_dir/${design}_$corner.spef
 read_spef $views_dir/${design}_$corner.spef
 

@@ -123,6 +123,8 @@ whole sign-off run. Table 3 gives the results.
 The clock tree check now also runs at the typical corner, and reads the SPEF
 of every corner from the last whole sign-off run. It failed on route-10's
 SPEF folder, which holds no typical file (``parasitics_typ``: the file is
-missing). The SPEF files that sign-off writes for its three corners are the
-same file, so this check, like sign-off's timing, reads unscaled wires at
-the slow and fast corners.
+missing). The SPEF files that sign-off writes for its three corners hold
+the same extracted values under a different capacitance unit (``C_UNIT``
+1.12 pF at slow, 1 at typical, 0.88 at fast), so this check, like
+sign-off's timing, reads the capacitance scaled for the corner and the
+resistance unscaled.
