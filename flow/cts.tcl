@@ -50,6 +50,127 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------
+# Regional roots
+# ------------------------------------------------------------------
+
+# The builder's tree over registers spread across the core zigzags
+# between its branch points. In route-12 the free registers' single tree
+# reached its west leaves 0.99 ns after its east ones, and a leaf of
+# bank 2 hung 760 um from its branch point. The registers of the free
+# tree and of each bank are therefore split into regions of neighbours
+# (k-means on their places), each with a root buffer at its centre. The
+# builder then makes one compact tree per region and a short tree from
+# the pad or the bank's clock gate to the region roots, and the regions
+# are balanced against each other at their roots below.
+set free_region_count 8
+set bank_region_count 3
+
+# k-means on register places, started from points spread in x.
+# points: list of {item x y}. Returns the centres and the members.
+proc region_split {points count} {
+  set sorted [lsort -real -index 1 $points]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    set index [expr {int(($k + 0.5) * [llength $sorted] / $count)}]
+    lassign [lindex $sorted $index] unused x y
+    lappend centres [list $x $y]
+  }
+  for {set iteration 0} {$iteration < 100} {incr iteration} {
+    set members [lrepeat $count {}]
+    foreach point $points {
+      lassign $point item x y
+      set best 0
+      set best_distance -1
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
+    }
+    set moved {}
+    for {set k 0} {$k < $count} {incr k} {
+      set group [lindex $members $k]
+      if {[llength $group] == 0} {
+        lappend moved [lindex $centres $k]
+        continue
+      }
+      set sx 0.0
+      set sy 0.0
+      foreach point $group {
+        set sx [expr {$sx + [lindex $point 1]}]
+        set sy [expr {$sy + [lindex $point 2]}]
+      }
+      lappend moved [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+    if {$moved eq $centres} {
+      break
+    }
+    set centres $moved
+  }
+  return [list $centres $members]
+}
+
+# Moves the register clock pins of a net onto region roots. Returns the
+# region root buffers.
+proc make_regions {net_name count label} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set source [$block findNet $net_name]
+  if {$source eq "NULL"} {
+    utl::error FLW 35 "no clock net $net_name"
+  }
+  set points {}
+  foreach iterm [$source getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+      lassign [$inst getLocation] x y
+      lappend points [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  lassign [region_split $points $count] centres members
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set roots {}
+  for {set k 0} {$k < $count} {incr k} {
+    set group [lindex $members $k]
+    if {[llength $group] == 0} {
+      continue
+    }
+    lassign [lindex $centres $k] cx cy
+    set buffer [odb::dbInst_create $block $master clkbuf_region_${label}_$k]
+    set net    [odb::dbNet_create $block clk_region_${label}_$k]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {int($cx * $dbu)}] [expr {int($cy * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend roots $buffer
+    utl::info FLW 34 [format "region %s %d: %d registers around (%.0f, %.0f) um" \
+      $label $k [llength $group] $cx $cy]
+  }
+  return $roots
+}
+
+set region_roots [make_regions clk_core $free_region_count free]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    regsub {^.*g_bank\\?\[(\d+)\\?\].*$} [$inst getName] {bank\1} label
+    lappend region_roots {*}[make_regions [$gated getName] $bank_region_count $label]
+  }
+}
+global_connect
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
 
@@ -220,11 +341,144 @@ dict for {master entries} $groups {
   }
 }
 
-# The tree builder gives the free registers a tree straight from the pad
-# and the banks a tree below their clock gates, which ends about 0.2 ns
-# later. The free tree is delayed at its root to match.
-set free_root [[[$block findNet clk_core_regs] getFirstOutput] getInst]
-delay_branch free $free_root $free_pins $gated_pins
+# Region balance on the global route. The placement estimate is off by
+# a different amount in each tree (0.01 to 0.48 ns against route-10's
+# sign-off SPEF), while the global route with the route stage's layers
+# is off by a near constant (record runs/clock_tree.rst). Each region's
+# median arrival at the slow corner is read on a global route, and every
+# region gets buffers at its root until it comes within half a buffer's
+# delay of the latest region: two rounds, each on a new global route. A
+# third round pads early register groups at their drivers, and a fourth
+# global route reports the result.
+proc region_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match clkbuf_region_* [$inst getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc median_arrival {pins} {
+  set values {}
+  foreach pin $pins {
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc delay_root {root count} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set name   [$root getName]
+  for {set index 0} {$index < $count} {incr index} {
+    set number 0
+    while {[$block findInst ${name}_delay_$number] ne "NULL"} {
+      incr number
+    }
+    set input  [$root findITerm A]
+    set source [$input getNet]
+    set delay  [odb::dbInst_create $block $master ${name}_delay_$number]
+    set net    [odb::dbNet_create $block ${name}_delay_net_$number]
+    $net setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $source
+    [$delay findITerm X] connect $net
+    $input connect $net
+    $delay setLocation {*}[$root getLocation]
+    $delay setPlacementStatus PLACED
+  }
+}
+
+set region_pins [dict create]
+foreach pin [concat $free_pins $gated_pins] {
+  set root [region_of $pin]
+  if {$root ne "NULL"} {
+    dict lappend region_pins [$root getName] $pin
+  }
+}
+
+set stage_delay 0.105
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment Metal2 0.40
+set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.05
+
+# Register clock pins grouped by the cell that drives them
+proc pins_by_driver {pins} {
+  set groups [dict create]
+  foreach pin $pins {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    dict lappend groups [[$driver getInst] getName] $pin
+  }
+  return $groups
+}
+
+# The global routes here serve only to read arrivals, so a few
+# overflowing cells in the unrepaired placement are allowed.
+detailed_placement
+set all_pins [concat $free_pins $gated_pins]
+for {set round 1} {$round <= 4} {incr round} {
+  global_route -congestion_iterations 50 -allow_congestion
+  estimate_parasitics -global_routing
+  set medians [dict create]
+  dict for {name pins} $region_pins {
+    dict set medians $name [median_arrival $pins]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $medians]]
+  set low    [tcl::mathfunc::min {*}[dict values $medians]]
+  set arrivals [lsort -real [lmap pin $all_pins {get_property $pin arrival_max_rise}]]
+  utl::info FLW 36 [format "tree round %d: region medians %.3f to %.3f ns, clock pins %.3f to %.3f ns (median %.3f) on the global route" \
+    $round $low $target [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
+  if {$round <= 2} {
+    # Regions against the latest region
+    dict for {name median} $medians {
+      set count [expr {int(($target - $median) / $stage_delay + 0.5)}]
+      utl::info FLW 37 [format "%s: median %.3f ns, %d buffers" $name $median $count]
+      if {$count > 0} {
+        delay_root [$block findInst $name] $count
+      }
+    }
+  } elseif {$round == 3} {
+    # The builder hangs some registers on a branch one level above the
+    # leaves, about one buffer early. Each driver's registers whose
+    # median arrives more than 0.08 ns before all pins' median get a
+    # buffer of their own in front of them.
+    set overall [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set early [dict create]
+    dict for {driver pins} [pins_by_driver $all_pins] {
+      dict set early $driver [list [median_arrival $pins] $pins]
+    }
+    # The resizer edits only with the placement estimate loaded.
+    estimate_parasitics -placement
+    set padded 0
+    dict for {driver entry} $early {
+      lassign $entry median pins
+      set count [expr {int(($overall - $median) / $stage_delay + 0.5)}]
+      if {$overall - $median < 0.08 || $count < 1} {
+        continue
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+          -buffer_name clkbuf_leaf_delay_$padded -net_name clk_leaf_delay_$padded
+        # The net takes a number after the name given, so it is found
+        # from the registers' pins.
+        [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+        incr padded
+      }
+    }
+    utl::info FLW 38 "$padded buffers in front of early register groups"
+  } else {
+    break
+  }
+  detailed_placement
+}
+estimate_parasitics -placement
 
 # In test mode the fe_clk and spi_sck trees hang on clk behind their
 # muxes, beside the clock gates, and end about 0.6 ns before the rest.
