@@ -88,6 +88,8 @@ utl::info FLW 105 "spi_miso clock inverter [$miso_inverter getName]: [[$clock_in
 $clock_input disconnect
 $clock_input connect $clock_net
 
+eco_trim_clock_power
+
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------

@@ -84,6 +84,81 @@ proc upsize_capacitance_violators {stage} {
   return $upsized
 }
 
+# Clock power. The regional clock tree of route-13 raised the virus
+# power from 97.0 to 102.7 mW and the VDD drop to 1.639% against 1.6
+# (route-13's routed database, sign-off's power and ir checks). Its
+# extra tree buffers stay, and the tree's power is trimmed where timing
+# keeps the most margin:
+# - the builder's dummy loads (clkload*), which only add capacitance to
+#   early leaves, are removed;
+# - a leaf sg13g2_buf_16 whose net spans less than 100 um (half
+#   perimeter of its pins) becomes an sg13g2_buf_8;
+# - the regions' delay chains become sg13g2_buf_2 and the early groups'
+#   buffers sg13g2_buf_4.
+# Skew on route-13's routed database read 0.315 ns at the slow corner
+# before the trim (own check, limit 0.6), which leaves room for the
+# slower leaves and chains.
+proc eco_trim_clock_power {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkload* [$inst getName]]} {
+      continue
+    }
+    set drives 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set drives 1
+      }
+    }
+    if {$drives} {
+      continue
+    }
+    delete_instance [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+    incr removed
+  }
+  set leaves 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set leaf 1
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      lassign [$other getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isInputSignal] && ![string match sg13g2_sdf* [[$other getMaster] getName]]} {
+        set leaf 0
+      }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$leaf && $span < 100} {
+      replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] sg13g2_buf_8
+      incr leaves
+    }
+  }
+  set chains 0
+  foreach cell [get_cells -quiet clkbuf_region_*_delay_*] {
+    replace_cell $cell sg13g2_buf_2
+    incr chains
+  }
+  set pads 0
+  foreach cell [get_cells -quiet clkbuf_leaf_delay_*] {
+    replace_cell $cell sg13g2_buf_4
+    incr pads
+  }
+  utl::info FLW 119 "clock power: $removed dummy loads removed, $leaves leaves to sg13g2_buf_8, $chains chain buffers to sg13g2_buf_2, $pads group buffers to sg13g2_buf_4"
+}
+
 # Each cell's master, place and pin nets, so that the nets whose pins
 # change or move can be found after an edit.
 proc eco_snapshot {} {
