@@ -101,7 +101,7 @@ proc upsize_capacitance_violators {stage} {
 proc eco_trim_clock_power {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
-  set removed 0
+  set dummies [dict create]
   foreach inst [$block getInsts] {
     if {![string match clkload* [$inst getName]]} {
       continue
@@ -112,10 +112,23 @@ proc eco_trim_clock_power {} {
         set drives 1
       }
     }
-    if {$drives} {
-      continue
+    if {!$drives} {
+      dict set dummies $inst [$inst getName]
     }
-    delete_instance [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+  }
+  # The edit's list of locked cells must not keep a removed one.
+  if {[info exists ::eco_locked]} {
+    set kept {}
+    foreach inst $::eco_locked {
+      if {![dict exists $dummies $inst]} {
+        lappend kept $inst
+      }
+    }
+    set ::eco_locked $kept
+  }
+  set removed 0
+  dict for {inst name} $dummies {
+    delete_instance [get_cells [string map {[ \\[ ] \\]} $name]]
     incr removed
   }
   set leaves 0
