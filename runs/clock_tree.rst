@@ -143,7 +143,70 @@ the slow corner, which points to a trunk of the flow's own as the next step.
 The first figure is the insertion delay from the pad. Skew stays open at the
 slow and typical corners (limit 0.6 ns) and stands in ``signoff/pending``.
 
-5. Not tried
+5. Regional trees (cts-4 to cts-8)
+----------------------------------
+
+The builder's tree over registers that lie all over the core has two
+faults that the arrivals of cts-1 show pin by pin. Its branch points are
+the centres of sink sets, so a branch of the free tree ran from the core
+centre west, 320 um south, back north, south again and north to its leaf
+(15 buffers, 1.5 mm of wire for a leaf 600 um away), and single stages
+with 300 um of wire and two loads took up to 0.41 ns. And it hangs some
+register groups on a branch one level above the leaves, about one buffer
+early. Trials cts-4 to cts-8 start from route-12's ``6_chains.odb``
+(SHA-256 9efe4c03...) with clock nets on Metal4 and Metal5, and are read
+on a global route with the route stage's layer settings, at the slow
+corner, over the clk register pins of the func mode (4,160 pins).
+
+cts-4
+   The free registers split into 4 regions by k-means on their places,
+   each with an ``sg13g2_buf_16`` root at its centre; the builder makes a
+   tree per region and a short tree from the pad to the region roots.
+   Regions delayed at their roots to the banks' mean on the placement
+   estimate; bank trees as built.
+
+cts-5
+   cts-4 with 8 free regions.
+
+cts-6
+   8 free regions and 3 regions in each bank below its clock gate. Every
+   region delayed at its root by ``sg13g2_buf_8`` chains to the latest
+   region's median, read on a global route, in two rounds.
+
+cts-7
+   cts-6 with 10 free regions and 4 in each bank.
+
+cts-8
+   cts-6, then each register group whose driver's median arrives more
+   than 0.08 ns before all pins' median gets its own buffer in front of
+   it (52 buffers), read on a fourth global route. This is the tree
+   stage of commit 8e426cb and of route-13.
+
+.. table:: Table 6  Regional trees on the global route, slow corner
+
+   =====  ==================  ========  ===================================
+   Trial  clk pins (ns)       Spread    Note
+   =====  ==================  ========  ===================================
+   cts-1  2.718 to 3.501      0.783     builder's trees, route-12
+   cts-4  2.726 to 3.349      0.623     west region's long leaf wires
+   cts-5  2.703 to 3.245      0.542     free regions' medians 2.86 to 3.09
+   cts-6  2.954 to 3.367      0.413     region medians 3.115 to 3.230
+   cts-7  2.983 to 3.463      0.480     more regions, wider
+   cts-8  3.060 to 3.367      0.307     route-13
+   =====  ==================  ========  ===================================
+
+The region medians move by up to 0.06 ns between global routes of the
+same tree (cts-6: 3.056 to 3.163 ns after the first balance, 3.115 to
+3.230 ns on the next route with at most one more buffer a region), which
+bounds what balancing on a global route can do. The free regions need
+seven to nine buffers (0.75 to 0.95 ns) at their roots to meet the bank
+regions, which sit behind the clock gates and the banks' own top trees.
+The latest pins of cts-8 hang on leaves whose last wire runs 250 to
+400 um from their branch point; they are not changed. The pad's own net,
+1.3 mm to the tree's root, takes 0.66 to 0.70 ns of the insertion on the
+global route.
+
+6. Not tried
 ------------
 
 A trunk of the flow's own from the east pad to the core centre, each bank's
