@@ -23,10 +23,12 @@ views-faults``, which runs ``views-check`` first.
 
 Every view is written into ``build/burnet_acq/views/``, as listed in
 Table 1. The parasitics use the kit's pattern rules at nominal process,
-scaled by 1.12 at the slow corner and 0.88 at the fast one as the ECO
-stages scale them (``flow/eco_extract.tcl``). The slow parasitics equal
-the shift ECO stage's own ``9_eco_shift_after_slow.spef`` of route-10 in
-every line but the date. Each corner's parasitics and timing model come
+with the capacitance scaled by 1.12 at the slow corner and 0.88 at the
+fast one, as sign-off scales it, and the resistance unscaled (commit
+a5d752e). Until that commit both were scaled, as the ECO stages scale them
+(``flow/eco_extract.tcl``): the views of route-10 and route-12 were made
+so, and route-10's slow parasitics then equalled the shift ECO stage's own
+``9_eco_shift_after_slow.spef`` in every line but the date. Each corner's parasitics and timing model come
 from a session of their own, and so do the constraints of each mode,
 because ``read_sdc`` adds to what was read before.
 
