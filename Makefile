@@ -97,7 +97,7 @@ cases:
 # Scan chains, clock tree, routing and layout
 # ------------------------------------------------------------------
 
-.PHONY: chains cts route edges eco-func eco-setup eco final chain-order
+.PHONY: chains cts route edges eco-func eco-setup eco eco-clock final chain-order
 
 chains:      $(BUILD)/6_chains.odb
 cts:         $(BUILD)/7_cts.odb
@@ -106,6 +106,7 @@ edges:       $(BUILD)/9_edges.odb
 eco-func:    $(BUILD)/9_eco_func.odb
 eco-setup:   $(BUILD)/9_eco_setup.odb
 eco:         $(BUILD)/9_eco.odb
+eco-clock:   $(BUILD)/9_eco_clock.odb
 final:       $(BUILD)/final.gds
 chain-order: $(BUILD)/scan_chains.tsv
 
@@ -116,7 +117,8 @@ $(BUILD)/9_edges.sha256:  flow/macro_edges.tcl flow/config.tcl $(BUILD)/9_route.
 $(BUILD)/9_eco_func.sha256: flow/eco_func.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_edges.odb
 $(BUILD)/9_eco_setup.sha256: flow/eco_setup.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_func.odb
 $(BUILD)/9_eco.sha256:    flow/eco_shift.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_setup.odb
-$(BUILD)/final.sha256:    flow/finish.tcl flow/stream_gds.py flow/fill_gds.py flow/config.tcl $(BUILD)/9_eco.odb
+$(BUILD)/9_eco_clock.sha256: flow/eco_clock.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco.odb
+$(BUILD)/final.sha256:    flow/finish.tcl flow/stream_gds.py flow/fill_gds.py flow/config.tcl $(BUILD)/9_eco_clock.odb
 
 $(BUILD)/6_chains.odb: $(BUILD)/6_chains.sha256
 	$(OPENROAD) -log $(BUILD)/6_chains.log flow/scan_chains.tcl
@@ -144,6 +146,10 @@ $(BUILD)/9_eco_setup.odb: $(BUILD)/9_eco_setup.sha256
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.sha256
 	$(OPENROAD) -log $(BUILD)/9_eco_shift.log flow/eco_shift.tcl
+
+# Clock buffers over the fanout limit get copies that share their loads.
+$(BUILD)/9_eco_clock.odb: $(BUILD)/9_eco_clock.sha256
+	$(OPENROAD) -log $(BUILD)/9_eco_clock.log flow/eco_clock.tcl
 
 # The chain hand-off is written by the recipe that writes the GDS, from
 # the same database, once the GDS exists so that its SHA-256 can be
