@@ -13,17 +13,23 @@
 # box, and each copy stands at its group's centre; the original keeps
 # the group nearest to it. Antenna diodes are not counted as loads, as
 # sign-off counts them.
+#
+# The stage loads the shift mode, so that a net that only switches in
+# shift (scan_en's tree, the shift hold cells) is held to its
+# capacitance limit once more after the shift stage's delay cells:
+# route-14's shift stage ended with hold23374/X at 0.30 pF against 0.30.
+# The fanout count does not depend on the mode.
 
 source flow/config.tcl
 source flow/pad_nets.tcl
 source flow/eco_lib.tcl
 set_thread_count $thread_count
 
-eco_load $build_dir/9_eco.odb $sdc_files
+eco_load $build_dir/9_eco.odb [list constraints/shift.sdc]
 foreach corner $corners {
   read_spef -corner $corner $build_dir/9_eco_shift_after_$corner.spef
 }
-eco_report "functional view before the clock fanout repair"
+eco_report "shift view before the clock fanout repair"
 
 set max_fanout 8
 set block [ord::get_db_block]
@@ -158,10 +164,12 @@ if {[llength $left] > 0} {
   utl::error FLW 122 "[llength $left] buffers still over the fanout limit of $max_fanout"
 }
 
+upsize_capacitance_violators 9_eco_clock
+
 eco_finish $before 9_eco_clock
 
 report_design_area
 write_db $build_dir/9_eco_clock.odb
 
 eco_extract $build_dir/9_eco_clock.odb 9_eco_clock_after
-eco_report "functional view after the clock fanout repair"
+eco_report "shift view after the clock fanout repair"
