@@ -164,7 +164,33 @@ if {[llength $left] > 0} {
   utl::error FLW 122 "[llength $left] buffers still over the fanout limit of $max_fanout"
 }
 
+# A driver still over its capacitance limit, such as an
+# sg13g2_dlygate4sd3_1 of the route stage's hold repair that has no
+# larger drive, gets an sg13g2_buf_4 beside it for its whole net, as the
+# setup stage does for slew.
 upsize_capacitance_violators 9_eco_clock
+set report $build_dir/9_eco_clock_capacitance_left.txt
+report_check_types -max_capacitance -violators > $report
+set channel [open $report]
+set lines [split [read $channel] \n]
+close $channel
+set dbu [$block getDbUnitsPerMicron]
+set cap_buffers 0
+foreach line $lines {
+  if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_clock_cap_buffer_$cap_buffers -net_name eco_clock_cap_net_$cap_buffers
+  utl::info FLW 123 "buffer after $name for its capacitance"
+  incr cap_buffers
+}
 
 eco_finish $before 9_eco_clock
 
