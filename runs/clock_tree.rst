@@ -141,7 +141,7 @@ the slow corner, which points to a trunk of the flow's own as the next step.
    ========  ========================  ========================  =======================
 
 The first figure is the insertion delay from the pad. Skew stays open at the
-slow and typical corners (limit 0.6 ns) and stands in ``signoff/pending``.
+slow and typical corners (limit 0.6 ns) and stood in ``signoff/pending`` until route-14 (section 6).
 
 5. Regional trees (cts-4 to cts-8)
 ----------------------------------
@@ -206,7 +206,44 @@ The latest pins of cts-8 hang on leaves whose last wire runs 250 to
 1.3 mm to the tree's root, takes 0.66 to 0.70 ns of the insertion on the
 global route.
 
-6. Not tried
+6. Route-14
+-----------
+
+Route-14 (record *Clean rebuild: route-14*) is cts-8's tree built again,
+with the functional ECO stage's clock power trim and the clock fanout
+stage's three buffer copies in region bank1_2. The own check on sign-off's
+SPEF of its whole run (``make clock-tree``, commit 5c2cdc1) passed at all
+three corners over 4,144 clock pins (4,112 registers and 32 macro pins),
+as Table 7 gives.
+
+.. table:: Table 7  Own clock tree check on sign-off's SPEF of route-14
+
+   ========  ========================  ========================  =======================
+   Run       Slow                      Typical                   Fast
+   ========  ========================  ========================  =======================
+   route-12  3.288 ns, skew 0.964      2.196 ns, skew 0.712      1.578 ns, skew 0.554
+   route-14  3.210 ns, skew 0.419      2.053 ns, skew 0.266      1.417 ns, skew 0.198
+   ========  ========================  ========================  =======================
+
+At slow the latest pin is in the delay line (``stage_i[40]``) and the
+earliest at 2.791 ns; at typical and fast the latest are sample memory
+3's and 1's read registers and the earliest bank 1's noncoherent memory
+read registers. The skew of 0.419 ns at slow is 0.10 ns wider than the
+ECO extraction read on the routed database before the ECO stages
+(0.315 ns, record *Route-13*), which the clock power trim and the
+ECO stages' edits account for; it leaves 0.18 ns to the limit.
+
+The tree stage left two buffers over the fanout limit of 8 in region
+bank1_2, whose 142 sinks lie in a strip of about 480 by 106 um: the
+builder's H-tree found no room for its middle levels there and hung 16
+and 17 level-5 buffers on its two level-1 buffers (``7_cts.log``, path
+depth 3, no leaf buffers). The stage's own report listed both, and no
+check stopped on it. The clock fanout ECO stage splits them on the
+routed database; a tree stage that keeps the limit itself (a region
+split along its long side, or a check that fails the stage) was not
+tried.
+
+7. Not tried
 ------------
 
 A trunk of the flow's own from the east pad to the core centre, each bank's
