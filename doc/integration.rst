@@ -16,7 +16,7 @@ The die is 3,140.16 x 1,950.48 um inside a ring of 52 pads. The core is
 coordinates here are die coordinates in micrometres from the die's south-west
 corner, unless they are called core-relative. The pad ring, the core and the
 kept corner are fixed by the floorplan script. The positions below are those
-of run route-12, the release candidate.
+of run route-14, the release candidate.
 
 
 2  Pad ring
@@ -34,7 +34,7 @@ along the west side.
 
 Table 1 lists the 22 signal pads in ring order. The position is the centre of
 the pad cell along its side (x on the north and south sides, y on the east and
-west sides), as placed in run route-12. The load is the board capacitance that
+west sides), as placed in run route-14. The load is the board capacitance that
 each output is timed with, and inputs are timed with 1 ns edges at the pad.
 Budgets count from the clock's edge at its own pad.
 
@@ -242,10 +242,10 @@ Every flop is a scan flop, and the flops form four chains stitched in
 placement order, with no compression between the pads and the chains. Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``. Position 0 is the flop that drives
 ``scan_out``, so shift cycle k presents chain position k. Table 5 gives the
-chain lengths of run route-12, read from its chain order file and confirmed by
-the scan shift check on its final netlist (record *Clean rebuild: route-12*).
+chain lengths of run route-14, read from its chain order file and confirmed by
+the scan shift check on its final netlist (record *Clean rebuild: route-14*).
 
-.. table:: Table 5  Scan chains, route-12
+.. table:: Table 5  Scan chains, route-14
 
    =====  =================  ==================  =====
    Chain  Input              Output              Flops
@@ -317,7 +317,7 @@ there, and the fill steps leave the corner out. Only TopMetal1 and TopMetal2
 may cross it. In run route-10 the corner holds the VDD and VSS straps of the
 core grid on those two layers and the TopVia2 vias between them, and no
 instance. The floorplan check found no cell, row or metal below TopMetal1 in
-the corner on the placed database of run route-12.
+the corner on the placed database of run route-14.
 
 
 6  Hand-off views
@@ -383,7 +383,7 @@ appears after k shift clocks. The position therefore equals the unload shift
 cycle counted from 0. A tester that counts unload cycles from 1, as the
 mapping in *ATE fail log to defect location via scan chains*, section 3.3,
 does, subtracts one. Chains 0 and 1 hold 1,094 flops and chains 2 and 3 hold
-1,093 on route-12. A load of 1,094 shifts serves all four, and cycle 1,093 of
+1,093 on route-14. A load of 1,094 shifts serves all four, and cycle 1,093 of
 chains 2 and 3 then carries a bit of the next load rather than a flop.
 
 7.2  File format
@@ -442,7 +442,7 @@ so ``u_core.u_fe_capture.word[49]$_DFFE_PP_`` is bit 49 of the register
 one kit flop that the RTL instantiates by name,
 ``u_core.u_clock_reset.u_frame_armed``, is listed with that instance as the
 register and ``-`` as the bit. A name that fits none of these rules would get
-``?`` in both columns and a warning in the log. The route-12 table has none.
+``?`` in both columns and a warning in the log. The route-14 table has none.
 
 The bit is the index in the name that synthesis gave. For a vector and for a
 packed array it is the bit of the whole vector in the RTL. Some unpacked
@@ -481,7 +481,7 @@ flop after ``scan_in`` in chain 2, so it still shifts once a cycle.
 The inversion is traced from each ``scan_out`` pad back to its ``scan_in``
 pad. The trace counts the inverters on the way, and it counts the flop's own
 output when the chain leaves the flop by ``Q_N``. A flop is inverted when the
-count from its output pin to ``scan_out`` is odd. On route-12 every chain
+count from its output pin to ``scan_out`` is odd. On route-14 every chain
 leaves each flop by ``Q`` and passes only buffers, delay cells and the
 ``test_mode`` gate in front of ``scan_out``, so no flop is inverted.
 
@@ -512,16 +512,16 @@ positions.
 7.5  Example
 ------------
 
-This example uses the route-12 table, written from the route-12 database
-with SHA-256 sum ``fb1bfce5b7f190ed687188fac6137c0becc40ecee6c64a9cb0d6e1684e39c0c5``
-and its GDS with sum ``b49815a1c51ad60953575fc05a0ec92c7d8829056c49cb4469b12b524b31633b``.
-The flop and its place are the same in route-10's table.
+This example uses the route-14 table, written from the route-14 database
+with SHA-256 sum ``e8f40f08fdc283bbc4094c170818bec06242ce8a3662eae5941b335c36011269``
+and its GDS with sum ``8ef0939a32382a1e5d243c053e99fca8fc8a0b3fd1858bc16c17c24098855dc4``.
+The flop, its place and position 516 are the same in route-10's and route-12's tables.
 
 A pattern fails on chain 2 at unload shift cycle 517, counted from 0. No
 compression lies between pad and chain, so the failing bit is position 517 of
 chain 2. Table 11 shows that row of the table.
 
-.. table:: Table 11  Chain 2, position 517 on route-12
+.. table:: Table 11  Chain 2, position 517 on route-14
 
    ===============  ===========================================================
    Column           Value

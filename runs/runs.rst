@@ -44,6 +44,7 @@ route-10     route-9 and the ECO stages           routed  +0.137    0           
 route-11     b5ec5ad, balanced clock tree         global  -1.56     -6.93       unread  unread    unrouted  unread
 route-12     bd71559, clean rebuild               routed  +0.192    0           +0.040  0         0         1,695,131
 route-13     8e426cb, regional tree, stopped      routed  -0.38     -1.69       -0.00   unread    unread    unread
+route-14     b181e55 to 5c2cdc1, clean rebuild    routed  +0.200    0           +0.064  0         0         1,683,400
 ===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
 
 Rows place-rc1 onwards use wire estimates that follow extraction
@@ -59,7 +60,7 @@ Route-5, route-9, route-10 and route-12 are sign-off's figures, like
 route-3's. Route-11's are the flow's own after repair on its global route,
 where it was stopped. Route-13's are the flow's own after the route
 stage's repair on its global route; it stopped in the functional ECO
-stage (record Route-13). Route-6
+stage (record Route-13). Route-14's are sign-off's, like route-12's. Route-6
 stopped in setup repair after global routing and route-7 in legalization.
 Route-8 was stopped after its last global route, and its columns are the
 flow's own there.

@@ -267,3 +267,25 @@ the same scripts. Every item passed:
   chip's own timing, 0 failing
 
 The spoiled views of section 4 were not built again for route-12.
+
+7. Route-14
+-----------
+
+The views were built again by ``make views`` from route-14's final
+database (the release candidate, clone at commit 5c2cdc1) and read back
+by ``make views-check`` in 406 s, beside route-14's whole sign-off run.
+Every item passed:
+
+- netlist 49,550 instances and 22 ports, and the abstract and the slow,
+  typical and fast timing models each with the same 26 pin names
+- parasitics at each corner with 29 unannotated drivers (7 without a
+  load, 22 from a port to its pad) and none on a loaded net; route-12
+  had 277 without a load, and the functional ECO stage now removes the
+  tree's dummy loads, whose outputs drive nothing (how many of the 277
+  they were was not counted)
+- the GDS with its one top cell, the seal ring and the fill cells placed
+- at each corner, 41 port arcs of the timing model within 20 ps of the
+  chip's own timing, 0 failing
+
+The parasitics scale the capacitance only (section 1). The spoiled views
+of section 4 were not built again for route-14.

@@ -12,7 +12,7 @@ code-phase peaks of each satellite over SPI. The chip is one flat level,
 `burnet_acq`, with a 52-pad ring, 12 SRAM macros and about 39,000 logic cells,
 and its core clock is 140 MHz at the slow corner.
 
-![Routed chip, run route-12](runs/routed.png)
+![Routed chip, run route-14](runs/routed.png)
 
 ## Release 1.0
 
@@ -133,7 +133,7 @@ It takes about nine minutes.
 | `make synth` | `build/burnet_acq/1_synth.v` and the cell counts |
 | `make dpl` | floorplan, scan replacement, power grid, placement, repair and `5_dpl_timing.txt` |
 | `make check-floorplan` | utilization, kept corner, pad sides, macro orientation and layers |
-| `make final` | scan chains, clock tree, routing, the macro edges stage, the functional, setup and shift ECO stages, fill, seal ring, `final.gds` and then `scan_chains.tsv` from the same database |
+| `make final` | scan chains, clock tree, routing, the macro edges stage, the functional, setup, shift and clock fanout ECO stages, fill, seal ring, `final.gds` and then `scan_chains.tsv` from the same database |
 | `make chain-order` | `scan_chains.tsv` again from the final database: each flop's chain position from `scan_out`, RTL register and bit, clock, inversion and location |
 | `make scan-shift`, `make scan-shift-swapped` | the shift simulation of `final.v` against `scan_chains.tsv`, and the same run on a copy with two positions swapped, which must fail |
 | `make views` | hand-off views in `build/burnet_acq/views/`: GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, SDC of each mode |
@@ -141,7 +141,7 @@ It takes about nine minutes.
 | `make views-faults` | each read-back on one spoiled view, which it must reject |
 | `make ir-map IR_RUN=DIR` | drop maps `runs/ir_vdd.png` and `runs/ir_vss.png` from the sign-off run in DIR (`runs/ir_virus.rst`) |
 | `make picture` | `final.png`, the routed chip (copied to `runs/routed.png`) |
-| `make eco-func`, `make eco-setup`, `make eco` | the ECO stages on the routed database: functional setup and capacitance repaired by sizing, buffers beside slow drivers of paths that still fail, then shift hold by delay cells |
+| `make eco-func`, `make eco-setup`, `make eco`, `make eco-clock` | the ECO stages on the routed database: the clock tree's power trimmed and functional setup and capacitance repaired by sizing, buffers beside slow drivers of paths that still fail and of nets over their slew limit, shift hold by delay cells, then clock buffers over the fanout limit split and shift-mode capacitance repaired |
 | `make bist-faults` | BIST with one stuck macro read bit at a time, on the RTL and on `final.v` |
 | `make shift-power` | scan shift power at 25 MHz against the virus power of the last whole sign-off run |
 | `make signoff` | the whole sign-off run (flags in `SIGNOFF_FLAGS`, for example `--record`), the IR statement and the own checks, with their verdicts |
