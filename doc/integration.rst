@@ -127,9 +127,9 @@ at an IOVDD of 3.0 V (slow), 3.3 V (typical) and 3.6 V (fast). The
 specification sets no order in which the two supplies come up.
 
 At the virus load, with all four banks correlating at full rate, the chip
-takes 97.00 mW at the typical corner, of which 32.90 mW is in the clock
-network and 23.95 mW in the memories (route-12 sign-off). The static drop at
-that load is 18.6 mV (1.554%) on VDD and 12.2 mV (1.018%) on VSS (route-12).
+takes 93.57 mW at the typical corner, of which 29.63 mW is in the clock
+network and 23.95 mW in the memories (route-14 sign-off). The static drop at
+that load is 17.9 mV (1.494%) on VDD and 11.8 mV (0.981%) on VSS (route-14).
 The drop is counted from the pad pins, so the drop in the package and on the
 board adds to it.
 
@@ -334,19 +334,19 @@ that the released views come from.
    ==========================  ==============================  ======================  ===================
    View                        File in ``views/``              Target                  Run
    ==========================  ==============================  ======================  ===================
-   GDS with seal ring, fill    ``burnet_acq.gds``              ``make final``          route-12
-   Final netlist               ``burnet_acq.v``                ``make final``          route-12
-   Abstract (LEF)              ``burnet_acq.lef``              ``make views``          route-12
-   Liberty, slow corner        ``burnet_acq_slow.lib``         ``make views``          route-12
-   Liberty, typical corner     ``burnet_acq_typ.lib``          ``make views``          route-12
-   Liberty, fast corner        ``burnet_acq_fast.lib``         ``make views``          route-12
-   SPEF, slow corner           ``burnet_acq_slow.spef``        ``make views``          route-12
-   SPEF, typical corner        ``burnet_acq_typ.spef``         ``make views``          route-12
-   SPEF, fast corner           ``burnet_acq_fast.spef``        ``make views``          route-12
-   SDC, func mode              ``burnet_acq_func.sdc``         ``make views``          route-12
-   SDC, bist mode              ``burnet_acq_bist.sdc``         ``make views``          route-12
-   SDC, shift mode             ``burnet_acq_shift.sdc``        ``make views``          route-12
-   Scan chain order            ``../scan_chains.tsv``          ``make final``          route-12
+   GDS with seal ring, fill    ``burnet_acq.gds``              ``make final``          route-14
+   Final netlist               ``burnet_acq.v``                ``make final``          route-14
+   Abstract (LEF)              ``burnet_acq.lef``              ``make views``          route-14
+   Liberty, slow corner        ``burnet_acq_slow.lib``         ``make views``          route-14
+   Liberty, typical corner     ``burnet_acq_typ.lib``          ``make views``          route-14
+   Liberty, fast corner        ``burnet_acq_fast.lib``         ``make views``          route-14
+   SPEF, slow corner           ``burnet_acq_slow.spef``        ``make views``          route-14
+   SPEF, typical corner        ``burnet_acq_typ.spef``         ``make views``          route-14
+   SPEF, fast corner           ``burnet_acq_fast.spef``        ``make views``          route-14
+   SDC, func mode              ``burnet_acq_func.sdc``         ``make views``          route-14
+   SDC, bist mode              ``burnet_acq_bist.sdc``         ``make views``          route-14
+   SDC, shift mode             ``burnet_acq_shift.sdc``        ``make views``          route-14
+   Scan chain order            ``../scan_chains.tsv``          ``make final``          route-14
    ==========================  ==============================  ======================  ===================
 
 The SPEF files are extracted with the flow's rules, with the capacitance

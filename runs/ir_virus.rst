@@ -166,3 +166,29 @@ kept corner drop at most 15.8 mV on VDD and 9.4 mV on VSS.
    VDD     18.6 mV, 1.554%     1.6%     1.94%             2%
    VSS     12.2 mV, 1.018%     1.6%     1.27%             2%
    ======  ==================  =======  ================  =====
+
+7. Route-14
+-----------
+
+The whole sign-off run of route-14, the release candidate (commit
+5c2cdc1), gave the drops of Table 4 at 93.57 mW of virus power (typical
+corner), and ``make ir-map IR_RUN=build/signoff/burnet_acq`` drew the maps
+in ``runs/ir_vdd.png`` and ``runs/ir_vss.png`` from it. The regional clock
+tree first raised the virus power to 102.7 mW and the VDD drop to 1.639%
+on route-13's routed database; the functional ECO stage's clock power
+trim brought the clock network from 32.90 mW (route-12) to 29.63 mW. The
+worst VDD point is the free tree's region buffer
+``clkbuf_4_4__f_clk_region_free_4`` at (1326.5, 987.1) um, 3 um from the
+matched filter region, and the worst VSS point a filler at (1544.2,
+1307.9) um, 11 um from it. The pins within 50 um of the kept corner drop
+at most 15.2 mV on VDD and 9.0 mV on VSS. No Metal5 straps were added
+over the matched filter region.
+
+.. table:: Table 4  Worst static drop at the virus load, route-14
+
+   ======  ==================  =======  ================  =====
+   Rail    Worst drop          Limit    At 1.25 times     Limit
+   ======  ==================  =======  ================  =====
+   VDD     17.9 mV, 1.494%     1.6%     1.87%             2%
+   VSS     11.8 mV, 0.981%     1.6%     1.23%             2%
+   ======  ==================  =======  ================  =====

@@ -124,3 +124,64 @@ capacitance limit once more: ``hold23374``, an ``sg13g2_dlygate4sd3_1``
 of the route stage's hold repair with no larger drive, ended the shift
 stage at 0.30 pF against 0.30 and got an ``sg13g2_buf_4`` beside it. The
 cause in the tree stage stays open (section 6).
+
+5. Sign-off
+-----------
+
+The whole run at commit 5c2cdc1, recorded with ``--record``, started at
+14:14 beside the own checks that do not read its output, took about 101
+minutes (its longest DRC deck about 84 of them) and ended::
+
+   SIGNOFF PASS burnet_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Table 3 gives the main figures against route-12's.
+
+.. table:: Table 3  Sign-off of route-14 against route-12
+
+   ====================================  ====================  ====================
+   Figure                                route-12              route-14
+   ====================================  ====================  ====================
+   setup, func, slow / typical / fast    +0.192 / +2.553 /     +0.200 / +2.727 /
+                                         +4.040 ns             +4.216 ns
+   hold, func, slow / typical / fast     +0.218 / +0.122 /     +0.213 / +0.122 /
+                                         +0.040 ns             +0.064 ns
+   setup, shift, slow / typical / fast   +0.433 / +3.717 /     +0.003 / +3.438 /
+                                         +5.432 ns             +5.244 ns
+   hold, shift, slow / typical / fast    +0.218 / +0.122 /     +0.213 / +0.122 /
+                                         +0.040 ns             +0.064 ns
+   port skew, shift, slow                0.970 ns              1.038 ns
+   port skew, ``spi_sck``, func, slow    1.050 ns              1.081 ns
+   clock pin slew, typical               136.8 ps              129.2 ps
+   virus power (clock network)           97.00 mW (32.90)      93.57 mW (29.63)
+   IR drop, VDD and VSS                  1.554%, 1.018%        1.494%, 0.981%
+   antenna                               1 net over (open)     pass
+   slew, capacitance, fanout             2 pins slew (open)    pass
+   DRC, LVS                              clean, clean          clean, clean
+   mutants                               86.7% (26 of 30)      86.7% (26 of 30)
+   logic cells                           38,463                38,463
+   ====================================  ====================  ====================
+
+Shift setup at slow is met by 3 ps on the ``spi_miso`` output, launched
+by the falling-edge ``miso_bit`` register half a 40 ns shift cycle after
+the rising edge and held to a 10 ns output delay. Its clock passes the
+SPI clock mux and five ``sg13g2_buf_8`` that the tree stage puts on that
+branch (``clkbuf_spi_delay_0`` to ``_4``, 0.61 ns at slow), and arrives at
+3.86 ns, the latest of the shift port registers (port skew 1.038 ns
+against 1.2). No stage holds that path to a margin.
+
+The own checks are given in the record *Own checks on good and faulted
+inputs*, section 6, the clock tree in *Clock tree balance at the tree
+stage*, section 6, the drop in *Static IR drop at the virus load*,
+section 7, and the views in *Hand-off views*, section 7. ``make signoff``
+was not run as one command: its parts ran as separate commands from the
+clone, those that do not read the sign-off run's output beside it, and
+the clock tree, IR statement and shift power checks after its parasitics
+and report were written. ``signoff run --release`` was not run.
+
+6. Open
+-------
+
+- The tree stage leaves region bank1_2's two level-1 buffers over the
+  fanout limit; the clock fanout ECO stage repairs them after routing.
+- The thin shift setup margin on ``spi_miso`` (section 5).
+- The spoiled hand-off views were not built again for route-14.
