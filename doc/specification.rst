@@ -1040,14 +1040,14 @@ is made.
    Matched filter cell area             0.219 mm², set              placement at RTL freeze
    Chain lengths                        1,094, 1,094, 1,093 and     scan insertion, route-3
                                         1,093 flops, measured
-   Virus power                          97.00 mW, measured          workload run, routed
-                                                                    parasitics (route-12)
-   Shift power at 25 MHz                36.67 mW, measured          shift power check, routed
-                                                                    parasitics (route-12)
-   Static IR drop                       18.6 mV (VDD), measured     IR analysis of the routed
-                                                                    database (route-12)
-   Clock insertion delay                3.288 ns slow, 2.196 ns     clock tree check, route-12
-                                        typical, 1.578 ns fast,
+   Virus power                          93.57 mW, measured          workload run, routed
+                                                                    parasitics (route-14)
+   Shift power at 25 MHz                35.91 mW, measured          shift power check, routed
+                                                                    parasitics (route-14)
+   Static IR drop                       17.9 mV (VDD), measured     IR analysis of the routed
+                                                                    database (route-14)
+   Clock insertion delay                3.210 ns slow, 2.053 ns     clock tree check, route-14
+                                        typical, 1.417 ns fast,
                                         measured
    BIST cycles                          about 10,240                BIST run
    ===================================  ==========================  ==========================

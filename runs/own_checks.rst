@@ -128,3 +128,32 @@ the same extracted values under a different capacitance unit (``C_UNIT``
 1.12 pF at slow, 1 at typical, 0.88 at fast), so this check, like
 sign-off's timing, reads the capacitance scaled for the corner and the
 resistance unscaled.
+
+6. Route-14
+-----------
+
+The own checks were run again on route-14, the release candidate, from
+its clone at commit 5c2cdc1: those that do not read the sign-off run's
+output beside its whole run, and the clock tree and shift power checks
+once its parasitics and report had been written. Table 4 gives the
+results.
+
+.. table:: Table 4  Own checks on route-14
+
+   =========================================  ===============================================
+   Check                                      Result
+   =========================================  ===============================================
+   four-state, RTL, synthesized and final     pass, 33 items each
+   scan shift of ``final.v``                  pass, 23 items, 206 s
+   shift, chain 2's 516 and 517 swapped       fails as it must, at exactly those positions
+                                              (21 passed, 2 failed), 222 s
+   BIST faults, RTL and ``final.v``           pass, 7 items each, 541 s on the netlist
+   floorplan check of ``5_dpl.odb``           pass, 15 items
+   clock tree on sign-off's SPEF              pass: skew 0.419 ns slow, 0.266 ns typical,
+                                              0.198 ns fast; insertion 3.210 ns at most
+   shift power                                pass: 35.91 mW at 25 MHz, 38.4% of the virus
+                                              power of 93.57 mW, 288 s
+   IR statement                               pass: VDD 1.494%, VSS 0.981%; 1.868% and
+                                              1.226% at 1.25 times (limit 2%)
+   hand-off views, read back                  pass, 41 arcs a corner within 20 ps, 406 s
+   =========================================  ===============================================

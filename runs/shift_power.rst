@@ -182,3 +182,24 @@ Table 4 compares it with the virus power of the same run.
 Shift power is 37.8% of the virus power. Every scan flop's output toggled
 at least 505 times in the 1,094-shift window, and 99.17% of the pins took
 their activity from the simulation.
+
+On route-14, the release candidate, ``make shift-power`` read the typical
+SPEF and the report of route-14's whole sign-off run (commit 5c2cdc1) and
+passed in 288 s. Table 5 compares it with the virus power of the same run.
+
+.. table:: Table 5  Shift power of route-14, typical corner
+
+   ===================================  ==========
+   Figure                               mW
+   ===================================  ==========
+   shift power at 25 MHz                35.91
+   of which sequential                  9.79
+   of which combinational               12.19
+   of which macros                      10.07
+   of which pads                        3.86
+   virus power (sign-off)               93.57
+   ===================================  ==========
+
+Shift power is 38.4% of the virus power. Every scan flop's output toggled
+at least 505 times in the 1,094-shift window (mean 537.1), and 99.17% of
+the pins took their activity from the simulation.

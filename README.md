@@ -17,86 +17,81 @@ and its core clock is 140 MHz at the slow corner.
 ## Release 1.0
 
 Release 1.0 is the commit that carries this README. Its release candidate is run
-route-12, built by make at eight threads from a fresh clone with `build/`
-empty (record *Clean rebuild: route-12*). Its whole `signoff run`, recorded
-with `--record` at commit e221cc7, ended **SIGNOFF OPEN**, and every
-check that failed stands in `signoff/pending`:
+route-14, built by make at eight threads from a fresh clone of commit
+b181e55 with `build/` empty, and moved to commit 5c2cdc1 for its clock
+fanout ECO stage and final stage (record *Clean rebuild: route-14*). Its
+whole `signoff run`, recorded with `--record` at commit 5c2cdc1, ended:
 
-- one net over the antenna ratio (340.6 against 200), left by the shift ECO
-  stage's antenna repair
-- two pins over the slew limit at the slow corner (3.54 ns against 2.51),
-  on a net that no stage repairs for slew
-- the clock skew of the project's own check, 0.964 ns at the slow corner
-  and 0.712 ns at typical against 0.6 ns
+    SIGNOFF PASS burnet_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks of `make signoff` passed on it: the IR statement, the
+four-state simulations, the clock tree, the scan shift, BIST with faulty
+macros, the shift power, the floorplan check and the hand-off views.
+`signoff/pending` is empty. The parts of `make signoff` were run as
+separate commands, the own checks that do not read the sign-off run's
+output beside it and the rest after it, not as the one target.
 
 The release bars (`signoff run --release`) were not run. They compare a
 run's figures with the record, which only a recorded run of its own writes,
-and a second whole run did not fit in the time. With three items open they
-cannot pass, so **release 1.0 is not signed off**. Timing is met in every
-mode and corner, DRC and LVS are clean, and the IR drop, the shift power, the
-scan chains, BIST and the hand-off views pass their checks.
+and a second whole run did not fit in the time.
 
 ## Targets and results
 
 The table compares each target of the specification with the release
-candidate, route-12. Its flow is that of commit bd71559, and later commits
-change no input of any flow stage. Its sign-off figures come from the whole
-run at commit e221cc7.
+candidate, route-14. Its sign-off figures come from the whole run at
+commit 5c2cdc1, and its own checks ran on the same build.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Logic cells (buffers and ties aside) | about 30,000, at most 60,000 | 38,463 | route-12 sign-off `size` |
-| One-pass cycles, 48 taps | at most 13,584 | 13,554 | testbench `test=workload`, route-12 sign-off |
-| Testbench runs | all pass | 12 of 12 (17 items) | route-12 sign-off `bench` |
-| Mutants caught | 85% of all, 70% of control | 86.7% (26 of 30), 95% of control | route-12 sign-off `mutants` |
-| Coverage, lines and branches | 90% each | 98.6% of lines, 97.5% of branches | route-12 sign-off `coverage` |
-| Core and die at freeze | core at most 2,903,040 um2, die at most 6,124,820 um2 | core 2,400 x 1,209.6 um, die 3,140.16 x 1,950.48 um | route-12 sign-off `goals`, c2b9ff2 |
-| Matched filter density | at most 60% | 53.1% of 1,400 x 306 um | check-floorplan, route-12 placement |
-| Kept south-east corner | no cells or metal below TopMetal1 | met | check-floorplan, route-12 placement |
-| Setup WNS, func and bist | 0 at every corner | +0.192 ns slow, +2.553 ns typical, +4.040 ns fast | route-12 sign-off |
-| Setup WNS, shift | 0 at every corner | +0.433 ns slow, +3.717 ns typical, +5.432 ns fast | route-12 sign-off |
-| Hold WNS, func and bist | 0 at every corner | +0.218 ns slow, +0.122 ns typical, +0.040 ns fast | route-12 sign-off |
-| Hold WNS, shift | 0 at every corner | +0.218 ns slow, +0.122 ns typical, +0.040 ns fast | route-12 sign-off |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | 3.288 ns and 0.964 ns slow, 2.196 ns and 0.712 ns typical (skew open at both), 1.578 ns and 0.554 ns fast | `scripts/clock_tree.tcl` on sign-off's SPEF, route-12 |
-| Port register skew | 1.2 ns in shift | 0.970 ns at slow (1.050 ns for `spi_sck` in func, at most 1.5) | route-12 sign-off `clocks` |
-| Clock pin slew, typical | 150 ps | 136.8 ps | route-12 sign-off `clocks` |
-| Slew and capacitance | Liberty's limits | capacitance met, slew met but for two pins at slow (3.54 ns against 2.51, open) | route-12 sign-off `electrical` |
-| Antenna | no net over the ratio | one net at 340.6 against 200 (open) | route-12 sign-off `antenna` |
-| Scan shift, four chains | balanced within one flop, every position unloads its flop | 1,094, 1,094, 1,093, 1,093, pass | `scripts/scan_shift.sh`, route-12 |
-| Four-state after reset | no unknown control output | pass on RTL, synthesized and final netlists | `scripts/four_state.sh`, route-12 |
-| BIST with a stuck read bit | the faulty macro alone reported | 4 of 4 faults, clean BIST before and after, on RTL and final netlist | `scripts/bist_faults.sh`, route-12 |
-| Gate-level testbench, equivalence, crossings | pass | pass | route-12 sign-off |
-| Router markers | none | 0 | route-12 sign-off `routing` |
-| Power at the virus load | measured | 97.00 mW, typical corner (clock 32.90, macros 23.95) | route-12 sign-off `power` |
-| Shift power at 25 MHz | below the virus power | 36.67 mW typical, 37.8% of 97.00 mW | `scripts/shift_power.sh`, route-12 |
-| Static IR drop at the virus load | 1.6% per rail (2% at 1.25 times) | VDD 1.554% (18.6 mV) and VSS 1.018% (12.2 mV), which are 1.94% and 1.27% at 1.25 times, worst beside the matched filter region | route-12 sign-off, `scripts/ir_statement.py`, record *Static IR drop at the virus load* |
-| DRC, LVS | clean | DRC clean (3 of 3 items), LVS clean (24 of 24 items) | route-12 sign-off |
-| Hand-off views | read back, models within 20 ps of the chip | pass at slow, typical and fast (41 arcs each) | `make views-check`, route-12 |
+| Logic cells (buffers and ties aside) | about 30,000, at most 60,000 | 38,463 | route-14 sign-off `size` |
+| One-pass cycles, 48 taps | at most 13,584 | 13,554 | testbench `test=workload`, route-14 sign-off |
+| Testbench runs | all pass | 12 of 12 (17 items) | route-14 sign-off `bench` |
+| Mutants caught | 85% of all, 70% of control | 86.7% (26 of 30), 95% of control | route-14 sign-off `mutants` |
+| Coverage, lines and branches | 90% each | 98.6% of lines, 97.5% of branches | route-14 sign-off `coverage` |
+| Core and die at freeze | core at most 2,903,040 um2, die at most 6,124,820 um2 | core 2,400 x 1,209.6 um, die 3,140.16 x 1,950.48 um | route-14 sign-off `goals`, c2b9ff2 |
+| Matched filter density | at most 60% | 53.1% of 1,400 x 306 um | check-floorplan, route-14 placement |
+| Kept south-east corner | no cells or metal below TopMetal1 | met | check-floorplan, route-14 placement |
+| Setup WNS, func and bist | 0 at every corner | +0.200 ns slow, +2.727 ns typical, +4.216 ns fast | route-14 sign-off |
+| Setup WNS, shift | 0 at every corner | +0.003 ns slow (the `spi_miso` output), +3.438 ns typical, +5.244 ns fast | route-14 sign-off |
+| Hold WNS, func and bist | 0 at every corner | +0.213 ns slow, +0.122 ns typical, +0.064 ns fast | route-14 sign-off |
+| Hold WNS, shift | 0 at every corner | +0.213 ns slow, +0.122 ns typical, +0.064 ns fast | route-14 sign-off |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | 3.210 ns and 0.419 ns slow, 2.053 ns and 0.266 ns typical, 1.417 ns and 0.198 ns fast | `scripts/clock_tree.tcl` on sign-off's SPEF, route-14 |
+| Port register skew | 1.2 ns in shift | 1.038 ns at slow (1.081 ns for `spi_sck` in func, at most 1.5) | route-14 sign-off `clocks` |
+| Clock pin slew, typical | 150 ps | 129.2 ps | route-14 sign-off `clocks` |
+| Slew, capacitance and fanout | Liberty's limits | met | route-14 sign-off `electrical` |
+| Antenna | no net over the ratio | met | route-14 sign-off `antenna` |
+| Scan shift, four chains | balanced within one flop, every position unloads its flop | 1,094, 1,094, 1,093, 1,093, pass | `scripts/scan_shift.sh`, route-14 |
+| Four-state after reset | no unknown control output | pass on RTL, synthesized and final netlists | `scripts/four_state.sh`, route-14 |
+| BIST with a stuck read bit | the faulty macro alone reported | 4 of 4 faults, clean BIST before and after, on RTL and final netlist | `scripts/bist_faults.sh`, route-14 |
+| Gate-level testbench, equivalence, crossings | pass | pass | route-14 sign-off |
+| Router markers | none | 0 | route-14 sign-off `routing` |
+| Power at the virus load | measured | 93.57 mW, typical corner (clock 29.63, macros 23.95) | route-14 sign-off `power` |
+| Shift power at 25 MHz | below the virus power | 35.91 mW typical, 38.4% of 93.57 mW | `scripts/shift_power.sh`, route-14 |
+| Static IR drop at the virus load | 1.6% per rail (2% at 1.25 times) | VDD 1.494% (17.9 mV) and VSS 0.981% (11.8 mV), which are 1.87% and 1.23% at 1.25 times, worst beside the matched filter region | route-14 sign-off, `scripts/ir_statement.py`, record *Static IR drop at the virus load* |
+| DRC, LVS | clean | DRC clean (3 of 3 items), LVS clean (24 of 24 items) | route-14 sign-off |
+| Hand-off views | read back, models within 20 ps of the chip | pass at slow, typical and fast (41 arcs each) | `make views-check`, route-14 |
 
 Placement figures rest on estimated parasitics, and every timing figure on
 the kit's SRAM Liberty. Power and IR drop are at the typical corner.
 
 ## Open items
 
-The first three items stand in `signoff/pending` with their figures and run.
-
-- One net over the antenna ratio (route-12): the shift ECO stage's three
-  rounds of antenna repair ended with two nets over the flow's ratio, and
-  the stage went on without failing.
-- Two pins over the slew limit at the slow corner (route-12): a net that the
-  route stage's repair left and that no ECO stage repairs for slew.
-- Clock skew (own check): 0.964 ns at the slow corner and 0.712 ns at
-  typical. The free registers' tree reaches its west leaves about 0.6 ns
-  after the bank trees, and the `clk` pad's own net runs 1.45 mm on Metal3
-  to the tree's root buffers. Clock nets kept on Metal4 and Metal5 made the
-  spread wider than route-10's 0.834 ns, and a tree balanced at the tree
-  stage (route-11) lost 1.1 ns of setup at global route (record *Clock tree
-  balance at the tree stage*).
+- Shift setup at the slow corner is met by 3 ps only, on the `spi_miso`
+  output from its falling-edge register, whose clock passes the SPI
+  clock mux and five delay buffers that the tree stage adds to that
+  branch (route-12: +0.433 ns). It passes sign-off, and no stage guards
+  that margin.
+- The tree stage leaves two clock buffers of region bank1_2 over the
+  fanout limit of 8 (17 and 16 loads), where the builder's tree found no
+  room for its middle levels in a thin strip of sinks. The clock fanout
+  ECO stage splits them on the routed database; a tree stage that keeps
+  the limit itself was not tried (record *Clock tree balance at the tree
+  stage*, section 6).
 - The LVS short of route-3 was two Via1 cuts of different nets at the kit's
   minimum spacing of 0.22 um, which the kit's Magic input rules merge into one
-  contact. Route-12 has none, and the router can still place such a pair.
-  A stricter cut spacing for the router is proposed in the record *LVS short
-  of route-3* and was not tried.
+  contact. Route-14's LVS is clean, and the router can still place such a
+  pair. A stricter cut spacing for the router is proposed in the record *LVS
+  short of route-3* and was not tried.
 - The release bars were not run (see above).
 
 ## Tools
