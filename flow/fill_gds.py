@@ -116,7 +116,39 @@ print(f"{moved} fill placements moved onto the {grid} nm grid")
 
 layout.clear_layer(no_fill)
 
+# The writer puts no write time into BGNLIB and BGNSTR (all zero); the
+# records then get one fixed date, so that two builds of the same
+# database give the same bytes and the same SHA-256.
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(out_file, options)
+
+import struct
+
+GDS_DATE = (2026, 12, 21, 0, 0, 0)      # year, month, day, hour, minute, second
+BGNLIB, BGNSTR = 0x0102, 0x0502
+stamp = struct.pack(">12h", *(GDS_DATE * 2))   # modification and access time
+
+with open(out_file, "r+b") as stream:
+    data = bytearray(stream.read())
+    offset = 0
+    dated = 0
+    while offset + 4 <= len(data):
+        length, kind = struct.unpack_from(">HH", data, offset)
+        if length < 4:
+            raise SystemExit(f"fill_gds.py: GDS record of length {length} at byte {offset}")
+        if kind in (BGNLIB, BGNSTR):
+            if length != 28 or any(data[offset + 4:offset + 28]):
+                raise SystemExit(f"fill_gds.py: record {kind:#06x} at byte {offset} is not an undated date record")
+            data[offset + 4:offset + 28] = stamp
+            dated += 1
+        offset += length
+        if kind == 0x0400:                  # ENDLIB
+            break
+    else:
+        raise SystemExit("fill_gds.py: no ENDLIB record")
+    stream.seek(0)
+    stream.write(data)
+print(f"{dated} BGNLIB and BGNSTR records dated {GDS_DATE}")
 print(f"filled {top.name} into {out_file}")

@@ -33,6 +33,15 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rules
 adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
 write_spef $views_dir/${design}_$corner.spef
+
+# The SPEF writer puts its write time into *DATE and has no option to
+# leave it out; the line gets one fixed date, so that the view rebuilds
+# to the same bytes from the same database.
+set spef_date {*DATE "00:00:00 Monday December 21, 2026"}
+exec sed -i "1,20s/^\\*DATE .*/$spef_date/" $views_dir/${design}_$corner.spef
+if {[catch {exec grep -c -x -F $spef_date $views_dir/${design}_$corner.spef} dated] || $dated != 1} {
+  utl::error FLW 61 "SPEF of $corner: *DATE not set to the fixed date"
+}
 read_spef $views_dir/${design}_$corner.spef
 
 # ------------------------------------------------------------------
