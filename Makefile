@@ -111,13 +111,13 @@ final:       $(BUILD)/final.gds
 chain-order: $(BUILD)/scan_chains.tsv
 
 $(BUILD)/6_chains.sha256: flow/scan_chains.tcl flow/config.tcl $(SDC) $(BUILD)/5_dpl.odb
-$(BUILD)/7_cts.sha256:    flow/cts.tcl flow/repair_lib.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/6_chains.odb
+$(BUILD)/7_cts.sha256:    flow/cts.tcl flow/clock_lib.tcl flow/repair_lib.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/6_chains.odb
 $(BUILD)/9_route.sha256:  flow/route.tcl flow/repair_lib.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/7_cts.odb
 $(BUILD)/9_edges.sha256:  flow/macro_edges.tcl flow/config.tcl $(BUILD)/9_route.odb
 $(BUILD)/9_eco_func.sha256: flow/eco_func.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_edges.odb
 $(BUILD)/9_eco_setup.sha256: flow/eco_setup.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_func.odb
 $(BUILD)/9_eco.sha256:    flow/eco_shift.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_setup.odb
-$(BUILD)/9_eco_clock.sha256: flow/eco_clock.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco.odb
+$(BUILD)/9_eco_clock.sha256: flow/eco_clock.tcl flow/clock_lib.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco.odb
 $(BUILD)/final.sha256:    flow/finish.tcl flow/stream_gds.py flow/fill_gds.py flow/config.tcl $(BUILD)/9_eco_clock.odb
 
 $(BUILD)/6_chains.odb: $(BUILD)/6_chains.sha256

@@ -5,6 +5,7 @@
 source flow/config.tcl
 source flow/repair_lib.tcl
 source flow/pad_nets.tcl
+source flow/clock_lib.tcl
 set_thread_count $thread_count
 
 define_corners {*}$corners
@@ -48,6 +49,35 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# ------------------------------------------------------------------
+# Clock pad driver
+# ------------------------------------------------------------------
+
+# The clk pad stands 1.36 mm east of the tree's root buffer, and alone
+# it drove that wire with a 0.82 ns slew, which made the root buffer
+# take 0.73 ns (slow corner, global route). An sg13g2_buf_16 at the
+# core edge beside the pad drives the wire instead.
+set pad      [$block findInst u_pad_clk]
+set pad_pin  [$pad findITerm p2c]
+set core_net [$pad_pin getNet]
+set pad_net  [odb::dbNet_create $block clk_pad]
+$pad_net setSigType CLOCK
+$pad_pin disconnect
+$pad_pin connect $pad_net
+set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_pad_clk]
+[$driver findITerm A] connect $pad_net
+[$driver findITerm X] connect $core_net
+
+set pin_box [$pad_pin getBBox]
+set core    [$block getCoreArea]
+set width   [[$driver getMaster] getWidth]
+set height  [[$driver getMaster] getHeight]
+set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+$driver setLocation $x $y
+$driver setPlacementStatus PLACED
+utl::info FLW 43 [format "clkbuf_pad_clk at (%.1f, %.1f) um" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 
 # ------------------------------------------------------------------
 # Regional roots
@@ -167,27 +197,142 @@ foreach inst [$block getInsts] {
     lappend region_roots {*}[make_regions [$gated getName] $bank_region_count $label]
   }
 }
+
+# ------------------------------------------------------------------
+# Leaf clusters
+# ------------------------------------------------------------------
+
+# The builder clusters sinks only on nets of about 200 registers or
+# more, and on the smaller region nets of route-14 it hung 4 registers
+# on a leaf sg13g2_buf_16 on average (1,050 leaf drivers for 4,276
+# registers, 25 mW of the 29.6 mW clock network at the virus load). The
+# leaves are therefore made here. Each region's registers are cut in two
+# along the longer side of their box until a group holds at most 8 and
+# spans at most 90 um (half perimeter). Each group gets an sg13g2_buf_2
+# at its centre, which the sizing below makes larger only where its
+# slew needs it. The builder then makes the tree from the region roots
+# to these leaves alone.
+set leaf_size 8
+set leaf_span 90
+
+proc leaf_split {points size span} {
+  set count  [llength $points]
+  set groups [expr {($count + $size - 1) / $size}]
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {$groups <= 1} {
+    if {$count == 1 || $width + $height <= $span} {
+      return [list $points]
+    }
+    set groups 2
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set first  [expr {$groups / 2}]
+  set cut    [expr {int(round(double($count) * $first / $groups))}]
+  return [concat [leaf_split [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+                 [leaf_split [lrange $sorted $cut end] $size $span]]
+}
+
+proc make_leaves {net_name label size} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set net   [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 39 "no clock net $net_name"
+  }
+  # Registers inside the matched filter's exclusive region and outside
+  # it are clustered apart, and a leaf joins its registers' group, so
+  # that legalising keeps it beside them.
+  set points [dict create]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+      set box [$inst getBBox]
+      dict lappend points [$inst getGroup] [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                                     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set index 0
+  set registers 0
+  dict for {region_group region_points} $points {
+    incr registers [llength $region_points]
+    foreach group [leaf_split $region_points $size $::leaf_span] {
+      set sx 0.0
+      set sy 0.0
+      foreach point $group {
+        set sx [expr {$sx + [lindex $point 1]}]
+        set sy [expr {$sy + [lindex $point 2]}]
+      }
+      set buffer [odb::dbInst_create $block $master clkbuf_leaf_${label}_$index]
+      set leaf   [odb::dbNet_create $block clk_leaf_${label}_$index]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $leaf
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      $buffer setLocation [expr {int($sx / [llength $group] * $dbu)}] [expr {int($sy / [llength $group] * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      if {$region_group ne "NULL"} {
+        $region_group addInst $buffer
+      }
+      incr index
+    }
+  }
+  utl::info FLW 40 "$net_name: $registers registers on $index leaves"
+  return $index
+}
+
+set tree_nets [list clk_core]
+set leaf_count 0
+foreach root $region_roots {
+  set net_name [[[$root findITerm X] getNet] getName]
+  regsub {^clk_region_} $net_name {} label
+  incr leaf_count [make_leaves $net_name $label $leaf_size]
+  lappend tree_nets $net_name
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_slgcp* $master]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  } elseif {[string match sg13g2_mux2* $master] && [string match *clock_mux* [$inst getName]]} {
+    set net_name [[[$inst findITerm X] getNet] getName]
+    regsub {^.*\.u_(\w+)_clock_mux.*$} [$inst getName] {\1} label
+    incr leaf_count [make_leaves $net_name $label $leaf_size]
+    lappend tree_nets $net_name
+  }
+}
+utl::info FLW 41 "$leaf_count leaf buffers, tree nets: [llength $tree_nets]"
 global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 binds the clock nets too, so leaf
-# clusters hold at most 8 sinks.
-set clock_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cluster_size        8
-set cluster_diameter    60
+# Branches from the region roots and bank clocks to the leaves
+set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set buffer_distance     100
 
 clock_tree_synthesis \
-  -buf_list                     $clock_buffers \
-  -root_buf                     sg13g2_buf_16 \
-  -sink_clustering_enable \
-  -sink_clustering_size         $cluster_size \
-  -sink_clustering_max_diameter $cluster_diameter \
-  -distance_between_buffers     $buffer_distance
+  -clk_nets                 [join $tree_nets " "] \
+  -buf_list                 $tree_buffers \
+  -root_buf                 sg13g2_buf_16 \
+  -distance_between_buffers $buffer_distance \
+  -dont_use_dummy_load
+
+# In a thin region the builder can give a branch buffer more loads than
+# the Liberty fanout limit (region bank1_2 of route-14: 17 and 16).
+set copies [split_over_fanout 8]
+utl::info FLW 42 "$copies buffer copies for the fanout limit"
 
 # Leaf buffers are those that drive register clock pins. Each one is
 # listed under the net at the top of its branch.
@@ -213,7 +358,8 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm A] getNet]
   while {[set driver [$net getFirstOutput]] ne "NULL"
-         && [[[$driver getInst] getMaster] getName] in $clock_buffers} {
+         && [[[$driver getInst] getMaster] getName] in $clock_buffers
+         && [[$driver getInst] getName] ne "clkbuf_pad_clk"} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   dict lappend leaves [$net getName] $inst
@@ -373,7 +519,7 @@ proc median_arrival {pins} {
 
 proc delay_root {root count} {
   set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
   set name   [$root getName]
   for {set index 0} {$index < $count} {incr index} {
     set number 0
@@ -402,7 +548,7 @@ foreach pin [concat $free_pins $gated_pins] {
   }
 }
 
-set stage_delay 0.105
+set stage_delay 0.118
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment Metal2 0.40
 set_global_routing_layer_adjustment Metal3 0.20
@@ -419,6 +565,26 @@ proc pins_by_driver {pins} {
   return $groups
 }
 
+# A leaf whose clock pins see more than 0.18 ns of slew at the slow
+# corner on the global route (about 120 ps at typical) gets the next
+# larger buffer, up to sg13g2_buf_8.
+proc size_leaves {limit} {
+  set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+  set resized 0
+  foreach leaf [get_cells clkbuf_leaf_*] {
+    set slew 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $leaf]/X]] -filter "direction == input"] {
+      set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    set master [get_property $leaf ref_name]
+    if {$slew > $limit && [dict exists $larger $master]} {
+      replace_cell $leaf [dict get $larger $master]
+      incr resized
+    }
+  }
+  return $resized
+}
+
 # The global routes here serve only to read arrivals, so a few
 # overflowing cells in the unrepaired placement are allowed.
 detailed_placement
@@ -426,6 +592,13 @@ set all_pins [concat $free_pins $gated_pins]
 for {set round 1} {$round <= 4} {incr round} {
   global_route -congestion_iterations 50 -allow_congestion
   estimate_parasitics -global_routing
+  if {$round == 1} {
+    for {set pass 1} {$pass <= 2} {incr pass} {
+      set resized [size_leaves 0.18]
+      utl::info FLW 44 "leaf sizing pass $pass: $resized leaves made larger"
+      estimate_parasitics -global_routing
+    }
+  }
   set medians [dict create]
   dict for {name pins} $region_pins {
     dict set medians $name [median_arrival $pins]
@@ -464,7 +637,7 @@ for {set round 1} {$round <= 4} {incr round} {
         continue
       }
       for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
           -buffer_name clkbuf_leaf_delay_$padded -net_name clk_leaf_delay_$padded
         # The net takes a number after the name given, so it is found
         # from the registers' pins.
@@ -493,10 +666,15 @@ dict for {mux pins} $mux_pins {
       lappend loads [$iterm getInst]
     }
   }
+  regsub {^.*\.u_(\w+)_clock_mux.*$} [$mux getName] {\1} name
+  # Five buffers on the SPI branch left spi_miso's shift setup 3 ps at
+  # route-14; its few shift hold paths are repaired below instead.
+  if {$name eq "spi"} {
+    continue
+  }
   if {[llength $loads] != 1} {
     utl::error FLW 33 "[$mux getName] drives [llength $loads] cells, not one tree root"
   }
-  regsub {^.*\.u_(\w+)_clock_mux.*$} [$mux getName] {\1} name
   delay_branch $name [lindex $loads 0] $pins [concat $free_pins $gated_pins]
 }
 set_case_analysis 0 [get_ports test_mode]

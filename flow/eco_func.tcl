@@ -77,18 +77,21 @@ if {![string match sg13g2_inv_* [[$miso_inverter getMaster] getName]]} {
 }
 set clock_input [$miso_inverter findITerm A]
 set clock_net [$clock_input getNet]
+# The tree stage's own leaves leave the inverter on the branch's root
+# net, driven by the test clock mux, so it moves only as far as there
+# are tree buffers above it.
 for {set level 1} {$level <= 2} {incr level} {
   set driver [[$clock_net getFirstOutput] getInst]
   if {![string match clkbuf_* [$driver getName]]} {
-    utl::error FLW 104 "spi_sck branch above [$clock_net getName] is not a tree buffer"
+    break
   }
   set clock_net [[$driver findITerm A] getNet]
 }
 utl::info FLW 105 "spi_miso clock inverter [$miso_inverter getName]: [[$clock_input getNet] getName] -> [$clock_net getName]"
-$clock_input disconnect
-$clock_input connect $clock_net
-
-eco_trim_clock_power
+if {$clock_net ne [$clock_input getNet]} {
+  $clock_input disconnect
+  $clock_input connect $clock_net
+}
 
 # ------------------------------------------------------------------
 # Repair
