@@ -208,12 +208,14 @@ foreach inst [$block getInsts] {
 # registers, 25 mW of the 29.6 mW clock network at the virus load). The
 # leaves are therefore made here. Each region's registers are cut in two
 # along the longer side of their box until a group holds at most 8 and
-# spans at most 90 um (half perimeter). Each group gets an sg13g2_buf_2
+# spans at most 250 um (half perimeter), which splits only the few
+# groups with a far register (578 um at most without it, against a
+# median of 85 um). Each group gets an sg13g2_buf_2
 # at its centre, which the sizing below makes larger only where its
 # slew needs it. The builder then makes the tree from the region roots
 # to these leaves alone.
 set leaf_size 8
-set leaf_span 90
+set leaf_span 250
 
 proc leaf_split {points size span} {
   set count  [llength $points]
