@@ -39,6 +39,52 @@ set before [eco_begin]
 set copies [split_over_fanout $max_fanout]
 utl::info FLW 121 "$copies buffer copies for the fanout limit"
 
+# Clock pin slew
+# A leaf whose group of registers spans a macro can leave its far
+# registers above the clock pin slew limit of 150 ps at typical (route-15's
+# tree stage: two of bank 2's collar registers at 200 ps on the global
+# route). Registers above 0.22 ns at the slow corner on the extraction,
+# about 140 ps at typical, get a copy of their leaf beside them.
+set slew_target 0.22
+set slow_pins [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  if {[get_property $pin slew_max_rise] > $slew_target} {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    dict lappend slow_pins [$driver getInst] [sta::sta_to_db_pin $pin]
+  }
+}
+set slew_copies 0
+dict for {leaf iterms} $slow_pins {
+  if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+    utl::error FLW 124 "[llength $iterms] clock pins over $slew_target ns behind [$leaf getName], not a buffer"
+  }
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [iterm_centre $iterm] x y
+    incr sx $x
+    incr sy $y
+  }
+  set name [$leaf getName]_slew
+  set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+  set net  [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $copy setLocation [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  [$copy findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr slew_copies
+  utl::info FLW 125 "[$leaf getName]: $name takes [llength $iterms] clock pins over $slew_target ns"
+}
+utl::info FLW 126 "$slew_copies leaf copies for the clock pin slew"
+
 set left [over_fanout_buffers $max_fanout]
 if {[llength $left] > 0} {
   utl::error FLW 122 "[llength $left] buffers still over the fanout limit of $max_fanout"
