@@ -862,6 +862,13 @@ pad's outside pin must be at most 3.5 ns and the skew at most 0.6 ns, over every
 register and macro clock pin of clk at every corner. The insertion delay is
 estimated at 2.5 to 3 ns and is set by the clock tree run.
 
+The tree is built for power at the virus load. Registers are grouped in
+leaves of at most 8 within 250 um (half perimeter), and each leaf is the
+smallest buffer that keeps its clock pins below about 120 ps of slew at
+typical. The branches from the region roots to the leaves carry no dummy
+loads. An ``sg13g2_buf_16`` beside the ``clk`` pad drives the 1.36 mm wire
+to the root.
+
 The SRAM clock pins are balanced with the registers and are not clocked early
 on a separate tree. One ``clock_gate`` (``sg13g2_slgcp_1``) gates each bank's
 tap bank, accumulators and peak sort. It opens while a search runs with the
@@ -873,10 +880,12 @@ spread away from the matched filter to relieve the drop, because that spends
 insertion delay.
 
 The ``spi_miso`` register is the only register clocked on a falling edge. Its
-clock inverter takes the ``spi_sck`` tree two levels above the leaves, so
-that the falling edge, which leaves the clock pads later than the rising
-one, still reaches it within the port skew limit of its port registers (the
-functional ECO stage, ``flow/eco_func.tcl``).
+clock inverter takes the ``spi_sck`` branch at its root, the output of the
+test clock mux, ahead of the branch's tree, so that the falling edge, which
+leaves the clock pads later than the rising one, still reaches it within the
+port skew limit of its port registers. The SPI branch gets no delay to the
+registers' mean in test mode, which keeps the ``spi_miso`` output's shift
+setup, and hold repair pads its few shift paths instead.
 
 
 15  Test

@@ -1,0 +1,122 @@
+.. ------------------------------------------------------------------
+.. clock_power.rst    Clock tree for power at the tree stage
+.. ------------------------------------------------------------------
+
+Clock tree for power (cts-9 to cts-13, route-15)
+================================================
+
+Release 1.0 draws 93.57 mW at the virus load, and its clock network takes
+29.63 mW of it (record *Power breakdown of release 1.0 (route-14)*). Of
+the 1,415 clock cells, 726 are ``sg13g2_buf_16`` (20.52 mW), and the 837
+buffers that drive registers drive 5.2 on average. The builder clusters
+sinks only on nets of about 200 registers or more, so on the smaller
+region nets it hangs a few registers on each large buffer, and the
+functional ECO stage then trimmed part of that on the routed database.
+The tree stage now builds the leaves itself. This record gives each trial
+of the tree stage with its virus power estimate and its balance on the
+global route, and the rebuild from it.
+
+1. Estimate
+-----------
+
+``make power-estimate`` (``scripts/power_estimate.tcl``) reads a flow
+database at the typical corner, annotates route-14's sign-off activity by
+pin name and reports the power with OpenSTA. Cells that a stage adds
+carry the propagated activity. On route-14's final database it gave
+95.1 mW with placement parasitics and 94.6 mW on sign-off's typical SPEF,
+against sign-off's 93.57 mW, so it reads about 1.5 mW high. Route-14's own
+tree stage database reads 104.0 mW (clock network 39.6 mW), before the ECO
+stages' trim. All trials started from route-14's ``6_chains.odb`` at eight
+threads. Every estimate below is with placement parasitics.
+
+2. Trials
+---------
+
+Each trial changed what Table 1 names, on top of the trial before it
+unless stated.
+
+.. table:: Table 1  Tree stage trials, slow corner on the fourth global route
+
+   ===========  =====  ========  ===========  ==================  ==================  =========  =========
+   Trial        Leaves Estimate  Clock        Region medians      Clock pins          Setup      Hold
+   ===========  =====  ========  ===========  ==================  ==================  =========  =========
+   route-14     1,050  104.0 mW  39.6 mW      3.129 to 3.198 ns   3.060 to 3.367 ns   -0.11 ns   -1.05 ns
+   cts-9        557    79.2 mW   15.3 mW      3.491 to 3.617 ns   3.454 to 3.929 ns   -0.08 ns   -1.43 ns
+   cts-10       557    81.1 mW   16.8 mW      3.492 to 3.620 ns   3.463 to 3.741 ns   -0.10 ns   -1.48 ns
+   cts-11       557    79.3 mW   15.3 mW      3.140 to 3.344 ns   3.102 to 3.600 ns   +0.01 ns   +0.04 ns
+   cts-12       562    79.5 mW   15.4 mW      2.990 to 3.118 ns   2.960 to 3.155 ns   -0.05 ns   +0.04 ns
+   cts-13       959    stopped   stopped      3.253 to 3.427 ns   3.179 to 3.485 ns   stopped    stopped
+   route-15     594    80.1 mW   16.1 mW      2.987 to 3.146 ns   2.968 to 3.249 ns   -0.03 ns   +0.04 ns
+   ===========  =====  ========  ===========  ==================  ==================  =========  =========
+
+Setup and hold are the tree stage's own report after its repair, on
+placement parasitics. Cts-13 was stopped after its second global route
+and its figures are from that route.
+
+- cts-9: leaves of the stage's own. Each region's registers are cut in two
+  along the longer side of their box until a group holds at most 8, and
+  each group gets an ``sg13g2_buf_2`` at its centre. The builder runs with
+  ``-clk_nets`` on the region and bank nets only and with
+  ``-dont_use_dummy_load``. The region delay chains are ``sg13g2_buf_2``,
+  and the SPI test branch gets no delay. The clock network fell to
+  15.3 mW, but the insertion rose by about 0.35 ns.
+- cts-10: cts-9 with ``sg13g2_buf_4`` leaves. The insertion did not move,
+  so the leaves were not its cause, and the power rose by 1.9 mW.
+- cts-11: cts-9 with an ``sg13g2_buf_16`` beside the clk pad. The pad stands
+  1.36 mm east of the root buffer, and alone it drove that wire with a
+  0.82 ns slew, so the root buffer took 0.73 ns (cts-9, a bank register's
+  clock path at slow). The bank regions' latest median fell from 3.385 to
+  3.010 ns on the first route. 156 leaves still gave their registers over
+  0.2 ns of slew at slow, up to 0.62 ns, because legalising pushed leaves
+  out of the matched filter's exclusive region, up to 158 um away.
+- cts-12: registers inside and outside the matched filter region are
+  clustered apart, and a leaf joins its registers' group. After the first
+  global route, a leaf whose registers see more than 0.18 ns of slew is
+  made larger, up to ``sg13g2_buf_8`` (222 to ``buf_4``, 10 to ``buf_8``).
+  The delay per chain buffer was set to the measured 0.118 ns. The spread
+  of clock pins on the global route fell to 0.195 ns, against 0.307 ns
+  for route-14. 63 pins remained above 0.18 ns, the worst at 0.567 ns on
+  a leaf whose group of 7 spanned 578 um.
+- cts-13: groups also split above a 90 um span (half perimeter). That
+  made 959 leaves and about 0.3 ns more insertion, and it was stopped.
+  Across cts-12's leaves the span had a median of 85 um, 168 um at the
+  90th percentile and 356 um at the 99th.
+- route-15: groups split above a 250 um span, which splits only the
+  groups with a far register. It is the tree stage of the rebuild
+  (section 3).
+
+Route-15's tree stage left two registers over the clock pin slew target:
+two of bank 2's collar registers on one leaf read 0.315 ns at slow and
+200 ps at typical on the global route (limit 150 ps at typical), where the
+leaf's group of 8 spans 221 um around a macro edge. Every other register
+read 116 ps or less at typical. The clock ECO stage now gives such
+registers a copy of their leaf beside them (target 0.22 ns at slow on the
+extraction). With the target lowered to 0.15 ns on route-14's shift ECO
+database it made one copy, for two registers of the fe_clk tree.
+
+3. Levers
+---------
+
+The tree was the lever that the estimate justified first: it took
+23.9 mW off the tree stage's estimate, to within reach of the goal of
+85.0 mW and of the plan of 80 mW. The other levers stand as follows.
+
+- Clock gating of held registers. Route-14 holds 3,011 flops
+  (16.45 mW) for most of the virus window, among them all 944 of peak
+  sort (5.74 mW) and all 644 of the noncoherent accumulators (3.91 mW),
+  which run on the bank clocks. This needs an RTL change with a
+  reviewed plan, and it was not started, since the tree alone reaches the
+  plan at the tree stage.
+- Macro accesses. The breakdown found none that the workload does not
+  use (enable shares 0.825 and 0.844 on the coherent accumulators, which
+  match the pass's reads and writes), so there is nothing to take out.
+- Smaller cells on paths with slack. Not tried.
+
+4. Rebuild
+----------
+
+Route-15 is built by make at eight threads from a fresh clone of the
+branch at commit f035145 with ``build/`` empty, started at 21:06. Commits
+8085b9f (the 250 um span) and d81f103 (the clock pin slew copy in the
+clock ECO stage) were pulled into the clone before make reached the
+stages they change.
