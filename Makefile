@@ -277,6 +277,31 @@ shift-power: $(BUILD)/scan_chains.tsv
 	scripts/shift_power.sh $(BUILD)/final.v $(BUILD)/scan_chains.tsv $(BUILD)/10_final.odb \
 	  $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef $(SIGNOFF_OUT)/report.json
 
+# Virus power by group, unit and clock level from the files of a whole
+# sign-off run. A copy of a run kept elsewhere is named file by file.
+.PHONY: power-breakdown power-breakdown-truncated
+
+POWER_RUN      := $(SIGNOFF_OUT)
+POWER_TABLE    := $(POWER_RUN)/power/instances.tsv
+POWER_ACTIVITY := $(POWER_RUN)/activity/activity.tcl
+POWER_SPEF     := $(POWER_RUN)/parasitics/typ_1p20V_25C.spef
+POWER_REPORT   := $(POWER_RUN)/report.json
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_TABLE) $(POWER_ACTIVITY) $(POWER_SPEF) $(POWER_REPORT)
+
+# The breakdown must reject a power table cut off inside row 1001, so
+# this target passes only when power_breakdown.py fails on it.
+TRUNCATED := $(BUILD)/instances_truncated.tsv
+
+power-breakdown-truncated:
+	mkdir -p $(BUILD)
+	python3 tests/cases/truncated_power_table.py $(POWER_TABLE) 1000 > $(TRUNCATED)
+	python3 scripts/power_breakdown.py $(TRUNCATED) $(POWER_ACTIVITY) $(POWER_SPEF) $(POWER_REPORT) \
+	  > $(BUILD)/power_truncated.log; status=$$?; \
+	cat $(BUILD)/power_truncated.log; \
+	test $$status -ne 0 && grep -q '^ERROR: .* line 1003: [0-9] fields, 6 expected' $(BUILD)/power_truncated.log
+
 # Drop maps of each rail from a sign-off run that held the ir check,
 # for example IR_RUN=build/so_ir after an --only power,ir run
 .PHONY: ir-map

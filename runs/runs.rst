@@ -86,3 +86,5 @@ The views handed off from route-10 and their read-back are described in
 the record Hand-off views of route-10, and its drop at the virus load in
 Static IR drop at the virus load (route-10). Route-3's LVS short is
 described in LVS short of route-3.
+Route-14's virus power is broken down by group, unit and clock level in
+Power breakdown of release 1.0 (route-14).
