@@ -302,6 +302,18 @@ power-breakdown-truncated:
 	cat $(BUILD)/power_truncated.log; \
 	test $$status -ne 0 && grep -q '^ERROR: .* line 1003: [0-9] fields, 6 expected' $(BUILD)/power_truncated.log
 
+# Virus power estimate on a flow database (POWER_STAGE), with the
+# activity of a whole sign-off run and placement or global-route
+# parasitics, to judge a change before routing
+.PHONY: power-estimate
+
+POWER_STAGE      := 7_cts
+POWER_PARASITICS := placement
+
+power-estimate:
+	POWER_DB=$(BUILD)/$(POWER_STAGE).odb POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_PARASITICS=$(POWER_PARASITICS) \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/power_estimate.tcl
+
 # Drop maps of each rail from a sign-off run that held the ir check,
 # for example IR_RUN=build/so_ir after an --only power,ir run
 .PHONY: ir-map
