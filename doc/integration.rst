@@ -512,9 +512,12 @@ positions.
 7.5  Example
 ------------
 
-This example uses the route-14 table, written from the route-14 database
-with SHA-256 sum ``e8f40f08fdc283bbc4094c170818bec06242ce8a3662eae5941b335c36011269``
-and its GDS with sum ``8ef0939a32382a1e5d243c053e99fca8fc8a0b3fd1858bc16c17c24098855dc4``.
+This example uses the table of release 1.0, written from the route-14
+database with SHA-256 sum ``e8f40f08fdc283bbc4094c170818bec06242ce8a3662eae5941b335c36011269``,
+its GDS with sum ``ca9c169fcb724eb702a843c5a47624008d1b22ea57863ab481482d405d1198e4``
+and its netlist with sum ``95d70fde7ea9fc8ffe6a82a6394d3e7e434254109d2428a45720b9a08f0ff0a7``.
+The GDS carries a fixed date in place of the time it was written, so a
+rebuild of the release gives the same sum.
 The flop, its place and position 516 are the same in route-10's and route-12's tables.
 
 A pattern fails on chain 2 at unload shift cycle 517, counted from 0. No

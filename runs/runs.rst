@@ -88,3 +88,5 @@ Static IR drop at the virus load (route-10). Route-3's LVS short is
 described in LVS short of route-3.
 Route-14's virus power is broken down by group, unit and clock level in
 Power breakdown of release 1.0 (route-14).
+The reproducible GDS and the release bars of release 1.0 are described in
+Release 1.0: reproducible GDS and release bars.

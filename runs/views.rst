@@ -289,3 +289,45 @@ Every item passed:
 
 The parasitics scale the capacitance only (section 1). The spoiled views
 of section 4 were not built again for route-14.
+
+8. Release 1.0
+--------------
+
+The final stage and the views were built again at commit 709e66a from
+route-14's ECO database (record *Release 1.0: reproducible GDS and release
+bars*), with ``make final`` and ``make views`` in the route-14 build. Of the
+views, only the SPEF files carried a date (``*DATE`` with the time of
+writing). ``write_spef`` has no option to leave it out, so ``flow/views.tcl``
+now sets that line to one fixed date and stops if the line is missing.
+The GDS is the final stage's own, written without its time. The LEF, the
+Liberty models, the netlist and the SDC files (``write_sdc
+-no_timestamp``) hold no date.
+
+The views were then built a second time from the same database in another
+clone, one corner and one mode a session as before. GDS, netlist, LEF, the
+three SPEF files, the typical model and the three SDC files came out with the
+same SHA-256 sums. The slow and fast models did not: ``write_timing_model``
+wrote the same 34 timing groups with the same values (the files hold the
+same lines), but in another order. Two more writes of the slow model in the
+second clone repeated its own order, so the order is stable in one clone
+and changes between clones. The cause was not found, and the models were
+not put in a fixed order.
+
+``make views-check`` passed inside the release run with the figures of
+section 7, and ``make views-faults`` then rejected every spoiled view
+(Table 7).
+
+.. table:: Table 7  Spoiled views of release 1.0
+
+   ===========================================  =====================================================================
+   Spoiled view                                 Line of the check
+   ===========================================  =====================================================================
+   abstract without ``PIN irq``                 ``FAIL: abstract pins: missing {irq}, extra {}``
+   fast model cut short                         ``FAIL: timing model fast: STA-0164``
+   netlist with ``irq`` renamed ``irq_out``     ``FAIL: abstract pins: missing {irq_out}, extra {irq}``
+   slow SPEF without its first net              ``FAIL: parasitics slow: 1 loaded nets unannotated, 0 partially annotated``
+   GDS without the seal ring cell               ``FAIL: 0 instances of sealring, expected 1``
+   slow model as the fast one                   ``fe_i[0] fe_clk hold r/f -7.712 -3.449 -4262.4 FAIL``
+   ===========================================  =====================================================================
+
+The run ended ``VIEW FAULTS PASS: every spoiled view was rejected``.

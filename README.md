@@ -16,30 +16,41 @@ and its core clock is 140 MHz at the slow corner.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its release candidate is run
-route-14, built by make at eight threads from a fresh clone of commit
-b181e55 with `build/` empty, and moved to commit 5c2cdc1 for its clock
-fanout ECO stage and final stage (record *Clean rebuild: route-14*). Its
-whole `signoff run`, recorded with `--record` at commit 5c2cdc1, ended:
+Release 1.0 is the tag `v1.0`. Its layout is run route-14, built by make at
+eight threads from a fresh clone of commit b181e55 with `build/` empty, and
+moved to commit 5c2cdc1 for its clock fanout ECO stage and final stage
+(record *Clean rebuild: route-14*). Commit 709e66a writes the GDS and the
+SPEF views with a fixed date in place of the time of writing, and two
+builds of the final stage from route-14's ECO database gave the same GDS.
+The release bars then ran as the one target
+`make signoff SIGNOFF_FLAGS=--release` at eight threads on that build
+(commit 3e7a229, whose flow inputs are those of 709e66a, 62 minutes) and
+ended:
 
-    SIGNOFF PASS burnet_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS burnet_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The own checks of `make signoff` passed on it: the IR statement, the
-four-state simulations, the clock tree, the scan shift, BIST with faulty
-macros, the shift power, the floorplan check and the hand-off views.
-`signoff/pending` is empty. The parts of `make signoff` were run as
-separate commands, the own checks that do not read the sign-off run's
-output beside it and the rest after it, not as the one target.
+The record check passed with 24 of 24 figures within 2% of
+`runs/signoff.csv`. Every own check of the target passed: the IR
+statement, the four-state simulations, the clock tree, the scan shift,
+BIST with faulty macros, the shift power, the floorplan check and the
+hand-off views. `signoff/pending` is empty. The record *Release 1.0:
+reproducible GDS and release bars* gives the run.
 
-The release bars (`signoff run --release`) were not run. They compare a
-run's figures with the record, which only a recorded run of its own writes,
-and a second whole run did not fit in the time.
+The released files have these SHA-256 sums, which the chain hand-off's
+header repeats:
+
+| File | SHA-256 |
+|---|---|
+| `build/burnet_acq/10_final.odb` | `e8f40f08fdc283bbc4094c170818bec06242ce8a3662eae5941b335c36011269` |
+| `build/burnet_acq/final.gds` | `ca9c169fcb724eb702a843c5a47624008d1b22ea57863ab481482d405d1198e4` |
+| `build/burnet_acq/final.v` | `95d70fde7ea9fc8ffe6a82a6394d3e7e434254109d2428a45720b9a08f0ff0a7` |
 
 ## Targets and results
 
 The table compares each target of the specification with the release
 candidate, route-14. Its sign-off figures come from the whole run at
-commit 5c2cdc1, and its own checks ran on the same build.
+commit 5c2cdc1, and its own checks ran on the same build. The release
+run at commit 3e7a229 gave the same figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -92,7 +103,16 @@ the kit's SRAM Liberty. Power and IR drop are at the typical corner.
   contact. Route-14's LVS is clean, and the router can still place such a
   pair. A stricter cut spacing for the router is proposed in the record *LVS
   short of route-3* and was not tried.
-- The release bars were not run (see above).
+- Sign-off's virus power counts each SRAM access at the product of its
+  enable duties, while the coherent accumulators' read and write enables
+  each share one net with the macro enable. A hand count from the kit's
+  typical Liberty puts the true virus power about 5 mW higher, near
+  98.5 mW, and the VDD drop near 1.573% (1.967% at 1.25 times) if it
+  scales with power. This is an estimate, not run (record *Power
+  breakdown of release 1.0 (route-14)*).
+- The timing models of two builds from the same database list the same
+  arcs in a different order, so their sums differ (record *Hand-off views
+  of route-10*, section 8).
 
 ## Tools
 
@@ -140,6 +160,8 @@ It takes about nine minutes.
 | `make bist-faults` | BIST with one stuck macro read bit at a time, on the RTL and on `final.v` |
 | `make shift-power` | scan shift power at 25 MHz against the virus power of the last whole sign-off run |
 | `make signoff` | the whole sign-off run (flags in `SIGNOFF_FLAGS`, for example `--record`), the IR statement and the own checks, with their verdicts |
+| `make power-breakdown` | the virus power of the last whole sign-off run by group, unit, clock tree level and cell type, with held flops and macro enables (`runs/power_1_0.rst`) |
+| `make power-estimate POWER_STAGE=7_cts` | the virus power estimated on a flow database, with a sign-off run's activity and placement or global-route parasitics |
 | `make cases` | regenerates `tests/cases/` from `model/make_cases.py` |
 | `python3 model/acq_model.py --self-test` | the reference model's own checks |
 
