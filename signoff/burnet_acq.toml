@@ -56,6 +56,11 @@ workload = "test=workload +fe_period_ns=488.28125"
 from_ns  = "stream_from_ns"
 to_ns    = "stream_to_ns"
 
+# release 1.1: the virus power with the clock tree built for power
+[[goal]]
+figure = "power_mw"
+max    = 85.0
+
 # ------------------------------------------------------------------
 # Memories
 # ------------------------------------------------------------------
