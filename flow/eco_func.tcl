@@ -94,6 +94,70 @@ if {$clock_net ne [$clock_input getNet]} {
 }
 
 # ------------------------------------------------------------------
+# Region balance
+# ------------------------------------------------------------------
+
+# The tree stage balances its regions on a global route. Once routed,
+# route-15's region bank3_0 came 0.17 ns and regions bank2_2 and bank3_1
+# about 0.1 ns after the median of the regions' registers at the slow
+# corner, with bank3_0's latest register at 3.518 ns against the
+# insertion limit of 3.5. A region later than that median by more than
+# 0.6 of a delay stage (0.118 ns) loses that many of its root's delay
+# buffers, rounded, and round 1's hold repair covers the paths that it
+# then launches earlier.
+set stage_delay 0.118
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set region_arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set name [[$driver getInst] getName]
+    if {[regexp {^clkbuf_region_(free|bank\d)_\d+$} $name]} {
+      dict lappend region_arrivals $name [get_property $pin arrival_max_rise]
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+}
+set overall [median [concat {*}[dict values $region_arrivals]]]
+set removed 0
+dict for {root arrivals} $region_arrivals {
+  set late  [expr {[median $arrivals] - $overall}]
+  set count [expr {int($late / $stage_delay + 0.4)}]
+  set root_inst [$block findInst $root]
+  for {set index 0} {$index < $count} {incr index} {
+    set output [[$root_inst findITerm A] getNet]
+    set chain  [[$output getFirstOutput] getInst]
+    if {![string match ${root}_delay_* [$chain getName]]} {
+      break
+    }
+    set input [[$chain findITerm A] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $chain} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    set ::eco_locked [lsearch -all -inline -not -exact $::eco_locked $chain]
+    utl::info FLW 108 [format "%s: median %.3f ns, %.3f ns after all regions', %s taken out" \
+      $root [median $arrivals] $late [$chain getName]]
+    delete_instance [get_cells [$chain getName]]
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+utl::info FLW 109 "$removed region delay buffers taken out"
+
+# ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 
