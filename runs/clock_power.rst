@@ -112,11 +112,68 @@ The tree was the lever that the estimate justified first: it took
   match the pass's reads and writes), so there is nothing to take out.
 - Smaller cells on paths with slack. Not tried.
 
-4. Rebuild
-----------
+4. Rebuild: route-15
+--------------------
 
 Route-15 is built by make at eight threads from a fresh clone of the
 branch at commit f035145 with ``build/`` empty, started at 21:06. Commits
 8085b9f (the 250 um span) and d81f103 (the clock pin slew copy in the
 clock ECO stage) were pulled into the clone before make reached the
-stages they change.
+stages they change. ``1_synth.v``, ``5_dpl.odb`` and ``6_chains.odb`` equal
+route-14's byte for byte, so the trials above started from the same
+database as the rebuild. Table 2 gives the stages up to the shift ECO
+stage.
+
+.. table:: Table 2  Route-15 against route-14, the flow's own figures
+
+   ==================================  ==================  ==================
+   Figure                              Route-14            Route-15
+   ==================================  ==================  ==================
+   clock tree stage                    552 s               about 780 s
+   route stage                         4,604 s             about 3,900 s
+   after global route repair, setup    -0.38 ns            -0.45 ns
+   routed, power estimate              not run             80.5 mW
+   routed, clk sinks at slow           2.803 to 3.122 ns   3.063 to 3.518 ns
+   after the functional ECO, setup     -0.240 ns           -0.043 ns
+   after the functional ECO, hold      +0.050 ns           +0.024 ns
+   after the setup buffers, setup      +0.053 ns           +0.052 ns
+   shift view before its ECO, setup    not read            +0.429 ns
+   ==================================  ==================  ==================
+
+The power estimate of the routed database uses placement parasitics, as
+in section 1, where route-14's final database read 95.1 mW by the same
+method. The clk sinks are read on the functional ECO stage's extraction,
+which scales resistance as well as capacitance at the slow corner. On it
+the routed tree of route-15 is 0.4 ns later at its latest pin than
+route-14's and 0.13 ns wider, against the global route at the tree
+stage, where it was the earlier and the narrower. The late pins are the
+whole of region bank3_0 (median 3.417 ns against 3.251 ns for all
+regions' registers) and, less, bank2_2 and bank3_1. Their leaves take
+0.2 ns at slow (``sg13g2_buf_2`` and ``_4`` with up to 8 registers),
+against about 0.1 ns for route-14's ``sg13g2_buf_16`` leaves. Hold after
+the functional ECO is 0.026 ns below route-14's on the same extraction,
+which sign-off reads at fast as +0.064 ns for route-14.
+
+5. Region balance on the routed database (eco-1)
+------------------------------------------------
+
+The functional ECO stage now reads each region's median clock arrival on
+its extraction and takes delay buffers off the roots of regions that
+came out late, ahead of round 1's hold repair. Trial eco-1 ran that stage
+at four threads on route-15's ``9_edges.odb`` in a scratch folder. It took
+one buffer each from regions bank2_2 (0.113 ns late), bank3_0 (0.165 ns)
+and bank3_1 (0.097 ns), and Table 3 compares the stage's routed result
+with route-15's own functional ECO stage, which ran without it.
+
+.. table:: Table 3  Functional ECO stage on route-15's routed database
+
+   ==============================  ==================  ==================
+   Figure (ECO extraction)         Route-15            Eco-1
+   ==============================  ==================  ==================
+   clk sinks at slow               3.058 to 3.514 ns   3.060 to 3.414 ns
+   setup                           -0.043 ns           -0.038 ns
+   hold                            +0.024 ns           +0.028 ns
+   ==============================  ==================  ==================
+
+Route-15 itself was built before this change (commit 8f768be) and does
+not carry it.
