@@ -45,6 +45,28 @@ header repeats:
 | `build/burnet_acq/final.gds` | `ca9c169fcb724eb702a843c5a47624008d1b22ea57863ab481482d405d1198e4` |
 | `build/burnet_acq/final.v` | `95d70fde7ea9fc8ffe6a82a6394d3e7e434254109d2428a45720b9a08f0ff0a7` |
 
+## Release 1.1, in progress
+
+Release 1.1 lowers the virus power with a clock tree built for power, with
+a goal of 85.0 mW in `signoff/burnet_acq.toml` (record *Clock tree for power*).
+The tree stage now makes its own leaves of at most 8 registers, each the
+smallest buffer that holds the clock pin slew, builds the branches without
+dummy loads, and drives the clk pad's 1.36 mm wire with a buffer beside the
+pad. The clock power trim of the functional ECO stage is gone, the tree
+stage keeps the fanout limit itself, the SPI test branch gets no delay
+buffers, the clock ECO stage copies a leaf whose far registers exceed the
+clock pin slew target, and the functional ECO stage takes delay buffers off
+regions that came out late once routed.
+
+The tree stage's estimate of the virus power is 80.1 mW against 104.0 mW for
+route-14's (typical corner, route-14's activity, placement parasitics; on
+route-14's final database the same estimate reads 1.5 mW above sign-off).
+Run route-15, a fresh clone of the tree change built by make at eight
+threads, estimates 80.5 mW once routed. It is not signed off yet, and
+release 1.0's figures below stand until it is. Gating the clocks of held
+registers was considered and not started (record *Clock tree for power*,
+section 3).
+
 ## Targets and results
 
 The table compares each target of the specification with the release
@@ -87,17 +109,22 @@ the kit's SRAM Liberty. Power and IR drop are at the typical corner.
 
 ## Open items
 
-- Shift setup at the slow corner is met by 3 ps only, on the `spi_miso`
-  output from its falling-edge register, whose clock passes the SPI
-  clock mux and five delay buffers that the tree stage adds to that
-  branch (route-12: +0.433 ns). It passes sign-off, and no stage guards
-  that margin.
-- The tree stage leaves two clock buffers of region bank1_2 over the
-  fanout limit of 8 (17 and 16 loads), where the builder's tree found no
-  room for its middle levels in a thin strip of sinks. The clock fanout
-  ECO stage splits them on the routed database; a tree stage that keeps
-  the limit itself was not tried (record *Clock tree balance at the tree
-  stage*, section 6).
+- Release 1.0's shift setup at the slow corner is met by 3 ps only, on
+  the `spi_miso` output from its falling-edge register, whose clock
+  passes the SPI clock mux and five delay buffers that its tree stage
+  adds to that branch (route-12: +0.433 ns). The release 1.1 tree adds
+  none, and route-15's shift view read +0.417 ns on the flow's own
+  extraction, which is not sign-off.
+- Release 1.0's tree stage leaves two clock buffers of region bank1_2 over
+  the fanout limit of 8 (17 and 16 loads), which its clock fanout ECO stage
+  splits on the routed database. The release 1.1 tree stage splits such
+  buffers itself and left none on route-15, and the ECO stage still split
+  one buffer that a later stage had taken to 9 loads.
+- Route-15's routed tree reads 3.514 ns at its latest clk pin at slow on
+  the flow's extraction, near the insertion limit of 3.5 ns, and hold 0.024
+  ns on the same extraction, below release 1.0's 0.050. The region balance
+  of the functional ECO stage took the latest pin to 3.414 ns in a trial
+  on route-15's routed database (eco-1), and is not in route-15.
 - The LVS short of route-3 was two Via1 cuts of different nets at the kit's
   minimum spacing of 0.22 um, which the kit's Magic input rules merge into one
   contact. Route-14's LVS is clean, and the router can still place such a
