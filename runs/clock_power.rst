@@ -121,24 +121,40 @@ branch at commit f035145 with ``build/`` empty, started at 21:06. Commits
 clock ECO stage) were pulled into the clone before make reached the
 stages they change. ``1_synth.v``, ``5_dpl.odb`` and ``6_chains.odb`` equal
 route-14's byte for byte, so the trials above started from the same
-database as the rebuild. Table 2 gives the stages up to the shift ECO
-stage.
+database as the rebuild. Make ended with the final stage at 01:01, 3 h
+55 min after the start. Table 2 compares the stages with route-14.
 
 .. table:: Table 2  Route-15 against route-14, the flow's own figures
 
    ==================================  ==================  ==================
    Figure                              Route-14            Route-15
    ==================================  ==================  ==================
-   clock tree stage                    552 s               about 780 s
-   route stage                         4,604 s             about 3,900 s
+   clock tree stage                    552 s               770 s
+   route stage                         4,604 s             3,880 s
+   macro edges stage                   1,355 s             1,030 s
+   functional ECO stage                2,692 s             2,920 s
+   setup ECO stage                     1,191 s             1,744 s
+   shift ECO stage                     1,131 s             1,147 s
+   clock fanout ECO stage              831 s               830 s
+   final stage                         924 s               935 s
    after global route repair, setup    -0.38 ns            -0.45 ns
    routed, power estimate              not run             80.5 mW
+   final, power estimate               95.1 mW             80.6 mW
    routed, clk sinks at slow           2.803 to 3.122 ns   3.063 to 3.518 ns
    after the functional ECO, setup     -0.240 ns           -0.043 ns
    after the functional ECO, hold      +0.050 ns           +0.024 ns
    after the setup buffers, setup      +0.053 ns           +0.052 ns
    shift view before its ECO, setup    not read            +0.429 ns
+   shift view at the end, setup        -0.046 ns           +0.417 ns
+   shift view at the end, hold         +0.044 ns           +0.024 ns
+   design area                         1,683,400 um2       1,659,028 um2
    ==================================  ==================  ==================
+
+Stage times come from the databases' write times. The clock ECO stage
+split one buffer of region free_5 that had 9 loads and made no slew copy.
+Route-15's final database has SHA-256 ``e1f507cb...``, its GDS
+``91087858...`` and its netlist ``0022af73...``, which its chain hand-off
+names.
 
 The power estimate of the routed database uses placement parasitics, as
 in section 1, where route-14's final database read 95.1 mW by the same

@@ -62,8 +62,10 @@ The tree stage's estimate of the virus power is 80.1 mW against 104.0 mW for
 route-14's (typical corner, route-14's activity, placement parasitics; on
 route-14's final database the same estimate reads 1.5 mW above sign-off).
 Run route-15, a fresh clone of the tree change built by make at eight
-threads, estimates 80.5 mW once routed. It is not signed off yet, and
-release 1.0's figures below stand until it is. Gating the clocks of held
+threads to its final stage in 3 h 55 min (branch `route-15`, commit c14576f),
+estimates 80.6 mW on its final database, where route-14's read 95.1 mW by
+the same method. It is not signed off yet: its whole sign-off run had not
+ended at this commit, and release 1.0's figures below stand until it does. Gating the clocks of held
 registers was considered and not started (record *Clock tree for power*,
 section 3).
 
