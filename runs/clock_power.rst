@@ -193,3 +193,6 @@ with route-15's own functional ECO stage, which ran without it.
 
 Route-15 itself was built before this change (commit 8f768be) and does
 not carry it.
+
+The routed picture of route-15 is ``runs/routed_15.png`` (``make
+picture``).
