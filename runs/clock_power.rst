@@ -196,3 +196,35 @@ not carry it.
 
 The routed picture of route-15 is ``runs/routed_15.png`` (``make
 picture``).
+
+6. Route-15 sign-off
+--------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran on route-15's build
+at commit c14576f from 01:05. Sign-off's power check gave 79.016 mW at the
+virus load (route-14: 93.571 mW), which meets the goal of 85.0 mW and the
+plan of about 80 mW. The electrical check failed on one pin in each mode:
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_sample_store.g_sample[2].u_ram.u_macro/A_REN 0.6083 ns (at most 0.5952)
+
+The pin is sample memory 2's read enable, driven by an ``sg13g2_nor3_1``
+about 400 um away together with an inverter beside it. The setup ECO stage
+buffers nets over their slew limit on its own extraction, which did not
+read this one over, and no stage keeps a margin under the macro pins'
+limit. Table 4 gives the worst slack of each mode and corner, read from
+the sign-off run's timing reports.
+
+.. table:: Table 4  Worst slack of route-15 at sign-off (ns)
+
+   =============  ======  =======  ======  ======  =======  ======
+   Mode           Setup                    Hold
+   -------------  -----------------------  -----------------------
+   \              slow    typical  fast    slow    typical  fast
+   =============  ======  =======  ======  ======  =======  ======
+   func, bist     +0.176  +2.763   +4.261  +0.204  +0.119   +0.067
+   shift          +0.478  +3.758   +5.454  +0.204  +0.119   +0.067
+   =============  ======  =======  ======  ======  =======  ======
+
+Shift setup at slow rose from +0.003 to +0.478 ns, with no delay on the
+SPI test branch. Hold at fast is +0.067 ns, above the 0.05 ns target,
+where the flow's own extraction had read +0.024 ns.

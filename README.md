@@ -64,8 +64,12 @@ route-14's final database the same estimate reads 1.5 mW above sign-off).
 Run route-15, a fresh clone of the tree change built by make at eight
 threads to its final stage in 3 h 55 min (branch `route-15`, commit c14576f),
 estimates 80.6 mW on its final database, where route-14's read 95.1 mW by
-the same method. It is not signed off yet: its whole sign-off run had not
-ended at this commit, and release 1.0's figures below stand until it does. Gating the clocks of held
+the same method. Its whole sign-off run with `--record` gave 79.016 mW at the virus load
+(goal 85.0 mW), setup at slow of +0.176 ns in func and bist and +0.478 ns
+in shift, and hold at fast of +0.067 ns, but failed the electrical check
+on one pin: sample memory 2's read enable at 0.608 ns of slew against its
+0.595 ns limit at slow (record *Clock tree for power*, section 6). Route-15
+is therefore not signed off, and release 1.0's figures below stand. Gating the clocks of held
 registers was considered and not started (record *Clock tree for power*,
 section 3).
 
@@ -122,6 +126,10 @@ the kit's SRAM Liberty. Power and IR drop are at the typical corner.
   splits on the routed database. The release 1.1 tree stage splits such
   buffers itself and left none on route-15, and the ECO stage still split
   one buffer that a later stage had taken to 9 loads.
+- Route-15 fails sign-off's electrical check on sample memory 2's `A_REN`
+  (0.608 ns against 0.595 ns at slow), a net that the setup ECO stage read
+  under its limit. No stage keeps a margin under the macro pins' slew
+  limit yet.
 - Route-15's routed tree reads 3.514 ns at its latest clk pin at slow on
   the flow's extraction, near the insertion limit of 3.5 ns, and hold 0.024
   ns on the same extraction, below release 1.0's 0.050. The region balance
