@@ -201,9 +201,41 @@ picture``).
 --------------------
 
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran on route-15's build
-at commit c14576f from 01:05. Sign-off's power check gave 79.016 mW at the
-virus load (route-14: 93.571 mW), which meets the goal of 85.0 mW and the
-plan of about 80 mW. The electrical check failed on one pin in each mode:
+at commit c14576f from 01:05. The sign-off command ended after 96 minutes
+(DRC 5,204 s) with::
+
+   SIGNOFF FAIL burnet_acq (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The goals passed (8 of 8), among them the virus power: 79.016 mW against
+route-14's 93.571 mW, which meets the goal of 85.0 mW and the plan of about
+80 mW. The record file that the run wrote was not committed, since the run
+is not signed off. Table 5 compares the main figures with route-14.
+
+.. table:: Table 5  Route-15 against release 1.0 at sign-off
+
+   ===================================  ==================  ==================
+   Figure                               Route-14 (1.0)      Route-15
+   ===================================  ==================  ==================
+   virus power                          93.571 mW           79.016 mW
+   clock network                        29.632 mW           15.454 mW
+   registers                            28.698 mW           28.299 mW
+   combinational                        11.248 mW           11.259 mW
+   macros                               23.951 mW           23.951 mW
+   clock pin slew, typical              129.2 ps            113.0 ps
+   port skew, shift, slow               1.038 ns            0.302 ns
+   port skew, spi_sck func, slow        1.081 ns            0.481 ns
+   clock insertion, slow (own check)    3.210 ns            3.486 ns
+   clock skew, slow (own check)         0.419 ns            0.447 ns
+   insertion and skew, typical          2.053, 0.266 ns     2.234, 0.287 ns
+   insertion and skew, fast             1.417, 0.198 ns     1.536, 0.199 ns
+   VDD drop, virus load and 1.25 times  1.494%, 1.868%      1.235%, 1.543%
+   VSS drop, virus load and 1.25 times  0.981%, 1.226%      0.807%, 1.009%
+   cell area                            727,658 um2         703,285 um2
+   ===================================  ==================  ==================
+
+The clock insertion at slow is 14 ps under its limit of 3.5 ns, at bank 3's
+tap bank, the region that the region balance of section 5 moves earlier.
+The electrical check failed on one pin in each mode:
 
    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_sample_store.g_sample[2].u_ram.u_macro/A_REN 0.6083 ns (at most 0.5952)
 

@@ -64,12 +64,15 @@ route-14's final database the same estimate reads 1.5 mW above sign-off).
 Run route-15, a fresh clone of the tree change built by make at eight
 threads to its final stage in 3 h 55 min (branch `route-15`, commit c14576f),
 estimates 80.6 mW on its final database, where route-14's read 95.1 mW by
-the same method. Its whole sign-off run with `--record` gave 79.016 mW at the virus load
-(goal 85.0 mW), setup at slow of +0.176 ns in func and bist and +0.478 ns
-in shift, and hold at fast of +0.067 ns, but failed the electrical check
-on one pin: sample memory 2's read enable at 0.608 ns of slew against its
-0.595 ns limit at slow (record *Clock tree for power*, section 6). Route-15
-is therefore not signed off, and release 1.0's figures below stand. Gating the clocks of held
+the same method. Its whole sign-off run with `--record` ended `SIGNOFF FAIL` on the
+electrical check alone: sample memory 2's read enable at 0.608 ns of slew
+against its 0.595 ns limit at slow. It gave 79.016 mW at the virus load
+(goal 85.0 mW, clock network 15.45 mW against 29.63), setup at slow of
++0.176 ns in func and bist and +0.478 ns in shift, hold at fast of
++0.067 ns, a VDD drop of 1.543% at 1.25 times the virus power, and clock
+insertion of 3.486 ns at slow, 14 ps under its limit (record *Clock tree
+for power*, section 6). Route-15 is therefore not signed off, and release
+1.0's figures below stand. Gating the clocks of held
 registers was considered and not started (record *Clock tree for power*,
 section 3).
 
@@ -130,11 +133,10 @@ the kit's SRAM Liberty. Power and IR drop are at the typical corner.
   (0.608 ns against 0.595 ns at slow), a net that the setup ECO stage read
   under its limit. No stage keeps a margin under the macro pins' slew
   limit yet.
-- Route-15's routed tree reads 3.514 ns at its latest clk pin at slow on
-  the flow's extraction, near the insertion limit of 3.5 ns, and hold 0.024
-  ns on the same extraction, below release 1.0's 0.050. The region balance
-  of the functional ECO stage took the latest pin to 3.414 ns in a trial
-  on route-15's routed database (eco-1), and is not in route-15.
+- Route-15's clock insertion at slow is 3.486 ns on sign-off's parasitics,
+  14 ps under the limit. The region balance of the functional ECO stage
+  took the latest pin from 3.514 to 3.414 ns on the flow's extraction in a
+  trial on route-15's routed database (eco-1), and is not in route-15.
 - The LVS short of route-3 was two Via1 cuts of different nets at the kit's
   minimum spacing of 0.22 um, which the kit's Magic input rules merge into one
   contact. Route-14's LVS is clean, and the router can still place such a
