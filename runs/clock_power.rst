@@ -260,3 +260,31 @@ the sign-off run's timing reports.
 Shift setup at slow rose from +0.003 to +0.478 ns, with no delay on the
 SPI test branch. Hold at fast is +0.067 ns, above the 0.05 ns target,
 where the flow's own extraction had read +0.024 ns.
+
+7. Breakdown after the change
+-----------------------------
+
+``make power-breakdown`` on route-15's sign-off files took the clock tree
+from the ``u_pad_clk`` pad's core side, since release 1.1 puts a buffer
+ahead of the net ``clk_core`` where the script used to start. From
+``clk_core`` it had missed that buffer and stopped on the mismatch with
+sign-off's clock group (15.428 against 15.454 mW). On route-14's files the
+new start gives the same 1,415 clock cells and 93.571 mW. Table 6 gives
+the clock network of route-15 by cell type.
+
+.. table:: Table 6  Route-15's clock network by cell type (typical corner)
+
+   ==================  =====  ===============  ======  ===================
+   Cell                Cells  Register loads   mW      Leaf drivers, mW
+   ==================  =====  ===============  ======  ===================
+   ``sg13g2_buf_16``   264    0                7.664   none
+   ``sg13g2_buf_2``    496    2,549            4.100   354, 3.479
+   ``sg13g2_buf_4``    253    1,808            3.602   238, 3.506
+   ``sg13g2_buf_8``    11     16               0.054   2, 0.054
+   gates and muxes     6      0                0.033   none
+   ==================  =====  ===============  ======  ===================
+
+The leaves now take 7.0 mW. The builder's branches above them are 264
+``sg13g2_buf_16`` at 7.66 mW, half of the clock network, and were not
+sized by their load in this release. Registers (28.30 mW), logic and
+macros are as in release 1.0.

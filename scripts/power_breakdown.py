@@ -11,7 +11,7 @@ from collections import Counter, defaultdict
 
 TOLERANCE_MW = 0.01
 HELD_CYCLES = 100
-CLOCK_ROOT = "clk_core"
+CLOCK_PAD = ("u_pad_clk", "p2c")
 LEAF_BUCKETS = 8
 
 UNITS = (
@@ -236,11 +236,19 @@ def clock_input(cell, pin):
     return False
 
 
+# The tree starts at the clk pad's core side, which release 1.1 buffers
+# before the net clk_core.
+def clock_root(nets):
+    for net, pins in nets.items():
+        if (CLOCK_PAD[0], CLOCK_PAD[1], "O") in pins:
+            return net
+    fail(f"no net is driven by {CLOCK_PAD[0]}/{CLOCK_PAD[1]} in the parasitics")
+
+
 def walk_clock(nets, outputs, instances):
-    if CLOCK_ROOT not in nets:
-        fail(f"net {CLOCK_ROOT} is not in the parasitics")
+    root = clock_root(nets)
     levels = {}
-    frontier = [CLOCK_ROOT]
+    frontier = [root]
     level = 0
     while frontier:
         level += 1
@@ -254,7 +262,7 @@ def walk_clock(nets, outputs, instances):
                     reached.extend(outputs[instance])
         frontier = reached
     if not levels:
-        fail(f"no clock cell is driven from {CLOCK_ROOT}")
+        fail(f"no clock cell is driven from {root}")
     return levels
 
 
@@ -448,7 +456,7 @@ def main():
                      sum(fanout[instance]["registers"] for instance in members),
                      sum(fanout[instance]["macros"] for instance in members),
                      f"{sum(power[instance] for instance in members):.3f}"))
-    print_table(f"Clock network by level from net {CLOCK_ROOT}",
+    print_table(f"Clock network by level from the {CLOCK_PAD[0]} pad",
                 ("Level", "Cells", "Types", "Loads", "Register loads", "Macro pins", "mW"), rows)
 
     leaves = {instance for instance in levels if fanout[instance]["registers"] > 0}
