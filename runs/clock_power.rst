@@ -288,3 +288,28 @@ The leaves now take 7.0 mW. The builder's branches above them are 264
 ``sg13g2_buf_16`` at 7.66 mW, half of the clock network, and were not
 sized by their load in this release. Registers (28.30 mW), logic and
 macros are as in release 1.0.
+
+8. Own checks of route-15
+-------------------------
+
+The own checks of ``make signoff`` all passed on route-15's build, after
+the failing sign-off run: the IR statement (VDD 1.235% and VSS 0.807% at the
+virus load, 1.543% and 1.009% at 1.25 times), the four-state simulations of
+the RTL, synthesized and final netlists (33 items each), the clock tree
+(Table 5), the scan shift (23 items), BIST with faulty macros on the RTL
+and the final netlist (7 items each), the shift power (32.96 mW against the
+virus power of 79.02 mW), the floorplan check (15 items) and the hand-off
+views (41 port arcs at each corner within 20 ps). The target itself ended
+with make's error, because the sign-off command failed. The drop maps,
+``make views-faults`` and the release bars were not run for route-15.
+
+9. Next
+-------
+
+The next rebuild carries the region balance of section 5 (commit 8f768be),
+which takes delay off the late regions and gives the insertion margin
+back. It needs in addition a margin under the macro pins' slew limit in the
+ECO stages, so that a net such as sample memory 2's read enable is
+buffered. The builder's ``sg13g2_buf_16`` branches (7.66 mW) are the next
+clock power lever. Release 1.1 then needs its whole run with ``--record``,
+the release bars, the drop maps and a tag.

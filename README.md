@@ -71,8 +71,9 @@ against its 0.595 ns limit at slow. It gave 79.016 mW at the virus load
 +0.176 ns in func and bist and +0.478 ns in shift, hold at fast of
 +0.067 ns, a VDD drop of 1.543% at 1.25 times the virus power, and clock
 insertion of 3.486 ns at slow, 14 ps under its limit (record *Clock tree
-for power*, section 6). Route-15 is therefore not signed off, and release
-1.0's figures below stand. Gating the clocks of held
+for power*, section 6). Every own check of `make signoff` passed on it,
+shift power among them (32.96 mW against 79.02 mW). Route-15 is therefore
+not signed off, and release 1.0's figures below stand. Gating the clocks of held
 registers was considered and not started (record *Clock tree for power*,
 section 3).
 
