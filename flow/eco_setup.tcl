@@ -69,6 +69,36 @@ foreach line [split [read $channel] \n] {
 close $channel
 utl::info FLW 112 "$slew_pins pins over their slew limit"
 
+# A macro's signal input above 0.50 ns at slow gets the same buffer:
+# the SRAM views allow 0.5952 ns there, and later stages move wires.
+# Route-15 read sample memory 2's A_REN (sg13g2_nor3_1, 400 um of wire)
+# at 0.585 ns here; the shift and clock stages' routing took it to
+# 0.618 ns in the flow's extraction and sign-off read 0.608 ns, its one
+# failure. The guard of 0.50 ns (84% of the limit) keeps 0.095 ns for
+# that drift, about three times what route-15 showed.
+set macro_slew_guard 0.50
+set guarded 0
+foreach master $sram_masters {
+  foreach inst [get_cells -hierarchical -quiet -filter "ref_name == $master"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $macro_slew_guard} {
+        continue
+      }
+      foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+        dict set drivers [get_full_name $driver] [sta::sta_to_db_pin $driver]
+      }
+      utl::info FLW 127 "[get_full_name $pin] at [format %.3f $slew] ns over the macro guard"
+      incr guarded
+    }
+  }
+}
+utl::info FLW 128 "$guarded macro pins over the guard of $macro_slew_guard ns"
+
 set before [eco_begin]
 set count 0
 dict for {name iterm} $drivers {
