@@ -16,7 +16,7 @@ The die is 3,140.16 x 1,950.48 um inside a ring of 52 pads. The core is
 coordinates here are die coordinates in micrometres from the die's south-west
 corner, unless they are called core-relative. The pad ring, the core and the
 kept corner are fixed by the floorplan script. The positions below are those
-of run route-14, the release candidate.
+of run route-16, release 1.1 (the same as in route-14, release 1.0).
 
 
 2  Pad ring
@@ -34,7 +34,7 @@ along the west side.
 
 Table 1 lists the 22 signal pads in ring order. The position is the centre of
 the pad cell along its side (x on the north and south sides, y on the east and
-west sides), as placed in run route-14. The load is the board capacitance that
+west sides), as placed in run route-16. The load is the board capacitance that
 each output is timed with, and inputs are timed with 1 ns edges at the pad.
 Budgets count from the clock's edge at its own pad.
 
@@ -127,9 +127,10 @@ at an IOVDD of 3.0 V (slow), 3.3 V (typical) and 3.6 V (fast). The
 specification sets no order in which the two supplies come up.
 
 At the virus load, with all four banks correlating at full rate, the chip
-takes 93.57 mW at the typical corner, of which 29.63 mW is in the clock
-network and 23.95 mW in the memories (route-14 sign-off). The static drop at
-that load is 17.9 mV (1.494%) on VDD and 11.8 mV (0.981%) on VSS (route-14).
+takes 78.98 mW at the typical corner, of which 15.44 mW is in the clock
+network and 23.95 mW in the memories (route-16 sign-off, release 1.1). The
+static drop at that load is 14.8 mV (1.234%) on VDD and 9.7 mV (0.806%) on
+VSS (route-16). Release 1.0 (route-14) took 93.57 mW.
 The drop is counted from the pad pins, so the drop in the package and on the
 board adds to it.
 
@@ -242,10 +243,11 @@ Every flop is a scan flop, and the flops form four chains stitched in
 placement order, with no compression between the pads and the chains. Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``. Position 0 is the flop that drives
 ``scan_out``, so shift cycle k presents chain position k. Table 5 gives the
-chain lengths of run route-14, read from its chain order file and confirmed by
-the scan shift check on its final netlist (record *Clean rebuild: route-14*).
+chain lengths of run route-16, read from its chain order file and confirmed by
+the scan shift check on its final netlist (record *Release 1.1: route-16*).
+Route-14's are the same.
 
-.. table:: Table 5  Scan chains, route-14
+.. table:: Table 5  Scan chains, route-16
 
    =====  =================  ==================  =====
    Chain  Input              Output              Flops
@@ -317,7 +319,7 @@ there, and the fill steps leave the corner out. Only TopMetal1 and TopMetal2
 may cross it. In run route-10 the corner holds the VDD and VSS straps of the
 core grid on those two layers and the TopVia2 vias between them, and no
 instance. The floorplan check found no cell, row or metal below TopMetal1 in
-the corner on the placed database of run route-14.
+the corner on the placed database of run route-16.
 
 
 6  Hand-off views
@@ -334,19 +336,19 @@ that the released views come from.
    ==========================  ==============================  ======================  ===================
    View                        File in ``views/``              Target                  Run
    ==========================  ==============================  ======================  ===================
-   GDS with seal ring, fill    ``burnet_acq.gds``              ``make final``          route-14
-   Final netlist               ``burnet_acq.v``                ``make final``          route-14
-   Abstract (LEF)              ``burnet_acq.lef``              ``make views``          route-14
-   Liberty, slow corner        ``burnet_acq_slow.lib``         ``make views``          route-14
-   Liberty, typical corner     ``burnet_acq_typ.lib``          ``make views``          route-14
-   Liberty, fast corner        ``burnet_acq_fast.lib``         ``make views``          route-14
-   SPEF, slow corner           ``burnet_acq_slow.spef``        ``make views``          route-14
-   SPEF, typical corner        ``burnet_acq_typ.spef``         ``make views``          route-14
-   SPEF, fast corner           ``burnet_acq_fast.spef``        ``make views``          route-14
-   SDC, func mode              ``burnet_acq_func.sdc``         ``make views``          route-14
-   SDC, bist mode              ``burnet_acq_bist.sdc``         ``make views``          route-14
-   SDC, shift mode             ``burnet_acq_shift.sdc``        ``make views``          route-14
-   Scan chain order            ``../scan_chains.tsv``          ``make final``          route-14
+   GDS with seal ring, fill    ``burnet_acq.gds``              ``make final``          route-16
+   Final netlist               ``burnet_acq.v``                ``make final``          route-16
+   Abstract (LEF)              ``burnet_acq.lef``              ``make views``          route-16
+   Liberty, slow corner        ``burnet_acq_slow.lib``         ``make views``          route-16
+   Liberty, typical corner     ``burnet_acq_typ.lib``          ``make views``          route-16
+   Liberty, fast corner        ``burnet_acq_fast.lib``         ``make views``          route-16
+   SPEF, slow corner           ``burnet_acq_slow.spef``        ``make views``          route-16
+   SPEF, typical corner        ``burnet_acq_typ.spef``         ``make views``          route-16
+   SPEF, fast corner           ``burnet_acq_fast.spef``        ``make views``          route-16
+   SDC, func mode              ``burnet_acq_func.sdc``         ``make views``          route-16
+   SDC, bist mode              ``burnet_acq_bist.sdc``         ``make views``          route-16
+   SDC, shift mode             ``burnet_acq_shift.sdc``        ``make views``          route-16
+   Scan chain order            ``../scan_chains.tsv``          ``make final``          route-16
    ==========================  ==============================  ======================  ===================
 
 The SPEF files are extracted with the flow's rules, with the capacitance
@@ -383,7 +385,7 @@ appears after k shift clocks. The position therefore equals the unload shift
 cycle counted from 0. A tester that counts unload cycles from 1, as the
 mapping in *ATE fail log to defect location via scan chains*, section 3.3,
 does, subtracts one. Chains 0 and 1 hold 1,094 flops and chains 2 and 3 hold
-1,093 on route-14. A load of 1,094 shifts serves all four, and cycle 1,093 of
+1,093 on route-16. A load of 1,094 shifts serves all four, and cycle 1,093 of
 chains 2 and 3 then carries a bit of the next load rather than a flop.
 
 7.2  File format
@@ -442,7 +444,7 @@ so ``u_core.u_fe_capture.word[49]$_DFFE_PP_`` is bit 49 of the register
 one kit flop that the RTL instantiates by name,
 ``u_core.u_clock_reset.u_frame_armed``, is listed with that instance as the
 register and ``-`` as the bit. A name that fits none of these rules would get
-``?`` in both columns and a warning in the log. The route-14 table has none.
+``?`` in both columns and a warning in the log. The route-16 table has none.
 
 The bit is the index in the name that synthesis gave. For a vector and for a
 packed array it is the bit of the whole vector in the RTL. Some unpacked
@@ -481,7 +483,7 @@ flop after ``scan_in`` in chain 2, so it still shifts once a cycle.
 The inversion is traced from each ``scan_out`` pad back to its ``scan_in``
 pad. The trace counts the inverters on the way, and it counts the flop's own
 output when the chain leaves the flop by ``Q_N``. A flop is inverted when the
-count from its output pin to ``scan_out`` is odd. On route-14 every chain
+count from its output pin to ``scan_out`` is odd. On route-16 every chain
 leaves each flop by ``Q`` and passes only buffers, delay cells and the
 ``test_mode`` gate in front of ``scan_out``, so no flop is inverted.
 
@@ -512,19 +514,19 @@ positions.
 7.5  Example
 ------------
 
-This example uses the table of release 1.0, written from the route-14
-database with SHA-256 sum ``e8f40f08fdc283bbc4094c170818bec06242ce8a3662eae5941b335c36011269``,
-its GDS with sum ``ca9c169fcb724eb702a843c5a47624008d1b22ea57863ab481482d405d1198e4``
-and its netlist with sum ``95d70fde7ea9fc8ffe6a82a6394d3e7e434254109d2428a45720b9a08f0ff0a7``.
+This example uses the table of release 1.1, written from the route-16
+database with SHA-256 sum ``6aba6e34c0ebbda8d904e837dc9589cda70c9c803d90bff17c5c7ba5408acae3``,
+its GDS with sum ``93a6265416ccec2c9b832492828142ea638ee513f66b90ac6abace5a4d6c772c``
+and its netlist with sum ``230bbfce2eabd26ae8b78d450b217e45d267757c605e0c6bab8c4835ae39dec8``.
 The GDS carries a fixed date in place of the time it was written, so a
 rebuild of the release gives the same sum.
-The flop, its place and position 516 are the same in route-10's and route-12's tables.
+The flop, its place and position 517 are the same in route-14's table (release 1.0).
 
 A pattern fails on chain 2 at unload shift cycle 517, counted from 0. No
 compression lies between pad and chain, so the failing bit is position 517 of
 chain 2. Table 11 shows that row of the table.
 
-.. table:: Table 11  Chain 2, position 517 on route-14
+.. table:: Table 11  Chain 2, position 517 on route-16
 
    ===============  ===========================================================
    Column           Value

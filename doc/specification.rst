@@ -1049,14 +1049,14 @@ is made.
    Matched filter cell area             0.219 mm², set              placement at RTL freeze
    Chain lengths                        1,094, 1,094, 1,093 and     scan insertion, route-3
                                         1,093 flops, measured
-   Virus power                          93.57 mW, measured          workload run, routed
-                                                                    parasitics (route-14)
-   Shift power at 25 MHz                35.91 mW, measured          shift power check, routed
-                                                                    parasitics (route-14)
-   Static IR drop                       17.9 mV (VDD), measured     IR analysis of the routed
-                                                                    database (route-14)
-   Clock insertion delay                3.210 ns slow, 2.053 ns     clock tree check, route-14
-                                        typical, 1.417 ns fast,
+   Virus power                          78.98 mW, measured          workload run, routed
+                                                                    parasitics (route-16)
+   Shift power at 25 MHz                32.95 mW, measured          shift power check, routed
+                                                                    parasitics (route-16)
+   Static IR drop                       14.8 mV (VDD), measured     IR analysis of the routed
+                                                                    database (route-16)
+   Clock insertion delay                3.385 ns slow, 2.171 ns     clock tree check, route-16
+                                        typical, 1.493 ns fast,
                                         measured
    BIST cycles                          about 10,240                BIST run
    ===================================  ==========================  ==========================

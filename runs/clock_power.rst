@@ -303,13 +303,12 @@ views (41 port arcs at each corner within 20 ps). The target itself ended
 with make's error, because the sign-off command failed. The drop maps,
 ``make views-faults`` and the release bars were not run for route-15.
 
-9. Next
--------
+9. Route-16
+-----------
 
-The next rebuild carries the region balance of section 5 (commit 8f768be),
-which takes delay off the late regions and gives the insertion margin
-back. It needs in addition a margin under the macro pins' slew limit in the
-ECO stages, so that a net such as sample memory 2's read enable is
-buffered. The builder's ``sg13g2_buf_16`` branches (7.66 mW) are the next
-clock power lever. Release 1.1 then needs its whole run with ``--record``,
-the release bars, the drop maps and a tag.
+Route-16 carries the region balance of section 5 (commit 8f768be) and a
+slew guard under the macro pins' limit in the setup ECO stage (commit
+e2d78a8). It passed sign-off at 78.979 mW with clock insertion of 3.385 ns
+at slow, and is release 1.1 (record *Release 1.1: route-16*). The
+builder's ``sg13g2_buf_16`` branches (7.66 mW) stay the next clock power
+lever.

@@ -192,3 +192,25 @@ over the matched filter region.
    VDD     17.9 mV, 1.494%     1.6%     1.87%             2%
    VSS     11.8 mV, 0.981%     1.6%     1.23%             2%
    ======  ==================  =======  ================  =====
+
+8. Route-16 (release 1.1)
+-------------------------
+
+The whole sign-off run of route-16 with ``--record`` (commit e2d78a8,
+record *Release 1.1: route-16*) gave the drops of Table 5 at 78.979 mW of
+virus power (typical corner), and ``make ir-map`` drew the maps in
+``runs/ir_vdd.png`` and ``runs/ir_vss.png`` from it; they replace
+route-14's. The worst VDD point is the hold buffer ``hold23516`` at
+(1505.0, 986.3) um, 4 um from the matched filter region, and the worst
+VSS point a filler at (1464.2, 1307.9) um, 11 um from it. The region's
+pins read at most 14.6 mV on VDD and 9.5 mV on VSS, and the pins within
+50 um of the kept corner at most 12.9 mV and 7.6 mV.
+
+.. table:: Table 5  Worst static drop at the virus load, route-16
+
+   ======  ==================  =======  ================  =====
+   Rail    Worst drop          Limit    At 1.25 times     Limit
+   ======  ==================  =======  ================  =====
+   VDD     14.8 mV, 1.234%     1.6%     1.543%            2%
+   VSS     9.7 mV, 0.806%      1.6%     1.008%            2%
+   ======  ==================  =======  ================  =====

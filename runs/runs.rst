@@ -45,6 +45,8 @@ route-11     b5ec5ad, balanced clock tree         global  -1.56     -6.93       
 route-12     bd71559, clean rebuild               routed  +0.192    0           +0.040  0         0         1,695,131
 route-13     8e426cb, regional tree, stopped      routed  -0.38     -1.69       -0.00   unread    unread    unread
 route-14     b181e55 to 5c2cdc1, clean rebuild    routed  +0.200    0           +0.064  0         0         1,683,400
+route-15     c14576f, clock tree for power        routed  +0.176    0           +0.067  0         0         1,659,028
+route-16     route-15 and e2d78a8 ECO stages      routed  +0.178    0           +0.067  0         0         1,658,717
 ===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
 
 Rows place-rc1 onwards use wire estimates that follow extraction
@@ -60,7 +62,7 @@ Route-5, route-9, route-10 and route-12 are sign-off's figures, like
 route-3's. Route-11's are the flow's own after repair on its global route,
 where it was stopped. Route-13's are the flow's own after the route
 stage's repair on its global route; it stopped in the functional ECO
-stage (record Route-13). Route-14's are sign-off's, like route-12's. Route-6
+stage (record Route-13). Route-14's, route-15's and route-16's are sign-off's, like route-12's. Route-6
 stopped in setup repair after global routing and route-7 in legalization.
 Route-8 was stopped after its last global route, and its columns are the
 flow's own there.
@@ -90,3 +92,6 @@ Route-14's virus power is broken down by group, unit and clock level in
 Power breakdown of release 1.0 (route-14).
 The reproducible GDS and the release bars of release 1.0 are described in
 Release 1.0: reproducible GDS and release bars.
+The clock tree for power (trials cts-9 to cts-13 and route-15) is
+described in Clock tree for power, and route-16, release 1.1, in Release
+1.1: route-16.

@@ -12,7 +12,7 @@ code-phase peaks of each satellite over SPI. The chip is one flat level,
 `burnet_acq`, with a 52-pad ring, 12 SRAM macros and about 39,000 logic cells,
 and its core clock is 140 MHz at the slow corner.
 
-![Routed chip, run route-14](runs/routed.png)
+![Routed chip, run route-16 (release 1.1)](runs/routed.png)
 
 ## Release 1.0
 
@@ -45,111 +45,118 @@ header repeats:
 | `build/burnet_acq/final.gds` | `ca9c169fcb724eb702a843c5a47624008d1b22ea57863ab481482d405d1198e4` |
 | `build/burnet_acq/final.v` | `95d70fde7ea9fc8ffe6a82a6394d3e7e434254109d2428a45720b9a08f0ff0a7` |
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 lowers the virus power with a clock tree built for power, with
-a goal of 85.0 mW in `signoff/burnet_acq.toml` (record *Clock tree for power*).
-The tree stage now makes its own leaves of at most 8 registers, each the
-smallest buffer that holds the clock pin slew, builds the branches without
-dummy loads, and drives the clk pad's 1.36 mm wire with a buffer beside the
-pad. The clock power trim of the functional ECO stage is gone, the tree
-stage keeps the fanout limit itself, the SPI test branch gets no delay
-buffers, the clock ECO stage copies a leaf whose far registers exceed the
-clock pin slew target, and the functional ECO stage takes delay buffers off
-regions that came out late once routed.
+Release 1.1 is run route-16, the tag `v1.1`. It lowers the virus power from
+93.57 to 78.98 mW (goal 85.0 mW in `signoff/burnet_acq.toml`) with a clock
+tree built for power, and keeps every target of release 1.0 (record
+*Clock tree for power*). The tree stage makes its own leaves of at most 8
+registers, each the smallest buffer that holds the clock pin slew, builds
+the branches without dummy loads, drives the clk pad's 1.36 mm wire with
+a buffer beside the pad and keeps the fanout limit itself; the SPI test
+branch gets no delay buffers. The clock power trim of the functional ECO
+stage is gone. On the routed database the functional ECO stage takes delay
+buffers off regions that came out late, the setup ECO stage buffers the
+driver of every macro input above 0.50 ns of slew at slow, and the clock
+ECO stage copies a leaf whose far registers exceed the clock pin slew
+target. No RTL changed.
 
-The tree stage's estimate of the virus power is 80.1 mW against 104.0 mW for
-route-14's (typical corner, route-14's activity, placement parasitics; on
-route-14's final database the same estimate reads 1.5 mW above sign-off).
-Run route-15, a fresh clone of the tree change built by make at eight
-threads to its final stage in 3 h 55 min (branch `route-15`, commit c14576f),
-estimates 80.6 mW on its final database, where route-14's read 95.1 mW by
-the same method. Its whole sign-off run with `--record` ended `SIGNOFF FAIL` on the
-electrical check alone: sample memory 2's read enable at 0.608 ns of slew
-against its 0.595 ns limit at slow. It gave 79.016 mW at the virus load
-(goal 85.0 mW, clock network 15.45 mW against 29.63), setup at slow of
-+0.176 ns in func and bist and +0.478 ns in shift, hold at fast of
-+0.067 ns, a VDD drop of 1.543% at 1.25 times the virus power, and clock
-insertion of 3.486 ns at slow, 14 ps under its limit (record *Clock tree
-for power*, section 6). Every own check of `make signoff` passed on it,
-shift power among them (32.96 mW against 79.02 mW). Route-15 is therefore
-not signed off, and release 1.0's figures below stand. Gating the clocks of held
-registers was considered and not started (record *Clock tree for power*,
-section 3).
+Route-16 was built by make at eight threads in a fresh clone of commit
+e2d78a8, with route-15's stages up to the macro edges stage, whose inputs
+are the same, kept by make's content stamps. A second fresh clone of the
+same commit with an empty `build/` was built by make at eight threads to
+the same database, GDS, netlist and chain hand-off, byte for byte. The
+whole sign-off run with `--record` (`make signoff SIGNOFF_FLAGS=--record`)
+ended
+
+    SIGNOFF PASS burnet_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and every own check of the target passed; commit fd2e593 holds the
+`runs/signoff.csv` that it wrote. The release bars, `make signoff SIGNOFF_FLAGS=--release` at commit
+fd2e593, ended `SIGNOFF PASS burnet_acq: 30 passed` with the record check
+at 24 of 24 items and every own check passing, and `make views-faults`
+rejected every spoiled view. The record *Release 1.1:
+route-16* gives the runs, the power before and after, and each attempt,
+failed ones too (route-15 failed sign-off on one macro pin's slew).
+
+| File | SHA-256 |
+|---|---|
+| `build/burnet_acq/10_final.odb` | `6aba6e34c0ebbda8d904e837dc9589cda70c9c803d90bff17c5c7ba5408acae3` |
+| `build/burnet_acq/final.gds` | `93a6265416ccec2c9b832492828142ea638ee513f66b90ac6abace5a4d6c772c` |
+| `build/burnet_acq/final.v` | `230bbfce2eabd26ae8b78d450b217e45d267757c605e0c6bab8c4835ae39dec8` |
+
+Release 1.0 stays buildable from its tag `v1.0`.
 
 ## Targets and results
 
-The table compares each target of the specification with the release
-candidate, route-14. Its sign-off figures come from the whole run at
-commit 5c2cdc1, and its own checks ran on the same build. The release
-run at commit 3e7a229 gave the same figures.
+The table gives each target of the specification for release 1.0
+(route-14: its whole sign-off run at commit 5c2cdc1 and the release run at
+commit 3e7a229, which gave the same figures) and release 1.1 (route-16:
+the whole run with `--record` at commit e2d78a8). Own checks ran on the
+same builds.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Logic cells (buffers and ties aside) | about 30,000, at most 60,000 | 38,463 | route-14 sign-off `size` |
-| One-pass cycles, 48 taps | at most 13,584 | 13,554 | testbench `test=workload`, route-14 sign-off |
-| Testbench runs | all pass | 12 of 12 (17 items) | route-14 sign-off `bench` |
-| Mutants caught | 85% of all, 70% of control | 86.7% (26 of 30), 95% of control | route-14 sign-off `mutants` |
-| Coverage, lines and branches | 90% each | 98.6% of lines, 97.5% of branches | route-14 sign-off `coverage` |
-| Core and die at freeze | core at most 2,903,040 um2, die at most 6,124,820 um2 | core 2,400 x 1,209.6 um, die 3,140.16 x 1,950.48 um | route-14 sign-off `goals`, c2b9ff2 |
-| Matched filter density | at most 60% | 53.1% of 1,400 x 306 um | check-floorplan, route-14 placement |
-| Kept south-east corner | no cells or metal below TopMetal1 | met | check-floorplan, route-14 placement |
-| Setup WNS, func and bist | 0 at every corner | +0.200 ns slow, +2.727 ns typical, +4.216 ns fast | route-14 sign-off |
-| Setup WNS, shift | 0 at every corner | +0.003 ns slow (the `spi_miso` output), +3.438 ns typical, +5.244 ns fast | route-14 sign-off |
-| Hold WNS, func and bist | 0 at every corner | +0.213 ns slow, +0.122 ns typical, +0.064 ns fast | route-14 sign-off |
-| Hold WNS, shift | 0 at every corner | +0.213 ns slow, +0.122 ns typical, +0.064 ns fast | route-14 sign-off |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | 3.210 ns and 0.419 ns slow, 2.053 ns and 0.266 ns typical, 1.417 ns and 0.198 ns fast | `scripts/clock_tree.tcl` on sign-off's SPEF, route-14 |
-| Port register skew | 1.2 ns in shift | 1.038 ns at slow (1.081 ns for `spi_sck` in func, at most 1.5) | route-14 sign-off `clocks` |
-| Clock pin slew, typical | 150 ps | 129.2 ps | route-14 sign-off `clocks` |
-| Slew, capacitance and fanout | Liberty's limits | met | route-14 sign-off `electrical` |
-| Antenna | no net over the ratio | met | route-14 sign-off `antenna` |
-| Scan shift, four chains | balanced within one flop, every position unloads its flop | 1,094, 1,094, 1,093, 1,093, pass | `scripts/scan_shift.sh`, route-14 |
-| Four-state after reset | no unknown control output | pass on RTL, synthesized and final netlists | `scripts/four_state.sh`, route-14 |
-| BIST with a stuck read bit | the faulty macro alone reported | 4 of 4 faults, clean BIST before and after, on RTL and final netlist | `scripts/bist_faults.sh`, route-14 |
-| Gate-level testbench, equivalence, crossings | pass | pass | route-14 sign-off |
-| Router markers | none | 0 | route-14 sign-off `routing` |
-| Power at the virus load | measured | 93.57 mW, typical corner (clock 29.63, macros 23.95) | route-14 sign-off `power` |
-| Shift power at 25 MHz | below the virus power | 35.91 mW typical, 38.4% of 93.57 mW | `scripts/shift_power.sh`, route-14 |
-| Static IR drop at the virus load | 1.6% per rail (2% at 1.25 times) | VDD 1.494% (17.9 mV) and VSS 0.981% (11.8 mV), which are 1.87% and 1.23% at 1.25 times, worst beside the matched filter region | route-14 sign-off, `scripts/ir_statement.py`, record *Static IR drop at the virus load* |
-| DRC, LVS | clean | DRC clean (3 of 3 items), LVS clean (24 of 24 items) | route-14 sign-off |
-| Hand-off views | read back, models within 20 ps of the chip | pass at slow, typical and fast (41 arcs each) | `make views-check`, route-14 |
+| Target | Limit | Release 1.0, route-14 | Release 1.1, route-16 | Source |
+|---|---|---|---|---|
+| Logic cells (buffers and ties aside) | about 30,000, at most 60,000 | 38,463 | 38,463 | sign-off `size` |
+| One-pass cycles, 48 taps | at most 13,584 | 13,554 | 13,554 | testbench `test=workload`, sign-off |
+| Testbench | all pass | 17 of 17 items | 17 of 17 items | sign-off `bench` |
+| Mutants caught | 85% of all, 70% of control | 86.7% (26 of 30), 95% of control | 86.7% (26 of 30), 95% of control | sign-off `mutants` |
+| Coverage, lines and branches | 90% each | 98.6%, 97.5% | 98.6%, 97.5% | sign-off `coverage` |
+| Core and die at freeze | core at most 2,903,040 um2, die at most 6,124,820 um2 | core 2,400 x 1,209.6 um, die 3,140.16 x 1,950.48 um | the same | sign-off `goals` |
+| Matched filter density | at most 60% | 53.1% of 1,400 x 306 um | 53.1% (same placement) | check-floorplan |
+| Kept south-east corner | no cells or metal below TopMetal1 | met | met | check-floorplan |
+| Setup WNS at slow, func and bist | 0 at every corner; +0.10 ns at slow for 1.1 | +0.200 ns (+2.727 typical, +4.216 fast) | +0.178 ns (+2.778 typical, +4.270 fast) | sign-off timing reports |
+| Setup WNS at slow, shift | 0 at every corner; +0.10 ns at slow for 1.1 | +0.003 ns on `spi_miso` (+3.438, +5.244) | +0.510 ns (+3.777, +5.466) | sign-off timing reports |
+| Hold WNS, every mode | 0 at every corner; +0.05 ns at fast for 1.1 | +0.213 slow, +0.122 typical, +0.064 fast | +0.205 slow, +0.119 typical, +0.067 fast | sign-off timing reports |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.210 / 0.419 ns slow, 2.053 / 0.266 typical, 1.417 / 0.198 fast | 3.385 / 0.347 ns slow, 2.171 / 0.226 typical, 1.493 / 0.169 fast | `scripts/clock_tree.tcl` on sign-off's SPEF |
+| Port register skew | 1.2 ns in shift, 1.5 ns for `spi_sck` | 1.038 ns, 1.081 ns at slow | 0.292 ns, 0.482 ns at slow | sign-off `clocks` |
+| Clock pin slew, typical | at most 150 ps | 129.2 ps | 112.4 ps | sign-off `clocks` |
+| Slew, capacitance and fanout | Liberty's limits | met | met | sign-off `electrical` |
+| Antenna | no net over the ratio | met | met | sign-off `antenna` |
+| Scan shift, four chains | balanced within one flop, every position unloads its flop | 1,094, 1,094, 1,093, 1,093, pass | the same, pass | `scripts/scan_shift.sh` |
+| Four-state after reset | no unknown control output | pass on RTL, synthesized and final netlists | pass on all three | `scripts/four_state.sh` |
+| BIST with a stuck read bit | the faulty macro alone reported | pass on RTL and final netlist | pass on both | `scripts/bist_faults.sh` |
+| Gate-level testbench, equivalence, crossings | pass | pass | pass | sign-off |
+| Router markers | none | 0 | 0 | sign-off `routing` |
+| Power at the virus load | measured; goal of at most 85.0 mW for 1.1 | 93.57 mW (clock 29.63, registers 28.70, macros 23.95) | 78.98 mW (clock 15.44, registers 28.30, macros 23.95) | sign-off `power`, `make power-breakdown` |
+| Shift power at 25 MHz | below the virus power | 35.91 mW | 32.95 mW | `scripts/shift_power.sh` |
+| Static IR drop at the virus load | 1.6% per rail, 2% at 1.25 times | VDD 1.494%, VSS 0.981%; 1.868% and 1.226% at 1.25 times | VDD 1.234%, VSS 0.806%; 1.543% and 1.008% at 1.25 times | sign-off `ir`, `scripts/ir_statement.py` |
+| DRC, LVS | clean | clean | clean | sign-off |
+| Hand-off views | read back, models within 20 ps of the chip | pass (41 arcs a corner) | pass (41 arcs a corner) | `make views-check` |
 
 Placement figures rest on estimated parasitics, and every timing figure on
 the kit's SRAM Liberty. Power and IR drop are at the typical corner.
+Release 1.0's shift setup met the limit of 0 but not the margin of
++0.10 ns that release 1.1 adds.
 
 ## Open items
 
 - Release 1.0's shift setup at the slow corner is met by 3 ps only, on
-  the `spi_miso` output from its falling-edge register, whose clock
-  passes the SPI clock mux and five delay buffers that its tree stage
-  adds to that branch (route-12: +0.433 ns). The release 1.1 tree adds
-  none, and route-15's shift view read +0.417 ns on the flow's own
-  extraction, which is not sign-off.
-- Release 1.0's tree stage leaves two clock buffers of region bank1_2 over
-  the fanout limit of 8 (17 and 16 loads), which its clock fanout ECO stage
-  splits on the routed database. The release 1.1 tree stage splits such
-  buffers itself and left none on route-15, and the ECO stage still split
-  one buffer that a later stage had taken to 9 loads.
-- Route-15 fails sign-off's electrical check on sample memory 2's `A_REN`
-  (0.608 ns against 0.595 ns at slow), a net that the setup ECO stage read
-  under its limit. No stage keeps a margin under the macro pins' slew
-  limit yet.
-- Route-15's clock insertion at slow is 3.486 ns on sign-off's parasitics,
-  14 ps under the limit. The region balance of the functional ECO stage
-  took the latest pin from 3.514 to 3.414 ns on the flow's extraction in a
-  trial on route-15's routed database (eco-1), and is not in route-15.
+  the `spi_miso` output, whose clock passes five delay buffers that its
+  tree stage adds to the SPI branch. Release 1.1 adds none and meets it by
+  +0.510 ns. Release 1.0 is not changed.
+- Release 1.1's clock network still has 264 `sg13g2_buf_16` branches from
+  the tree builder at 7.66 mW, about half of it, which are not sized by
+  their load. Gating the clocks of held registers (3,011 flops at
+  16.15 mW, all of peak sort and the noncoherent accumulators among them)
+  and making cells on paths with slack smaller were considered and not
+  tried, so no RTL changed (record *Clock tree for power*, section 3).
+- The ECO stages still split one clock buffer that a later stage took over
+  the fanout limit, and the setup ECO stage's guard keeps macro inputs
+  under 0.50 ns of slew at slow on the flow's extraction, not sign-off's.
 - The LVS short of route-3 was two Via1 cuts of different nets at the kit's
   minimum spacing of 0.22 um, which the kit's Magic input rules merge into one
-  contact. Route-14's LVS is clean, and the router can still place such a
-  pair. A stricter cut spacing for the router is proposed in the record *LVS
-  short of route-3* and was not tried.
+  contact. Route-14's and route-16's LVS is clean, and the router can still
+  place such a pair. A stricter cut spacing for the router is proposed in
+  the record *LVS short of route-3* and was not tried.
 - Sign-off's virus power counts each SRAM access at the product of its
   enable duties, while the coherent accumulators' read and write enables
   each share one net with the macro enable. A hand count from the kit's
-  typical Liberty puts the true virus power about 5 mW higher, near
-  98.5 mW, and the VDD drop near 1.573% (1.967% at 1.25 times) if it
-  scales with power. This is an estimate, not run (record *Power
-  breakdown of release 1.0 (route-14)*).
+  typical Liberty puts the true virus power about 5 mW higher (near
+  98.5 mW for release 1.0 and 84 mW for release 1.1, whose macros are
+  unchanged), with the drop up by the same share if it scales with power.
+  This is an estimate, not run (record *Power breakdown of release 1.0
+  (route-14)*).
 - The timing models of two builds from the same database list the same
   arcs in a different order, so their sums differ (record *Hand-off views
   of route-10*, section 8).
@@ -196,11 +203,11 @@ It takes about nine minutes.
 | `make views-faults` | each read-back on one spoiled view, which it must reject |
 | `make ir-map IR_RUN=DIR` | drop maps `runs/ir_vdd.png` and `runs/ir_vss.png` from the sign-off run in DIR (`runs/ir_virus.rst`) |
 | `make picture` | `final.png`, the routed chip (copied to `runs/routed.png`) |
-| `make eco-func`, `make eco-setup`, `make eco`, `make eco-clock` | the ECO stages on the routed database: the clock tree's power trimmed and functional setup and capacitance repaired by sizing, buffers beside slow drivers of paths that still fail and of nets over their slew limit, shift hold by delay cells, then clock buffers over the fanout limit split and shift-mode capacitance repaired |
+| `make eco-func`, `make eco-setup`, `make eco`, `make eco-clock` | the ECO stages on the routed database: late clock regions balanced and functional setup and capacitance repaired by sizing, buffers beside slow drivers of paths that still fail, of nets over their slew limit and of macro inputs over 0.50 ns, shift hold by delay cells, then clock buffers over the fanout limit split, far clock pins given a copy of their leaf and shift-mode capacitance repaired |
 | `make bist-faults` | BIST with one stuck macro read bit at a time, on the RTL and on `final.v` |
 | `make shift-power` | scan shift power at 25 MHz against the virus power of the last whole sign-off run |
 | `make signoff` | the whole sign-off run (flags in `SIGNOFF_FLAGS`, for example `--record`), the IR statement and the own checks, with their verdicts |
-| `make power-breakdown` | the virus power of the last whole sign-off run by group, unit, clock tree level and cell type, with held flops and macro enables (`runs/power_1_0.rst`) |
+| `make power-breakdown` | the virus power of the last whole sign-off run by group, unit, clock tree level and cell type, with held flops and macro enables (`runs/power_1_0.rst`, `runs/release_1_1.rst`) |
 | `make power-estimate POWER_STAGE=7_cts` | the virus power estimated on a flow database, with a sign-off run's activity and placement or global-route parasitics |
 | `make cases` | regenerates `tests/cases/` from `model/make_cases.py` |
 | `python3 model/acq_model.py --self-test` | the reference model's own checks |
