@@ -16,6 +16,7 @@
     "rtl/fe_capture.sv",
     "rtl/capture_writer.sv",
     "rtl/spi_target.sv",
+    "rtl/id_version.sv",
     "rtl/reg_file.sv",
     "rtl/replay.sv",
     "rtl/carrier_nco.sv",

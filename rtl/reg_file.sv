@@ -57,11 +57,16 @@ module reg_file (
   localparam logic [6:0] ADDR_PEAK_LAST         = 7'h2F;
 
   localparam logic [15:0] ID_CODE    = 16'h4241;
-  localparam logic [7:0]  ID_VERSION = 8'h01;
+
+  // VERSION (0x01) comes from tie cells that a metal-only change can
+  // rewire (id_version)
+  logic [7:0] id_version_value;
 
   // ------------------------------------------------------------------
   // Declarations
   // ------------------------------------------------------------------
+
+  id_version u_id_version (.version(id_version_value));
 
   logic        write_control;
   logic        write_command;
@@ -293,7 +298,7 @@ module reg_file (
 
   always_comb begin
     case (bus_addr)
-      ADDR_ID:                read_value = {ID_CODE, ID_VERSION, 8'(acq_pkg::TAPS)};
+      ADDR_ID:                read_value = {ID_CODE, id_version_value, 8'(acq_pkg::TAPS)};
       ADDR_CONTROL:           read_value = {30'd0, capture_enable, soft_reset};
       ADDR_STATUS:            read_value = status_value;
       ADDR_INT_ENABLE:        read_value = int_enable_value;
