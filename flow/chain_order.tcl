@@ -10,7 +10,7 @@ set gds_file     $build_dir/final.gds
 set netlist_file $build_dir/final.v
 
 # a failed trace must leave no table behind
-file delete $table_file
+file delete $table_file [file join [file dirname $table_file] spare_flops.tsv]
 foreach file [list $database $gds_file $netlist_file] {
   if {![file exists $file]} {
     utl::error FLW 44 "$file is missing"
@@ -236,3 +236,36 @@ foreach row $rows {
 }
 close $channel
 utl::info FLW 52 "[llength $rows] flops written to $table_file"
+
+# ------------------------------------------------------------------
+# Spare flops
+# ------------------------------------------------------------------
+
+# Spare flops are in no chain. Their clock, reset and scan pins are tied
+# low until a metal change takes them.
+set spare_file [file join [file dirname $table_file] spare_flops.tsv]
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lassign [$inst getOrigin] origin_x origin_y
+    lappend spares [list [$inst getName] [[$inst getMaster] getName] \
+      [microns $origin_x] [microns $origin_y] \
+      [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] \
+      [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+}
+if {[llength $spares] == 0} {
+  utl::error FLW 53 "no spare flop in the database"
+}
+set channel [open $spare_file w]
+puts $channel "# Burnet-ACQ spare flops, in no scan chain, CLK, RESET_B, D, SCD and SCE tied low"
+puts $channel [format "# %-9s %-32s sha256 %s" database $database [sha256 $database]]
+puts $channel "# coordinates in um on the die"
+puts $channel [join {instance cell origin_x_um origin_y_um centre_x_um centre_y_um orientation status} \t]
+foreach row [lsort -index 0 $spares] {
+  puts $channel [join $row \t]
+}
+close $channel
+utl::info FLW 54 "[llength $spares] spare flops written to $spare_file"

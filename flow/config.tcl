@@ -153,6 +153,31 @@ set filter_density    0.60
 set filter_patterns   {*u_tap_bank* *u_delay_line*}
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Groups go on a grid over the core wherever two rows within reach of a
+# grid point take them, and more beside each control unit: unit, name
+# prefix of its cells, groups.
+set spare_pitch_x     300.0
+set spare_pitch_y     226.8
+set spare_reach       60.0
+set spare_units {
+  reg_file          u_core.u_reg_file.                 2
+  spi_target        u_core.u_spi_target.               1
+  pass_sequencer    u_core.u_pass_sequencer.           1
+  mbist_ctrl        u_core.u_mbist_ctrl.               1
+  noncoherent_acc_0 u_core.g_bank[0].u_noncoherent_acc. 1
+  noncoherent_acc_1 u_core.g_bank[1].u_noncoherent_acc. 1
+  noncoherent_acc_2 u_core.g_bank[2].u_noncoherent_acc. 1
+  noncoherent_acc_3 u_core.g_bank[3].u_noncoherent_acc. 1
+  peak_sort_0       u_core.g_bank[0].u_peak_sort.       1
+  peak_sort_1       u_core.g_bank[1].u_peak_sort.       1
+  peak_sort_2       u_core.g_bank[2].u_peak_sort.       1
+  peak_sort_3       u_core.g_bank[3].u_peak_sort.       1
+}
+
+# ------------------------------------------------------------------
 # Scan paths in the repair sessions
 # ------------------------------------------------------------------
 

@@ -313,6 +313,11 @@ foreach inst [$block getInsts] {
 utl::info FLW 41 "$leaf_count leaf buffers, tree nets: [llength $tree_nets]"
 global_connect
 detailed_placement
+
+# Left free, the pad driver ended beside the builder's root buffer,
+# 1.2 mm west of the pad (trial cts-14), and drove that wire
+# from the pad side no more. It is fixed once legal.
+[$block findInst clkbuf_pad_clk] setPlacementStatus FIRM
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
@@ -335,6 +340,40 @@ clock_tree_synthesis \
 # the Liberty fanout limit (region bank1_2 of route-14: 17 and 16).
 set copies [split_over_fanout 8]
 utl::info FLW 42 "$copies buffer copies for the fanout limit"
+
+# The builder can feed a bank's clock gate from a branch far away: in
+# trial cts-17 the north banks' gates hung 1.6 mm from their driver in
+# the south, and the gates' outputs came 1.14 ns after the driver's
+# against 0.49 ns in release 1.1, which made every other region wait
+# for banks 0 and 1. A gate more than 400 um from its driver gets an
+# sg13g2_buf_16 halfway along.
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set source    [$clock_pin getNet]
+  set driver    [[$source getFirstOutput] getInst]
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($gate_x - $driver_x) + abs($gate_y - $driver_y) <= 400 * $dbu} {
+    continue
+  }
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_gate_$repeaters]
+  set net      [odb::dbNet_create $block clk_gate_$repeaters]
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  [$repeater findITerm A] connect $source
+  [$repeater findITerm X] connect $net
+  $clock_pin connect $net
+  $repeater setLocation [expr {($gate_x + $driver_x) / 2}] [expr {($gate_y + $driver_y) / 2}]
+  $repeater setPlacementStatus PLACED
+  utl::info FLW 47 [format "%s: %.0f um from %s, repeater halfway" [$inst getName] \
+    [expr {(abs($gate_x - $driver_x) + abs($gate_y - $driver_y)) / double($dbu)}] [$driver getName]]
+  incr repeaters
+}
+global_connect
 
 # Leaf buffers are those that drive register clock pins. Each one is
 # listed under the net at the top of its branch.
@@ -587,6 +626,50 @@ proc size_leaves {limit} {
   return $resized
 }
 
+# The builder makes every branch buffer an sg13g2_buf_16, whatever its
+# load (264 of them in route-16, 7.66 mW of the 15.4 mW clock network at
+# the virus load). In a region that arrives well before the latest one,
+# and so gets delay buffers at its root below, each branch buffer takes
+# the smallest size at which the slew at its loads stays within the
+# limit and their arrival grows by no more than the given delay (slow
+# corner, global route). Sized in every region, the branches made the
+# latest region 0.20 ns later (trial cts-16 against cts-15).
+proc size_branches {limit growth regions} {
+  set resized [dict create sg13g2_buf_4 0 sg13g2_buf_8 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"
+        || ![regexp {_clk_region_(\w+)$} $name -> region] || $region ni $regions} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set name  [string map {\\ {}} $name]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
+    set before 0.0
+    foreach pin $loads {
+      set before [expr {max($before, [get_property $pin arrival_max_rise])}]
+    }
+    foreach master {sg13g2_buf_4 sg13g2_buf_8} {
+      replace_cell [get_cells $name] $master
+      set slew    0.0
+      set arrival 0.0
+      foreach pin $loads {
+        set slew    [expr {max($slew, [get_property $pin slew_max_rise])}]
+        set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+      }
+      if {$slew <= $limit && $arrival - $before <= $growth} {
+        dict incr resized $master
+        break
+      }
+      replace_cell [get_cells $name] sg13g2_buf_16
+    }
+  }
+  return $resized
+}
+
 # The global routes here serve only to read arrivals, so a few
 # overflowing cells in the unrepaired placement are allowed.
 detailed_placement
@@ -600,6 +683,20 @@ for {set round 1} {$round <= 4} {incr round} {
       utl::info FLW 44 "leaf sizing pass $pass: $resized leaves made larger"
       estimate_parasitics -global_routing
     }
+    set medians [dict create]
+    dict for {name pins} $region_pins {
+      dict set medians $name [median_arrival $pins]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $medians]]
+    set early {}
+    dict for {name median} $medians {
+      if {$median < $latest - 0.3} {
+        lappend early [string map {clkbuf_region_ {}} $name]
+      }
+    }
+    set resized [size_branches 0.18 0.05 $early]
+    utl::info FLW 45 "branch sizing in [llength $early] early regions: [dict get $resized sg13g2_buf_4] to sg13g2_buf_4, [dict get $resized sg13g2_buf_8] to sg13g2_buf_8"
+    estimate_parasitics -global_routing
   }
   set medians [dict create]
   dict for {name pins} $region_pins {

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/config.tcl
+source flow/spares.tcl
 set_thread_count $thread_count
 
 define_corners {*}$corners
@@ -67,6 +68,13 @@ set_routing_layers -signal $signal_layers
 # about 3,800 pins (reset pins of flops without a reset, SRAM masks and
 # delay pins), far beyond the slew limit. Each pin gets a tie of its own
 # here, ahead of the region sizing, so the filter's ties count in it.
+#
+# The VERSION ties are kept whole, one to a bit, for a metal-only change.
+foreach inst [$block getInsts] {
+  if {[string match *u_id_version.u_bit* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
 
@@ -167,14 +175,16 @@ set site_width    [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / doub
 set region_width  [expr {ceil(1400.0 / $site_width) * $site_width}]
 
 # Repair buffers that land inside join the filter's group, and the
-# clock tree and hold repair add more, so the region is sized for 16%
+# clock tree and hold repair add more, so the region is sized for 20%
 # more cell area than the filter has now. With wires estimated at the
 # lower layers' LEF figures repair added 1.3%; with the figures that
 # follow extraction it added 574 cells and 3.5%, and legalization then
 # found no site for one of them (DPL-0017, run place-rc3) at 5% room.
 # At 12% room, repair to 20% slew and capacitance margins added 582
 # cells, and a delay line register found no site (DPL-0017, route-5).
-set filter_growth 1.16
+# With the spare groups and the VERSION ties of release 1.2, 16% room
+# failed again (DPL-0017, run spares-1) and 20% is given.
+set filter_growth 1.20
 set region_rows   [expr {int(ceil($filter_area * $filter_growth / $filter_density / $region_width / $row_height))}]
 set region_height [expr {$region_rows * $row_height}]
 if {$region_height > $band_high - $band_low} {
@@ -201,6 +211,18 @@ foreach inst [dict keys $filter] {
 }
 
 # ------------------------------------------------------------------
+# Spare groups on the grid
+# ------------------------------------------------------------------
+
+# Spares stay out of the filter's region. Fixed cells inside it made
+# global placement count 91,678 um2 of blocked area for four groups of
+# 1,132 um2, which left the region at 69% and legalization without a
+# site for its cells (DPL-0017).
+set region_box [lmap value [list $region_x1 $region_y1 $region_x2 $region_y2] {
+  expr {round($value * $dbu)}}]
+set grid_groups [spare_place_grid $block $region_box]
+
+# ------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------
 
@@ -213,6 +235,20 @@ global_placement \
   -routability_driven \
   -timing_driven \
   -keep_resize_below_overflow 0
+
+# ------------------------------------------------------------------
+# Spare groups beside the control units
+# ------------------------------------------------------------------
+
+set unit_groups [spare_place_units $block $region_box]
+spare_version_partners $block
+set spare_cells 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+  }
+}
+utl::info FLW 16 "spares: $grid_groups groups on the grid, $unit_groups beside control units, $spare_cells cells"
 
 # ------------------------------------------------------------------
 # Supply check

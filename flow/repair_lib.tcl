@@ -33,8 +33,17 @@ proc rebuffer_chain_cells {} {
 }
 
 # Repairs setup, takes out the chains that the repair left, and repairs
-# again, for at most three rounds. The last round does not buffer.
+# again, for at most three rounds. The last round does not buffer. A
+# first round that leaves no chain but misses its margin gets a second
+# one: in release 1.1 the second round took placement from -0.105 to
+# +0.397 ns, and with no chain to remove, run spares-3 kept the first
+# round's +0.015 ns and lost 0.12 ns more in legalization.
 proc repair_setup {args} {
+  set margin 0.0
+  set index [lsearch -exact $args -setup_margin]
+  if {$index >= 0} {
+    set margin [lindex $args [expr {$index + 1}]]
+  }
   for {set round 1} {$round <= 3} {incr round} {
     if {$round < 3} {
       repair_timing -setup {*}$args
@@ -44,7 +53,13 @@ proc repair_setup {args} {
     set chain [rebuffer_chain_cells]
     utl::info FLW 70 "setup repair round $round: [llength $chain] rebuffer cells in series"
     if {[llength $chain] == 0} {
-      return
+      set slack [sta::worst_slack -max]
+      if {$round > 1 || $slack >= $margin} {
+        return
+      }
+      utl::info FLW 71 [format "setup repair round %d: %.3f ns against a margin of %.3f ns, once more" \
+        $round $slack $margin]
+      continue
     }
     # remove_buffers with no argument would take out every buffer,
     # the clock tree's too, so the list is never empty here.

@@ -53,13 +53,14 @@ proc clock_inverted {iterm} {
   return $inverted
 }
 
-# u_frame_armed is the one flop with set and reset. Both are held off by
-# rst_n in test mode, so it joins a chain like the others.
+# Spare flops stay out of the chains. u_frame_armed is the one flop
+# with set and reset. Both are held off by rst_n in test mode, so it
+# joins a chain like the others.
 set flops   {}
 set falling [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match sg13g2_sdf* $master]} {
+  if {![string match sg13g2_sdf* $master] || [string match spare_* [$inst getName]]} {
     continue
   }
   lappend flops $inst
