@@ -314,6 +314,59 @@ power-estimate:
 	POWER_DB=$(BUILD)/$(POWER_STAGE).odb POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_PARASITICS=$(POWER_PARASITICS) \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/power_estimate.tcl
 
+# ------------------------------------------------------------------
+# Macro access power
+# ------------------------------------------------------------------
+
+# The power check weights each SRAM access energy with the product of
+# its enables' duties, and the enables of one port share a net. The
+# workload is run again with probes on every macro clock pin, and the
+# power that the check misses is written as power.macro_mw settings,
+# which must equal the committed signoff/macro_access.toml. Before the
+# first whole sign-off run, MACRO_ACCESS_TABLE=--no-table leaves out
+# the comparison with its power table.
+.PHONY: macro-access macro-access-faults
+
+MACRO_ACCESS       := $(BUILD)/macro_access
+MACRO_ACCESS_TABLE := --table $(POWER_TABLE)
+
+macro-access:
+	python3 scripts/macro_access.py $(MACRO_ACCESS_TABLE) --out $(MACRO_ACCESS) \
+	  --settings $(MACRO_ACCESS)/macro_access.toml
+	cmp signoff/macro_access.toml $(MACRO_ACCESS)/macro_access.toml
+
+# Every bad input must be refused with its own message, so this target
+# passes only when each of these runs fails and writes no settings.
+MACRO_ACCESS_FAULTS := $(BUILD)/macro_access_faults
+MACRO_ACCESS_LOG    := $(MACRO_ACCESS)/run.log
+SRAM_2P_LIB         := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+
+macro-access-faults:
+	rm -rf $(MACRO_ACCESS_FAULTS)
+	mkdir -p $(MACRO_ACCESS_FAULTS)
+	python3 tests/cases/macro_access_truncated_liberty.py $(SRAM_2P_LIB) 'when : "B_MEN  & B_WEN  & !B_REN"' \
+	  > $(MACRO_ACCESS_FAULTS)/truncated.lib
+	status=0; \
+	for case in \
+	  "output .* is missing|--log tests/cases/macro_access_missing.log --no-table" \
+	  "is truncated|--log tests/cases/macro_access_truncated.log --no-table" \
+	  "holds no macro clock edge|--log tests/cases/macro_access_short_window.log --no-table" \
+	  "Liberty .* is missing|--log $(MACRO_ACCESS_LOG) --no-table --liberty RM_IHPSG13_2P_256x32_c2_bm_bist=$(MACRO_ACCESS_FAULTS)/missing.lib" \
+	  "is truncated|--log $(MACRO_ACCESS_LOG) --no-table --liberty RM_IHPSG13_2P_256x32_c2_bm_bist=$(MACRO_ACCESS_FAULTS)/truncated.lib" \
+	  "table .* is missing|--log $(MACRO_ACCESS_LOG) --table $(MACRO_ACCESS_FAULTS)/missing.tsv" \
+	  "has no row of the macros|--log $(MACRO_ACCESS_LOG) --table tests/cases/macro_access_no_macros.tsv" \
+	  "cut short|--log $(MACRO_ACCESS_LOG) --table tests/cases/macro_access_truncated_instances.tsv"; do \
+	  python3 scripts/macro_access.py $${case#*|} --out $(MACRO_ACCESS_FAULTS) \
+	    --settings $(MACRO_ACCESS_FAULTS)/macro_access.toml > $(MACRO_ACCESS_FAULTS)/case.log; \
+	  result=$$?; \
+	  grep '^ERROR' $(MACRO_ACCESS_FAULTS)/case.log; \
+	  if [ $$result -eq 0 ] || ! grep -q "^ERROR: .*$${case%%|*}" $(MACRO_ACCESS_FAULTS)/case.log; then \
+	    echo "FAIL  not refused: $${case#*|}"; status=1; \
+	  fi; \
+	done; \
+	test ! -e $(MACRO_ACCESS_FAULTS)/macro_access.toml || status=1; \
+	exit $$status
+
 # Drop maps of each rail from a sign-off run that held the ir check,
 # for example IR_RUN=build/so_ir after an --only power,ir run
 .PHONY: ir-map
@@ -337,6 +390,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/scan_chains.tsv
 	status=0; \
 	signoff run signoff/burnet_acq.toml $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/ir_statement.py || status=1; \
+	$(MAKE) macro-access || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) scan-shift || status=1; \

@@ -2,7 +2,7 @@
 # burnet_acq.toml    Sign-off configuration of the chip
 # ------------------------------------------------------------------
 
-include = "signoff/burnet_acq.limits.toml"
+include = ["signoff/burnet_acq.limits.toml", "signoff/macro_access.toml"]
 design  = "design.json"
 
 [files]
@@ -50,7 +50,11 @@ sdc  = ["constraints/shift.sdc"]
 # Power
 # ------------------------------------------------------------------
 
-# the virus load: every bank correlating at full rate, streaming part only
+# The virus load: every bank correlating at full rate, streaming part
+# only. The power check weights each SRAM access with the product of its
+# enables' duties, and the enables of a port share a net, so the access
+# power that it misses is added per macro kind from the workload's own
+# count (signoff/macro_access.toml, written by make macro-access).
 [power]
 workload = "test=workload +fe_period_ns=488.28125"
 from_ns  = "stream_from_ns"
