@@ -638,7 +638,7 @@ The core is a rectangle at 53% starting utilization, counting the macros and
 the whole rectangle. Its width is set by the south macro row and its height by
 the synthesized, scan-inserted cell area at 48 taps (*Trial synthesis and the
 choice of TAPS*). Table 13 derives the outline that the flow builds, and RTL
-freeze (section 12.5) fixes it. Its cell areas are read on the scan-inserted
+freeze (section 12.7) fixes it. Its cell areas are read on the scan-inserted
 and the placed databases of run place-rc4, not on a routed one.
 
 .. table:: Table 13  Core and die size
@@ -780,13 +780,15 @@ accumulator bands.
 
 At 48 taps the placement flow finds 0.219 mm² of filter cells after scan
 replacement, including one tie cell per tied pin. Repair, the clock tree and
-hold repair add cells inside the region, so it is sized for 16% more than that
+hold repair add cells inside the region, so it is sized for 20% more than that
 area. With wires estimated as extracted, placement repair alone added 3.5%.
-Legalization found no site for one cell with 5% room (run place-rc3), and
-again with 12% room once repair worked to 20% slew and capacitance margins
-(route-5). The region is therefore 81 rows tall, 1,400 x 306 um (0.428 mm²),
-and it leaves about 90 um of the 395.7 um band free. After placement repair in run route-5 the region
-is 53.1% full.
+Legalization found no site for one cell with 5% room (run place-rc3), again
+with 12% room once repair worked to 20% slew and capacitance margins
+(route-5), and with 16% room once the spare cells were placed around the
+region (run spares-2), although the region was only 53% full there. The
+region is therefore 83 rows tall, 1,400 x 314 um (0.439 mm²), and it leaves
+about 82 um of the 395.7 um band free. After legalization in run spares-4
+the region is 51.4% full.
 
 The delay line runs from east to west, and each tap column holds its delay
 stage and the four banks' sign multipliers. Each bank's tree reduces toward its
@@ -802,7 +804,72 @@ routing, power straps or metal fill on Metal1 to Metal5 and their vias. Only
 TopMetal1 and TopMetal2 may cross it.
 
 
-12.5  RTL freeze
+12.5  Spare cells
+-----------------
+
+Spare cells let a fix found on silicon, or a small change to the register
+map, be made on new metal masks alone. They are placed in groups, and each
+group holds what a small control fix needs: a flop to hold a new bit, a
+two-input mux to load or keep it, and a few gates to decode, combine and
+drive. Table 17 gives the mix. The flops are scan flops with reset, the
+same cell as the design's own flops, so that a new register bit can be
+reset like its neighbours. Every input of a group is tied to one of the
+group's four ``sg13g2_tielo`` cells, eight pins at most on each, because
+the kit's Liberty limits every output to a fanout of 8. Outputs are open.
+The flops' clock and reset are therefore held low, and no spare flop is in
+a scan chain.
+
+.. table:: Table 17  Cells of one spare group
+
+   ====================  =====  ==========================================
+   Cell                  Count  Use in a fix
+   ====================  =====  ==========================================
+   ``sg13g2_sdfrbpq_1``  2      new register bit, with reset
+   ``sg13g2_mux2_1``     1      load or hold of a new bit
+   ``sg13g2_nand2_1``    2      decode, AND with an inverter
+   ``sg13g2_nor2_1``     2      OR with an inverter, enable gating
+   ``sg13g2_a21oi_1``    1      AND-OR into an existing term
+   ``sg13g2_o21ai_1``    1      OR-AND into an existing term
+   ``sg13g2_inv_1``      2      polarity
+   ``sg13g2_buf_1``      1      drive or delay
+   ``sg13g2_tielo``      4      ties for the inputs above
+   ====================  =====  ==========================================
+
+A group is two rows tall and 37.44 um wide (the flops in one row, the
+gates in the other), 239.5 um² in all. The groups lie on a grid of 300 x
+226.8 um over the core, one wherever two rows within 60 um of a grid point
+can take it. Grid points over the macros, the kept corner and the matched
+filter region get none. The filter is datapath, where a small control fix
+does not land, and the groups along the region's edges serve it. Four
+groups fixed inside the region (run spares-1) also left its legalization
+without a site, as described in section 12.3. The grid gives 29 groups. After global placement one more group
+is placed at the centre of the cells of each control unit (two for the
+register file, one each for the SPI target, the pass sequencer, the BIST
+controller, and each bank's noncoherent accumulator and peak sort), which
+gives 13 groups. All 42 groups are fixed before legalization. They hold
+504 spare cells (84 flops) and 168 tie cells, with the eight VERSION ties
+of section 12.6 680 cells. This is 1.8% of the 38,403 logic cells of
+synthesis and 10,117 um² of cell area. The filter region keeps its 60%
+planned density and held 51.4% after legalization in run spares-4.
+
+Every spare cell and its ties are named ``spare_GROUP_ROLE``, for example
+``spare_reg_file_0_flop_1`` and ``spare_grid_3_1_tie_2``, and their tie nets
+carry the tie cell's name. Sign-off needs no setting for them: a spare
+flop has no clock, is in no chain and drives nothing. The chain hand-off
+lists each spare flop with its placed location (section 15.3).
+
+12.6  VERSION ties
+------------------
+
+Each bit of the ID register's VERSION field comes from a tie cell of its
+own (``u_id_version.u_bitN``, ``rtl/id_version.sv``), which layout places on
+the bit's one load in the register file's read path. A tie cell of the
+other value, ``spare_version_N``, stands beside it with its output open. A
+bit is turned over by moving its net from one tie to the other on Metal1
+and Metal2. The tie cells and their nets are kept out of tie repair and
+resizing. VERSION is 0x01, so the ID register reads 0x42410130.
+
+12.7  RTL freeze
 ----------------
 
 The RTL is frozen at commit c2b9ff2, the last RTL change, which registers the
@@ -832,9 +899,9 @@ the drop map together.
 The limit is a static drop of 2% per rail at 1.25 times the virus power. Static
 drop scales with current, so the limit at the virus power itself is 1.6%, or
 19.2 mV of 1.2 V. The chip is one level, so the whole budget belongs to it.
-Table 17 splits the budget along the supply path.
+Table 18 splits the budget along the supply path.
 
-.. table:: Table 17  IR budget per rail at the virus power
+.. table:: Table 18  IR budget per rail at the virus power
 
    ==========================================  =========
    Part                                        Drop
@@ -961,9 +1028,9 @@ as the host does. Each run must set BIST_FAIL and exactly the BIST_RESULT bit
 of the faulty macro, so the other eleven pass in the same run, and a clean
 BIST before and after must read 0. The bit on port B is seen only in the
 port B pass. The script runs the RTL or a netlist, in which it finds each
-macro by its instance name and checks its cell. Table 18 gives the faults.
+macro by its instance name and checks its cell. Table 19 gives the faults.
 
-.. table:: Table 18  Injected BIST faults
+.. table:: Table 19  Injected BIST faults
 
    ================================  ===========  ========  =====================
    Macro                             Read data    Stuck at  BIST_RESULT
@@ -993,13 +1060,13 @@ Chain defects are located before logic defects, and a chain position that maps
 straight to a cell and its coordinates makes that step direct (*Layout-aware
 logic diagnosis*, section 2).
 
-Table 19 gives the columns. Rows are in chain order from ``scan_out``, and
+Table 20 gives the columns. Rows are in chain order from ``scan_out``, and
 position 0 is the flop that drives ``scan_out``, which is the first bit out,
 so the position equals the unload shift cycle counted from 0. The table is
 written by the make step that writes the GDS, after it, and its comment lines
 give the SHA-256 sums of the database, the GDS and the netlist.
 
-.. table:: Table 19  Chain hand-off columns
+.. table:: Table 20  Chain hand-off columns
 
    ===============  ============================================================
    Column           Content
@@ -1027,15 +1094,21 @@ asks for in section 4.5. The shift simulation of the final netlist checks that
 every position unloads the bit of the flop that the table names, with its
 inversion.
 
+The spare flops of section 12.5 are in no chain. They are listed in a second
+table, ``spare_flops.tsv``, written in the same step from the same database,
+with the instance, the cell, the origin and centre, the orientation and the
+placement status of each, so that a metal fix that takes one can be located
+as exactly as a chain flop.
+
 
 16  Figures set by runs
 =======================
 
-Table 20 lists the figures that a run sets, with the value that this
+Table 21 lists the figures that a run sets, with the value that this
 specification uses now. Values marked as estimates are replaced when their run
 is made.
 
-.. table:: Table 20  Figures set by runs
+.. table:: Table 21  Figures set by runs
 
    ===================================  ==========================  ==========================
    Figure                               Value                       Set by

@@ -47,6 +47,10 @@ route-13     8e426cb, regional tree, stopped      routed  -0.38     -1.69       
 route-14     b181e55 to 5c2cdc1, clean rebuild    routed  +0.200    0           +0.064  0         0         1,683,400
 route-15     c14576f, clock tree for power        routed  +0.176    0           +0.067  0         0         1,659,028
 route-16     route-15 and e2d78a8 ECO stages      routed  +0.178    0           +0.067  0         0         1,658,717
+spares-1     spares in the filter region          repair  unread    unread      unread  unread    unrouted  unread
+spares-2     spares-1, none in the region         repair  unread    unread      unread  unread    unrouted  unread
+spares-3     spares-2, 20% filter room            legal   -0.106    -1.272      unread  unread    unrouted  1,619,145
+spares-4     spares-3, second repair round        legal   +0.321    0.000       unread  unread    unrouted  1,620,954
 ===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
 
 Rows place-rc1 onwards use wire estimates that follow extraction
@@ -95,3 +99,6 @@ Release 1.0: reproducible GDS and release bars.
 The clock tree for power (trials cts-9 to cts-13 and route-15) is
 described in Clock tree for power, and route-16, release 1.1, in Release
 1.1: route-16.
+The spare cell runs spares-1 to spares-4 and the tree trials cts-14 to
+cts-20 of release 1.2 are described in Spare cells: placement and clock
+tree trials.
