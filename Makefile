@@ -188,7 +188,7 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef
 
 views: $(VIEW_FILES)
 
-$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views_$(corner).sha256): flow/views.tcl flow/config.tcl $(SDC) $(BUILD)/final.gds
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views_$(corner).sha256): flow/views.tcl flow/sort_timing_model.tcl flow/config.tcl $(SDC) $(BUILD)/final.gds
 $(foreach mode,$(VIEW_MODES),$(BUILD)/views_$(mode).sha256):     flow/views_sdc.tcl flow/config.tcl $(SDC) $(BUILD)/final.gds
 
 $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/views_%.sha256
@@ -366,6 +366,27 @@ macro-access-faults:
 	done; \
 	test ! -e $(MACRO_ACCESS_FAULTS)/macro_access.toml || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------
+# Metal-only ECO rehearsal
+# ------------------------------------------------------------------
+
+# The change stays a patch in eco/: it is applied to a copy of the RTL,
+# tests and documents, its directed test runs there, and the copy is
+# synthesized again for the equivalence check of the rehearsal.
+.PHONY: eco-rtl eco-rtl-unpatched
+
+ECO_RTL := build/eco
+
+$(ECO_RTL)/1_synth.v: eco/bist_fail_irq.patch eco/bist_fail_irq_doc.patch eco/bist_fail_irq_tb.sv \
+                      scripts/eco_rtl.sh flow/synth.tcl design.json $(RTL)
+	ECO_DIR=$(ECO_RTL) scripts/eco_rtl.sh all
+
+eco-rtl: $(ECO_RTL)/1_synth.v
+
+# The directed test must fail on the frozen RTL.
+eco-rtl-unpatched:
+	ECO_DIR=$(ECO_RTL)/unpatched scripts/eco_rtl.sh unpatched
 
 # Drop maps of each rail from a sign-off run that held the ir check,
 # for example IR_RUN=build/so_ir after an --only power,ir run

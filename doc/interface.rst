@@ -181,7 +181,8 @@ Table 5 gives the fields of the registers that hold more than one.
    Register            Bits     Field               Access  Meaning
    ==================  =======  ==================  ======  ==========================================
    ID                  31:16    IDENT               RO      0x4241
-   ID                  15:8     VERSION             RO      0x01
+   ID                  15:8     VERSION             RO      0x01, from tie cells that a metal-only
+                                                            change can rewire
    ID                  7:0      TAPS                RO      taps per bank
    CONTROL             0        SOFT_RESET          RW      1 holds the core in reset
    CONTROL             1        CAPTURE_ENABLE      RW      a rise from 0 starts a capture, 0 holds

@@ -853,8 +853,9 @@ synthesis and 10,117 um² of cell area. The filter region keeps its 60%
 planned density and held 51.4% after legalization in run spares-4.
 
 Every spare cell and its ties are named ``spare_GROUP_ROLE``, for example
-``spare_reg_file_0_flop_1`` and ``spare_grid_3_1_tie_2``, and their tie nets
-carry the tie cell's name. Sign-off needs no setting for them: a spare
+``spare_reg_file_0_flop_1`` and ``spare_grid_3_1_tie_2``, and each tie net
+is named after its tie cell with ``_net`` appended (a net named exactly like
+a cell reads in SPEF as a pin of that cell). Sign-off needs no setting for them: a spare
 flop has no clock, is in no chain and drives nothing. The chain hand-off
 lists each spare flop with its placed location (section 15.3).
 

@@ -169,8 +169,9 @@ proc spare_create_group {block rows name x y} {
     $inst setLocation [lindex $cursor $row] $row_y
     $inst setPlacementStatus FIRM
     lset cursor $row [expr {[lindex $cursor $row] + [$cell getWidth]}]
+    # A net named like its tie cell reads in SPEF as a pin of that cell.
     if {$tie eq ""} {
-      set net [odb::dbNet_create $block spare_${name}_$role]
+      set net [odb::dbNet_create $block spare_${name}_${role}_net]
       [$inst findITerm L_LO] connect $net
       lappend ties $net
     }

@@ -54,7 +54,17 @@ foreach sdc $sdc_files {
   read_sdc $sdc
 }
 
-write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+set unsorted_model $build_dir/views_${corner}_unsorted.lib
+write_timing_model -library_name ${design}_$corner $unsorted_model
+
+# The timing groups of each pin are sorted into one order, because the
+# model writer orders the arcs of a port to several clock edges by the
+# addresses of the edges, which move with the working directory and the
+# thread count. The sorted model is checked to keep every group and value.
+if {[catch {exec tclsh flow/sort_timing_model.tcl $unsorted_model $views_dir/${design}_$corner.lib} sorted]} {
+  utl::error FLW 64 "timing model of $corner not sorted: $sorted"
+}
+puts $sorted
 
 report_worst_slack -max
 report_worst_slack -min

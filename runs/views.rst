@@ -331,3 +331,131 @@ section 7, and ``make views-faults`` then rejected every spoiled view
    ===========================================  =====================================================================
 
 The run ended ``VIEW FAULTS PASS: every spoiled view was rejected``.
+
+9. Order of the timing models
+-----------------------------
+
+``write_timing_model`` gathers the setup and hold margins of an input, and
+the clock-to-output delays of an output, in a map keyed by the address of
+each clock edge object (``ClockEdgeDelays`` in OpenSTA's
+``MakeTimingModel``). It writes one timing group per entry, in the map's
+order. A port that meets several clock edges, such as ``rst_n``,
+``spi_cs_n`` or ``spi_mosi``, therefore gets its groups in the order in
+which those edges lie in memory. The edges are made by ``create_clock``
+when the views session reads the functional constraints, after the
+extraction, and where they land depends on everything that the session
+allocated before.
+
+This was reproduced on the routed database ``9_edges.odb`` of commit
+c95fddc, copied as ``10_final.odb`` into directories that hold ``flow/``
+and ``constraints/`` and nothing else. ``flow/views.tcl`` was run there,
+before and after the change below, with the command line of ``make
+views`` at one to four threads. The change leaves the written model as it
+was and sorts a copy of it, so Table 8 gives the model as written. The
+order changed with the length of the working directory's absolute path,
+between 47 and 48 characters with one thread, and with the thread count,
+as Table 8 shows for the slow model (path length in characters). Every
+file in the table holds the same 552 lines, and a session run again with
+the same path length and thread count wrote the same order.
+
+.. table:: Table 8  Slow model of one database from different sessions
+
+   ========  =======  =========================================  ===============
+   Path      Threads  Timing groups of ``rst_n`` as written      SHA-256
+   ========  =======  =========================================  ===============
+   35 to 47  1        spi_sck fall, spi_sck rise, clk, fe_clk    ``86a8b2fc...``
+   48 to 94  1        clk, fe_clk, spi_sck fall, spi_sck rise    ``e1b4bb05...``
+   31, 38    2        spi_sck rise, spi_sck fall, clk, fe_clk    ``4cde50b7...``
+   31, 38    3 or 4   spi_sck fall, spi_sck rise, clk, fe_clk    ``86a8b2fc...``
+   95        2 or 4   clk, fe_clk, spi_sck fall, spi_sck rise    ``e1b4bb05...``
+   ========  =======  =========================================  ===============
+
+The groups follow the addresses. A session that printed the edges of its
+path ends (``PathEnd target_clk_edge``) before writing gave, in rising
+address order::
+
+   0x559e11b075b0  spi_sck fall
+   0x559e11b2c800  spi_sck rise
+   0x559e14e45a00  clk rise
+   0x559e14e45cc0  fe_clk rise
+
+and its model held the groups of ``rst_n`` in that order. The probe moves
+the layout itself. Any added command in the script, another script name
+or a missing ``-exit`` changed the order, and the addresses could be read
+only in sessions that wrote the first order of Table 8. Which allocation
+the path length changes was not found. The paths of the two clones of
+section 8 were not recorded, so which of these differences split their
+models is not known.
+
+Reading the inputs under fixed relative paths does not remove the cause,
+because the session already reads relative paths and the order changed
+with the thread count as well. ``flow/views.tcl`` now writes the model to
+``build/burnet_acq/views_CORNER_unsorted.lib``, and
+``flow/sort_timing_model.tcl`` writes the view with the timing groups of
+every pin in order of related pin, timing type and timing sense, and
+then of the whole group's text. No two groups of one pin share the first
+three in the models of this design. The
+script then reads both files back and checks that they hold the same
+lines, the same timing groups under each pin and every other line in its
+place, and that the view is in order. The session stops with
+``FLW-0064`` when the check fails, and leaves no model. Sorting and the
+check take less than 0.1 s. The session took 28 to 32 s a corner at four
+threads.
+
+Table 9 gives the models of two directories, 31 and 95 characters long,
+at four threads, before and after the sort. For the slow model at 38 and
+54 characters with one thread, and at 38 characters with two, the former
+script wrote the same sums as the unsorted models of Table 8.
+
+.. table:: Table 9  Timing models of two directories (SHA-256)
+
+   ======  ==================  ==================  =======================
+   Corner  Unsorted, 31 chars  Unsorted, 95 chars  Sorted, both
+   ======  ==================  ==================  =======================
+   slow    ``86a8b2fc...``     ``e1b4bb05...``     ``d13f939c45d8369d...``
+   typ     ``057d0577...``     ``4c1be8e9...``     ``50f87bbbaea03eee...``
+   fast    ``d7514c47...``     ``2e908199...``     ``40769bd40176d696...``
+   ======  ==================  ==================  =======================
+
+The SPEF files and the abstract of the two directories were equal as
+well. The sorted models of the shorter directory were held to the chip's
+own port timing on the same database, as in section 3, and each corner
+ended ``41 arcs, tolerance 20 ps, 0 failing``.
+
+The check was run on the hand-written model
+``tests/cases/timing_model_unsorted.lib``. It holds the route-10 slow
+arcs of ``rst_n``, ``spi_cs_n`` and ``spi_mosi`` (Table 4), the first two
+in the first order of Table 8 and the setup group of ``spi_mosi`` ahead
+of its hold group. Sorted, it passed, and a second sort gave the same
+bytes. Each spoiled input of Table 10 was rejected.
+
+.. table:: Table 10  Spoiled inputs of the sort and its check
+
+   =============================================  ===================================================================
+   Input                                          Line of the check
+   =============================================  ===================================================================
+   sorted model with one setup value changed      ``FAIL: ... does not hold the same lines as ...``
+   ``clk`` group of ``rst_n`` under ``spi_cs_n``  ``FAIL: ... does not hold the timing groups of ... in``
+                                                  ``/library (burnet_acq_slow)/cell ("burnet_acq")/pin("rst_n")``
+   unsorted model given as the sorted one         ``FAIL: tests/cases/timing_model_unsorted.lib is not in key order``
+   model cut by its last three lines              ``FAIL: group opened at line 112 is not closed``
+   views session whose sort repeats groups        ``[ERROR FLW-0064] timing model of slow not sorted: FAIL: ...``
+                                                  ``does not hold the same lines as ...``
+   =============================================  ===================================================================
+
+The following were not checked:
+
+- The database was the routed stage before the ECO stages, not a final
+  database, and ``make views``, ``make views-check`` and ``make
+  views-faults`` were not run. Its models are no hand-off figures.
+- Eight threads, the flow's default, were not run. The sort does not
+  depend on the thread count, but the unsorted order at eight threads was
+  not seen.
+- The sort orders timing groups only. Pins, bus types and table templates
+  stay in the writer's order, which follows the database's port order
+  and was the same in every session. A template is named by the first
+  arc that uses it, so a design whose outputs had different driver
+  templates could renumber them between sessions, and the check would not
+  see it. This design has one template.
+- The script relies on the writer's layout of one opening or closing
+  brace a line, and stops on any other.
