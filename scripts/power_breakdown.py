@@ -7,7 +7,9 @@
 import json
 import re
 import sys
+import tomllib
 from collections import Counter, defaultdict
+from pathlib import Path
 
 TOLERANCE_MW = 0.01
 HELD_CYCLES = 100
@@ -183,6 +185,21 @@ def read_spef(path):
     if not nets:
         fail(f"{path} holds no nets")
     return nets
+
+
+MACRO_SETTINGS = Path(__file__).resolve().parent.parent / "signoff" / "macro_access.toml"
+
+
+def read_macro_settings():
+    try:
+        with open(MACRO_SETTINGS, "rb") as handle:
+            power = tomllib.load(handle).get("power", {})
+    except (OSError, ValueError) as problem:
+        fail(f"cannot read {MACRO_SETTINGS}: {problem}")
+    settings = power.get("macro_mw", {})
+    if not settings:
+        fail(f"{MACRO_SETTINGS} holds no power.macro_mw setting")
+    return {cell: float(mw) for cell, mw in settings.items()}
 
 
 def read_report(path):
@@ -364,6 +381,16 @@ def main():
 
     power = {instance: mw for instance, (_, mw) in instances.items()}
     cell_of = {instance: cell for instance, (cell, _) in instances.items()}
+
+    # Sign-off adds the configured macro access power to each instance
+    # of a kind after its table is written, so it is added here alike.
+    settings = read_macro_settings()
+    added = 0.0
+    for instance, cell in cell_of.items():
+        if cell in settings:
+            power[instance] += settings[cell]
+            added += settings[cell]
+    print(f"macro access settings add {added:.3f} mW ({MACRO_SETTINGS})")
     total = sum(power.values())
     clock_cycles = activity["clk"][0] / 2
 
