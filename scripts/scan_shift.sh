@@ -132,7 +132,8 @@ for line in open(netlist):
     if found:
         name = plain(found.group(2))
         tokens[name] = found.group(2)
-        if found.group(1).startswith("sg13g2_sdf"):
+        # spare flops are in no chain by design (their CLK is tied low)
+        if found.group(1).startswith("sg13g2_sdf") and not name.startswith("spare_"):
             scan_flops.add(name)
 
 listed = {name for chain in members.values() for name in chain.values()}

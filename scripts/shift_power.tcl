@@ -54,13 +54,16 @@ read_db $setting(DATABASE)
 read_spef $setting(SPEF)
 
 # Only unloaded drivers (ports, tie cells, clock load cells) may lack
-# parasitics.
-sta::with_output_to_variable annotation { report_parasitic_annotation }
+# parasitics. The spare cells' outputs are open by design and are not
+# counted, so that their 504 pins do not use up the allowance.
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   result 0 parasitics "report_parasitic_annotation gave no counts: $annotation"
   finish "SHIFT POWER FAIL"
 }
+set spare_drivers [regexp -all -line {^\s*spare_\S+/\S+\s*$} $annotation]
+set unannotated [expr {$unannotated - $spare_drivers}]
 set net_count [llength [get_nets *]]
 result [expr {$unannotated <= 0.01 * $net_count && $partial == 0}] parasitics \
   [format "%d drivers without parasitics and %d partly annotated, of %d nets" \

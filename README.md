@@ -87,6 +87,68 @@ failed ones too (route-15 failed sign-off on one macro pin's slew).
 
 Release 1.0 stays buildable from its tag `v1.0`.
 
+## Release 1.2 (in progress, not signed off)
+
+Release 1.2 makes the base ready for metal-only fixes and puts every SRAM
+access into the virus load. It is not released yet: no build of its
+current commit has run the whole sign-off, and there is no tag `v1.2`.
+
+- Spare cells (specification, section 12.5). 42 fixed groups, 29 on a
+  300 x 226.8 um grid over the core and 13 beside the control units
+  (two beside the register file, one beside the SPI target, the pass
+  sequencer, the BIST controller and each bank's noncoherent accumulator
+  and peak sort). A group holds two `sg13g2_sdfrbpq_1`, an
+  `sg13g2_mux2_1`, two `sg13g2_nand2_1`, two `sg13g2_nor2_1`, an
+  `sg13g2_a21oi_1`, an `sg13g2_o21ai_1`, two `sg13g2_inv_1` and an
+  `sg13g2_buf_1`, with every input on one of four `sg13g2_tielo` of its
+  own. 504 spares and 168 ties, 1.8% of the logic cells. None lies in the
+  kept corner or the matched filter region, which was 51.4% full after
+  legalization. The spare flops are in no chain and are listed with their
+  places in `spare_flops.tsv` beside the chain hand-off.
+- Metal-programmable VERSION (section 12.6). Each VERSION bit of the ID
+  register comes from its own tie cell on its read path, with a tie of the
+  other value beside it; the ID register still reads 0x42410130.
+- Every macro access in the virus load. `make macro-access` counts each
+  SRAM port's accesses in the workload's sign-off window and writes what
+  the power check misses to `signoff/macro_access.toml`, which the
+  configuration includes: 4.913 mW, 1.1268 mW on each coherent
+  accumulator memory and 0.1015 mW on each sample memory. The sample
+  memories' share is spread evenly over four instances although memory 0
+  draws it all, so it is right in total but not in place (0.30 mW, far
+  from the drop's hot spot).
+- Clock tree. Each bank clock gate more than 400 um from its driver gets
+  a repeater halfway, the pad driver is fixed once legal, and branch
+  buffers of regions that arrive early are sized down: 191 `sg13g2_buf_16`
+  in the tree against 264 (records *Spare cells: placement and clock tree
+  trials*, *Route-17*).
+- Metal-only ECO stage and its rehearsal: `flow/eco_metal.tcl`, the
+  change patch `eco/bist_fail_irq.patch` (VERSION 0x02 and BIST_FAIL as an
+  interrupt source enabled by INT_ENABLE[12]) with its directed test
+  `eco/bist_fail_irq_tb.sv` and `make eco-rtl`. The rehearsal on a release
+  database has not run (see Open items).
+- The hand-off timing models are written in one order (`runs/views.rst`,
+  section 9).
+
+Run route-17 built this base by make; its spare tie nets were named like
+their cells, which sign-off could not read, and were renamed after it.
+With the nets renamed in its database (route-17r, estimates for the
+release) the timing, power, IR, gate-level and logic groups of sign-off
+passed, and LVS passed on route-17 itself:
+
+| Figure | Limit | Release 1.1, route-16 | Route-17r (estimate) |
+|---|---|---|---|
+| Virus power | at most 85.0 mW | 78.98 mW (macro access counted at its enables' duty product) | 83.40 mW, every macro access counted |
+| Setup at slow, func and bist / shift | at least +0.10 ns | +0.178 / +0.510 ns | +0.141 / +0.611 ns |
+| Setup at typical and fast, func | 0 | +2.778, +4.270 ns | +2.854, +4.273 ns |
+| Hold at slow / typical / fast, every mode | fast at least +0.05 ns | +0.205 / +0.119 / +0.067 ns | +0.193 / +0.121 / +0.057 ns |
+| Insertion / skew, slow | 3.5 / 0.6 ns | 3.385 / 0.347 ns | 3.357 / 0.340 ns |
+| Insertion / skew, typical / fast | 3.5 / 0.6 ns | 2.171 / 0.226, 1.493 / 0.169 ns | 2.246 / 0.282, 1.604 / 0.257 ns |
+| Clock pin slew, typical | at most 150 ps | 112.4 ps | 112.1 ps |
+| IR drop VDD, VSS at the virus load | 1.6% per rail | 1.234%, 0.806% | 1.313%, 0.870% |
+| IR drop at 1.25 times | at most 2% per rail | 1.543%, 1.008% | 1.642%, 1.087% |
+| Shift power | below the virus power | 32.95 mW | 32.91 mW |
+| Chains | balanced, placement-ordered | 1,094, 1,094, 1,093, 1,093 | the same |
+
 ## Targets and results
 
 The table gives each target of the specification for release 1.0
@@ -135,9 +197,10 @@ Release 1.0's shift setup met the limit of 0 but not the margin of
   the `spi_miso` output, whose clock passes five delay buffers that its
   tree stage adds to the SPI branch. Release 1.1 adds none and meets it by
   +0.510 ns. Release 1.0 is not changed.
-- Release 1.1's clock network still has 264 `sg13g2_buf_16` branches from
-  the tree builder at 7.66 mW, about half of it, which are not sized by
-  their load. Gating the clocks of held registers (3,011 flops at
+- Release 1.1's clock network has 264 `sg13g2_buf_16` branches from the
+  tree builder at 7.66 mW, about half of it, which are not sized by their
+  load; release 1.2 sizes those of early regions (191 left, 5.35 mW in
+  route-17r). Gating the clocks of held registers (3,011 flops at
   16.15 mW, all of peak sort and the noncoherent accumulators among them)
   and making cells on paths with slack smaller were considered and not
   tried, so no RTL changed (record *Clock tree for power*, section 3).
@@ -149,17 +212,18 @@ Release 1.0's shift setup met the limit of 0 but not the margin of
   contact. Route-14's and route-16's LVS is clean, and the router can still
   place such a pair. A stricter cut spacing for the router is proposed in
   the record *LVS short of route-3* and was not tried.
-- Sign-off's virus power counts each SRAM access at the product of its
-  enable duties, while the coherent accumulators' read and write enables
-  each share one net with the macro enable. A hand count from the kit's
-  typical Liberty puts the true virus power about 5 mW higher (near
-  98.5 mW for release 1.0 and 84 mW for release 1.1, whose macros are
-  unchanged), with the drop up by the same share if it scales with power.
-  This is an estimate, not run (record *Power breakdown of release 1.0
-  (route-14)*).
-- The timing models of two builds from the same database list the same
-  arcs in a different order, so their sums differ (record *Hand-off views
-  of route-10*, section 8).
+- Releases 1.0 and 1.1 were signed off with each SRAM access counted at
+  the product of its enable duties, about 5 mW low. Release 1.2 adds the
+  missing access power through `signoff/macro_access.toml`.
+- Release 1.2 is not signed off. Still to run: a build of the current
+  commit from a fresh clone, the whole sign-off with `--record`, DRC on
+  it, mutants, the own checks, the views with `make views-faults`, the
+  metal-only ECO rehearsal with its own sign-off configuration, the
+  release bars and the tag `v1.2`. DRC of route-17 had not ended when
+  this was written.
+- The timing models are now sorted, but `make views` and `make
+  views-faults` have not run on a final database since (record *Hand-off
+  views of route-10*, section 9).
 
 ## Tools
 
@@ -182,13 +246,18 @@ distribution (make, Python 3 and NumPy) and runs, in order:
 - the BIST fault run on the RTL, and on a fault list that it must fail
 - the shift power check on a report without a power check, which it must
   refuse
+- the macro access count of the workload, which must give the committed
+  `signoff/macro_access.toml`, and its eight refused bad inputs
+- the timing model sort on its hand-written case, and its check, which
+  must refuse the unsorted model
 - the port arc comparison on its hand-written cases, one passing and two
   failing
 - the four-state simulation of the RTL and of the synthesized netlist
 - the flow through detailed placement, `signoff run --early` on the placed
   database and the floorplan check
 
-It takes about nine minutes.
+It took about nine minutes before the macro access count was added, which
+takes about three and a half more.
 
 | Command | Result |
 |---|---|
@@ -209,6 +278,9 @@ It takes about nine minutes.
 | `make signoff` | the whole sign-off run (flags in `SIGNOFF_FLAGS`, for example `--record`), the IR statement and the own checks, with their verdicts |
 | `make power-breakdown` | the virus power of the last whole sign-off run by group, unit, clock tree level and cell type, with held flops and macro enables (`runs/power_1_0.rst`, `runs/release_1_1.rst`) |
 | `make power-estimate POWER_STAGE=7_cts` | the virus power estimated on a flow database, with a sign-off run's activity and placement or global-route parasitics |
+| `make macro-access` | the workload with probes on every SRAM clock pin, the access power that sign-off's power check misses per macro kind, compared with the last whole run's power table (`MACRO_ACCESS_TABLE=--no-table` without one), and the committed settings held to it |
+| `make macro-access-faults` | the generator on eight bad inputs, each of which it must refuse |
+| `make eco-rtl`, `make eco-rtl-unpatched` | the ECO patch applied to a copy, its directed test and the copy's synthesis in `build/eco/`; the directed test on the frozen RTL, which must fail |
 | `make cases` | regenerates `tests/cases/` from `model/make_cases.py` |
 | `python3 model/acq_model.py --self-test` | the reference model's own checks |
 
