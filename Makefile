@@ -388,6 +388,28 @@ eco-rtl: $(ECO_RTL)/1_synth.v
 eco-rtl-unpatched:
 	ECO_DIR=$(ECO_RTL)/unpatched scripts/eco_rtl.sh unpatched
 
+# The metal-only stage on the released database: spares and tie
+# partners are rewired as the change file says, only Metal1 to Metal5
+# and their vias change, and the GDS keeps every other layer's shapes.
+.PHONY: eco-metal eco-signoff
+
+ECO_METAL  := build/eco_metal
+ECO_CHANGE := eco/version_only.tcl
+
+eco-metal: $(ECO_METAL)/final.gds
+
+$(ECO_METAL)/final.sha256: flow/eco_metal.tcl flow/eco_metal_fill.py flow/stream_gds.py flow/config.tcl \
+                           $(ECO_CHANGE) $(BUILD)/final.gds FORCE
+	@mkdir -p $(ECO_METAL)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_METAL)/final.gds: $(ECO_METAL)/final.sha256
+	ECO_CHANGE=$(ECO_CHANGE) ECO_DIR=$(ECO_METAL) $(OPENROAD) -log $(ECO_METAL)/eco_metal.log flow/eco_metal.tcl
+
+eco-signoff: $(ECO_METAL)/final.gds $(ECO_RTL)/1_synth.v
+	signoff run signoff/burnet_acq_eco.toml --only logic,timing,layout,decks --out build/signoff/eco
+
 # Drop maps of each rail from a sign-off run that held the ir check,
 # for example IR_RUN=build/so_ir after an --only power,ir run
 .PHONY: ir-map
