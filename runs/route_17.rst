@@ -97,14 +97,18 @@ equivalence, crossings and the RTL proof; frozen not applicable). The
 macro access generator compared its count with the power check's table of
 this run and passed: sign-off counted 23.915 mW on the coherent memories,
 of which 23.325 mW is access power, against 27.832 mW from the count.
-DRC ran on route-17's GDS, which the renaming does not change; its result
-is given in section 4 if it ended before this record was written.
+DRC ran on route-17's GDS, which the renaming does not change, and passed
+(3 of 3 items, 3,060 s). Of the own checks on route-17r, the four-state
+simulation of the final netlist (33 items), BIST with faulty macros
+(7 items), the clock tree check and the shift power check (32.91 mW, 39.5%
+of the virus power) passed. The scan shift passed 22 of 23 items: every
+chain shifted and every position unloaded its flop, and ``order_source``
+failed because the chain table names the hash of route-17's netlist, not
+of the renamed one.
 
 4. Not run or open
 ------------------
 
-- DRC of route-17 was still running when this record was written (see
-  the closing of the release record when it is written).
 - Mutants, the release bars, the views, ``make views-faults`` and the
   metal-only ECO rehearsal were not run on route-17.
 - The figures of section 3 come from a database edited after the flow,

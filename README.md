@@ -133,7 +133,7 @@ Run route-17 built this base by make; its spare tie nets were named like
 their cells, which sign-off could not read, and were renamed after it.
 With the nets renamed in its database (route-17r, estimates for the
 release) the timing, power, IR, gate-level and logic groups of sign-off
-passed, and LVS passed on route-17 itself:
+passed, and DRC and LVS passed on route-17 itself:
 
 | Figure | Limit | Release 1.1, route-16 | Route-17r (estimate) |
 |---|---|---|---|
@@ -219,8 +219,7 @@ Release 1.0's shift setup met the limit of 0 but not the margin of
   commit from a fresh clone, the whole sign-off with `--record`, DRC on
   it, mutants, the own checks, the views with `make views-faults`, the
   metal-only ECO rehearsal with its own sign-off configuration, the
-  release bars and the tag `v1.2`. DRC of route-17 had not ended when
-  this was written.
+  release bars and the tag `v1.2`.
 - The timing models are now sorted, but `make views` and `make
   views-faults` have not run on a final database since (record *Hand-off
   views of route-10*, section 9).
