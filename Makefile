@@ -394,7 +394,15 @@ eco-rtl-unpatched:
 .PHONY: eco-metal eco-signoff
 
 ECO_METAL  := build/eco_metal
-ECO_CHANGE := eco/version_only.tcl
+ECO_CHANGE := eco/bist_fail_irq.tcl
+
+# The rehearsal's change file is written from the released database:
+# its logic nets are checked by their neighbours, and the spare flop's
+# clock and reset branches are chosen there (eco/bist_fail_irq_resolve.tcl).
+# The file is committed with the release it was written from.
+.PHONY: eco-change
+eco-change: $(BUILD)/final.gds
+	$(OPENROAD) -log build/eco_change.log eco/bist_fail_irq_resolve.tcl
 
 eco-metal: $(ECO_METAL)/final.gds
 
@@ -408,6 +416,7 @@ $(ECO_METAL)/final.gds: $(ECO_METAL)/final.sha256
 	ECO_CHANGE=$(ECO_CHANGE) ECO_DIR=$(ECO_METAL) $(OPENROAD) -log $(ECO_METAL)/eco_metal.log flow/eco_metal.tcl
 
 eco-signoff: $(ECO_METAL)/final.gds $(ECO_RTL)/1_synth.v
+	test -s $(ECO_RTL)/design.json
 	signoff run signoff/burnet_acq_eco.toml --only logic,timing,layout,decks --out build/signoff/eco
 
 # Drop maps of each rail from a sign-off run that held the ir check,

@@ -58,6 +58,32 @@ make_copy() {
     fi
     echo "applied $patch_file"
   done
+
+  # The rehearsal's sign-off configuration reads the patched design
+  # from $eco_dir/design.json, whose paths lead into the copy from the
+  # project's root.
+  python3 - "$source_dir" "$eco_dir/design.json" <<'EOF' || return 1
+import json, os, sys
+source, out = sys.argv[1], sys.argv[2]
+prefix = os.path.relpath(source, os.getcwd())
+design = json.load(open(os.path.join(source, "design.json")))
+def moved(paths):
+    return [os.path.join(prefix, path) for path in paths]
+for key in ("files", "inc"):
+    design[key] = moved(design.get(key, []))
+if "spec" in design:
+    design["spec"] = moved([design["spec"]])[0]
+for key in ("files", "inc", "data"):
+    if key in design.get("bench", {}):
+        design["bench"][key] = moved(design["bench"][key])
+missing = [path for path in design["files"] if not os.path.isfile(path)]
+if missing:
+    sys.exit("FAIL  patched design.json lists missing files: %s" % missing)
+with open(out, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
+print("wrote %s" % out)
+EOF
 }
 
 # ------------------------------------------------------------------

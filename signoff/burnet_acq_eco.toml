@@ -3,7 +3,9 @@
 # ------------------------------------------------------------------
 
 include = "signoff/burnet_acq.limits.toml"
-design  = "design.json"
+# the patched RTL of the rehearsal (eco/bist_fail_irq.patch), which
+# scripts/eco_rtl.sh copies and writes a design file for
+design  = "build/eco/design.json"
 
 [vars]
 base_dir = "build/burnet_acq"
@@ -26,7 +28,8 @@ gds   = "$eco_dir/final.gds"
 start  = "$base_dir/10_final.odb"
 keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change on the released database: spare cells and tie partners are connected on Metal1 to Metal5 alone"
+except = ["spare_pass_sequencer_0_flop_0"]
+reason = "a metal-only change on the released database: spare cells and tie partners are connected on Metal1 to Metal5 alone; the rehearsal's spare flop (INT_ENABLE[12]) joins the clock tree as a new sink of an existing leaf, with no tree cell added, moved or resized, so it is the one exception to clock_tree"
 
 # ------------------------------------------------------------------
 # Corners
