@@ -415,6 +415,14 @@ $(ECO_METAL)/final.sha256: flow/eco_metal.tcl flow/eco_metal_fill.py flow/stream
 $(ECO_METAL)/final.gds: $(ECO_METAL)/final.sha256
 	ECO_CHANGE=$(ECO_CHANGE) ECO_DIR=$(ECO_METAL) $(OPENROAD) -log $(ECO_METAL)/eco_metal.log flow/eco_metal.tcl
 
+# The spare flop's clock leaf, its arrival against the registers it
+# exchanges data with, and its worst paths, on the rehearsal's sign-off
+# parasitics (after make eco-signoff)
+.PHONY: eco-spare-clock
+eco-spare-clock:
+	SPARE_CLOCK_DB=$(ECO_METAL)/10_final.odb SPARE_CLOCK_SPEF_DIR=build/signoff/eco/parasitics \
+	  $(OPENROAD) eco/spare_clock.tcl
+
 eco-signoff: $(ECO_METAL)/final.gds $(ECO_RTL)/1_synth.v
 	test -s $(ECO_RTL)/design.json
 	signoff run signoff/burnet_acq_eco.toml --only logic,timing,layout,decks --out build/signoff/eco

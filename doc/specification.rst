@@ -638,7 +638,7 @@ The core is a rectangle at 53% starting utilization, counting the macros and
 the whole rectangle. Its width is set by the south macro row and its height by
 the synthesized, scan-inserted cell area at 48 taps (*Trial synthesis and the
 choice of TAPS*). Table 13 derives the outline that the flow builds, and RTL
-freeze (section 12.7) fixes it. Its cell areas are read on the scan-inserted
+freeze (section 12.8) fixes it. Its cell areas are read on the scan-inserted
 and the placed databases of run place-rc4, not on a routed one.
 
 .. table:: Table 13  Core and die size
@@ -870,7 +870,35 @@ bit is turned over by moving its net from one tie to the other on Metal1
 and Metal2. The tie cells and their nets are kept out of tie repair and
 resizing. VERSION is 0x01, so the ID register reads 0x42410130.
 
-12.7  RTL freeze
+12.7  Metal-only changes
+------------------------
+
+A change after release is made on Metal1 to Metal5 and their vias alone,
+from the released final database (``flow/eco_metal.tcl``, ``make
+eco-metal``). A change file names which spares take which function, the
+new nets, and each pin that moves to another net. The stage makes those
+connections, removes the wires of every touched net, routes them again
+incrementally, fills Metal1 to Metal5 again and writes the database, DEF,
+netlist and GDS. It stops if any cell is added, moved, resized or removed,
+if any supply shape changes, on any router marker or antenna violation
+(a diode would be a new cell), and if a shape outside Metal1 to Metal5
+differs from the released GDS. Its sign-off configuration,
+``signoff/burnet_acq_eco.toml``, holds the release as ``[frozen]``: ports,
+clock tree, placement, base layers, pins and outline kept, and TopVia1 to
+TopMetal2 unchanged.
+
+The rehearsed change (``eco/bist_fail_irq.patch``) turns VERSION to 0x02
+and makes BIST_FAIL an interrupt source, enabled by INT_ENABLE[12]. It
+takes one spare flop, a mux and a buffer from a group at least 300 um from
+the ID cells, and six gates from the group nearest the read and interrupt
+logic; ``eco/bist_fail_irq_resolve.tcl`` writes its change file from the
+released database (``make eco-change``). The spare flop's clock comes from
+the nearest leaf of an ungated clk region with room under the fanout
+limit, and its reset from the nearest branch of ``chip_rst_n``; that new
+clock sink is the one exception to the frozen clock tree. The patch stays
+beside the stage and is not merged into the RTL.
+
+12.8  RTL freeze
 ----------------
 
 The RTL is frozen at commit c2b9ff2, the last RTL change, which registers the

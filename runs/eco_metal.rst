@@ -50,7 +50,44 @@ did routing (no violation, open or short) and antenna.
 named like their tie cells (record *Route-17*). On copies with those 168
 nets renamed as the flow now names them, it passed 11 of 11 items.
 
-2. Not run
+2. Rehearsal trials on route-17r
+--------------------------------
+
+The rehearsal's change (VERSION 0x02 and BIST_FAIL as an interrupt
+source enabled by INT_ENABLE[12], ``eco/bist_fail_irq.patch``) was tried
+on route-17r, route-17's database with its spare tie nets renamed, before
+the release database existed. ``eco/bist_fail_irq_resolve.tcl`` wrote each
+change file from that database. Sign-off ran the rehearsal configuration
+with ``-D eco_dir`` and ``-D base_dir`` pointing at the trial's folders.
+
+.. table:: Table 2  Rehearsal trials on route-17r
+
+   =========  ==========================================  ==========  ====================================================
+   Trial      Spares                                      ECO stage   Sign-off (logic, timing)
+   =========  ==========================================  ==========  ====================================================
+   eco-r17-1  all in ``spare_mbist_ctrl_0``, 409.4 um     10 min,     FAIL: setup -0.924 ns at slow on the read of
+              from the ID cells                           clean       STATUS to ``bus_rdata[12]``; slew 3.33 ns (limit
+                                                                      2.51) on the BIST_RESULT NOR (``_32694_``)
+   eco-r17-2  register, mux and buffer in                 10 min,     14 of 14 groups pass: setup +0.141 ns, hold
+              ``spare_pass_sequencer_0`` (353.7 um);      clean       +0.058 ns, frozen 12 of 12 with the spare flop
+              six gates in ``spare_grid_3_2``                          excepted from clock_tree, equiv and rtl pass
+   =========  ==========================================  ==========  ====================================================
+
+In eco-r17-1 every gate sat 400 um from the logic it joins. The STATUS
+select's inverter and the new OR-AND gate each drove such a wire on the
+read path (0.86 and 1.99 ns at slow), and a four-input NOR drove one to the
+BIST_FAIL gate. Eco-r17-2 keeps only the register, its next-state mux and a
+buffer for its output in the far group. The gates on the read and
+interrupt paths go into the group nearest the cells whose nets they take,
+and the resolver now chooses both groups. The directed test
+(``scripts/eco_rtl.sh test``) passed its 32 checks on the ECO netlist of
+each trial. On eco-r17-2 the spare flop's clock came from
+``clk_leaf_free_1_19``, a leaf of 7 registers 163 um away, 19 cells from
+the clk pad. At fast it arrived 0.124 ns after INT_ENABLE[4]'s clock and
+0.147 ns after ``bus_write``'s (``eco/spare_clock.tcl``). Sign-off counted
+43 nets rerouted, 25 of them touched by the change.
+
+3. Not run
 ----------
 
 - The rehearsal of the full change (VERSION 0x02 and BIST_FAIL as an
