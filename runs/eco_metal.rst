@@ -85,7 +85,12 @@ each trial. On eco-r17-2 the spare flop's clock came from
 ``clk_leaf_free_1_19``, a leaf of 7 registers 163 um away, 19 cells from
 the clk pad. At fast it arrived 0.124 ns after INT_ENABLE[4]'s clock and
 0.147 ns after ``bus_write``'s (``eco/spare_clock.tcl``). Sign-off counted
-43 nets rerouted, 25 of them touched by the change.
+43 nets rerouted, 25 of them touched by the change. Its layout and decks
+groups then passed on eco-r17-2 as well: placement, antenna, grid,
+macros, power, routing, IR, LVS (24 of 24 items) and DRC (3 of 3 items,
+2,865 s). The power and IR checks of that run did not yet add the macro
+access settings (78.494 mW), which the rehearsal configuration has
+included since, as the release's does.
 
 3. Not run
 ----------

@@ -2,7 +2,9 @@
 # burnet_acq_eco.toml    Sign-off configuration of the metal-only ECO
 # ------------------------------------------------------------------
 
-include = "signoff/burnet_acq.limits.toml"
+# the release's limits, and the macro access power that the virus load
+# adds to sign-off's count (make macro-access), as for the release
+include = ["signoff/burnet_acq.limits.toml", "signoff/macro_access.toml"]
 # the patched RTL of the rehearsal (eco/bist_fail_irq.patch), which
 # scripts/eco_rtl.sh copies and writes a design file for
 design  = "build/eco/design.json"
