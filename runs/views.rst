@@ -459,3 +459,37 @@ The following were not checked:
   see it. This design has one template.
 - The script relies on the writer's layout of one opening or closing
   brace a line, and stops on any other.
+
+
+10. Views of route-18 (release 1.2)
+-----------------------------------
+
+``make signoff`` built the views of route-18's final database in the
+release clone ``/work/rel12`` at eight threads, and ``make views-check``
+read every view back: the GDS with its seal ring and fill, the abstract,
+the netlist, the parasitics of each corner (520 unloaded drivers and 22
+port-to-pad drivers unannotated at fast, no loaded net) and the
+constraints of each mode, and held each corner's model to the chip's own
+port timing with ``41 arcs, tolerance 20 ps, 0 failing``. ``make
+views-faults`` rejected each of its spoiled views and ended ``VIEW FAULTS
+PASS: every spoiled view was rejected``.
+
+The same database and GDS, copied into a second clone whose path has 39
+characters against 10, went through ``flow/views.tcl`` at four threads,
+one corner a session. Table 11 gives the models. Their unsorted files
+differ, as in section 9, and the sorted views of the two clones are equal
+byte for byte, as are the three SPEF files.
+
+.. table:: Table 11  Timing models of route-18 from two clones (SHA-256)
+
+   ======  ========================  ========================  =======================
+   Corner  Unsorted, 10 chars, 8 th  Unsorted, 39 chars, 4 th  Sorted, both
+   ======  ========================  ========================  =======================
+   slow    ``105a2ca9...``           ``f1882042...``           ``1a9701a587c3a927...``
+   typ     ``620733d4...``           ``4a0f2b98...``           ``9a8c8d3e38c3044d...``
+   fast    ``21d3479d...``           ``d0f5e9e8...``           ``7ed8c93ee48b1cb9...``
+   ======  ========================  ========================  =======================
+
+This settles the order of the arcs that the views record of route-10
+(section 8) found different between two clones. The abstract of the
+second clone was not compared.

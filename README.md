@@ -87,11 +87,12 @@ failed ones too (route-15 failed sign-off on one macro pin's slew).
 
 Release 1.0 stays buildable from its tag `v1.0`.
 
-## Release 1.2 (in progress, not signed off)
+## Release 1.2
 
-Release 1.2 makes the base ready for metal-only fixes and puts every SRAM
-access into the virus load. It is not released yet: no build of its
-current commit has run the whole sign-off, and there is no tag `v1.2`.
+Release 1.2 is run route-18, the tag `v1.2`. It makes the base ready for
+metal-only fixes and puts every SRAM access into the virus load. The
+function, the testbench and the limits are those of release 1.1, and the
+ID register still reads 0x42410130.
 
 - Spare cells (specification, section 12.5). 42 fixed groups, 29 on a
   300 x 226.8 um grid over the core and 13 beside the control units
@@ -101,95 +102,147 @@ current commit has run the whole sign-off, and there is no tag `v1.2`.
   `sg13g2_mux2_1`, two `sg13g2_nand2_1`, two `sg13g2_nor2_1`, an
   `sg13g2_a21oi_1`, an `sg13g2_o21ai_1`, two `sg13g2_inv_1` and an
   `sg13g2_buf_1`, with every input on one of four `sg13g2_tielo` of its
-  own. 504 spares and 168 ties, 1.8% of the logic cells. None lies in the
-  kept corner or the matched filter region, which was 51.4% full after
-  legalization. The spare flops are in no chain and are listed with their
-  places in `spare_flops.tsv` beside the chain hand-off.
+  own. That gives 504 spares (84 flops) and 168 ties. With the eight VERSION
+  partners they are 680 cells, 1.8% of the logic cells and 10,117 um² of
+  cell area. None lies in the kept corner or the matched filter region,
+  which was 51.6% full after legalization (route-18's floorplan check).
+  The spare flops' clock, reset and inputs are tied low. They are in no chain,
+  and `spare_flops.tsv` beside the chain hand-off lists all 84 with their
+  placed locations.
 - Metal-programmable VERSION (section 12.6). Each VERSION bit of the ID
   register comes from its own tie cell on its read path, with a tie of the
-  other value beside it; the ID register still reads 0x42410130.
+  other value beside it, so a change on Metal1 and Metal2 turns the bit over.
 - Every macro access in the virus load. `make macro-access` counts each
-  SRAM port's accesses in the workload's sign-off window and writes what
-  the power check misses to `signoff/macro_access.toml`, which the
-  configuration includes: 4.913 mW, 1.1268 mW on each coherent
-  accumulator memory and 0.1015 mW on each sample memory. The sample
-  memories' share is spread evenly over four instances although memory 0
-  draws it all, so it is right in total but not in place (0.30 mW, far
-  from the drop's hot spot).
+  SRAM port's accesses in the workload's sign-off window: the cycles in
+  which all of the port's enables are active, at the kit's typical access
+  energies. It writes what sign-off's power check misses to
+  `signoff/macro_access.toml`, which the configuration includes: 4.913 mW,
+  1.1268 mW on each coherent accumulator memory and 0.1015 mW on each
+  sample memory. The setting adds to every instance of a kind. The four
+  coherent memories miss the same amount, so their spread is right. The
+  sample memories' 0.406 mW is drawn by memory 0 alone and spread evenly
+  over four, so it is right in total but not in place (0.30 mW, far from
+  the drop's hot spot). Sign-off's power and drop run at this full count.
 - Clock tree. Each bank clock gate more than 400 um from its driver gets
-  a repeater halfway, the pad driver is fixed once legal, and branch
-  buffers of regions that arrive early are sized down: 191 `sg13g2_buf_16`
-  in the tree against 264 (records *Spare cells: placement and clock tree
-  trials*, *Route-17*).
-- Metal-only ECO stage and its rehearsal: `flow/eco_metal.tcl`, the
-  change patch `eco/bist_fail_irq.patch` (VERSION 0x02 and BIST_FAIL as an
-  interrupt source enabled by INT_ENABLE[12]) with its directed test
-  `eco/bist_fail_irq_tb.sv` and `make eco-rtl`. The rehearsal on a release
-  database has not run (see Open items).
+  a repeater halfway. The pad driver is fixed once it is legal, and the
+  branch buffers of regions that arrive early are sized down. The tree has
+  191 `sg13g2_buf_16` against 264 in release 1.1. The records are *Spare
+  cells: placement and clock tree trials* and *Route-17*.
+- Metal-only ECO stage (section 12.7, `make eco-metal`). It takes a released
+  final database and a change file. It rewires the spares, routes the
+  touched nets again on Metal1 to Metal5 and fills those layers again. It
+  writes the GDS with every other layer of the released one, and adds,
+  moves or removes no cell. Its sign-off configuration
+  `signoff/burnet_acq_eco.toml` holds the release as `[frozen]`, with
+  `base_layers` kept and TopVia1 to TopMetal2 unchanged. The rehearsal is
+  below.
 - The hand-off timing models are written in one order (`runs/views.rst`,
   section 9).
 
-Run route-17 built this base by make; its spare tie nets were named like
-their cells, which sign-off could not read, and were renamed after it.
-With the nets renamed in its database (route-17r, estimates for the
-release) the timing, power, IR, gate-level and logic groups of sign-off
-passed, and DRC and LVS passed on route-17 itself:
+Route-18 was built by make at eight threads in a fresh clone of commit
+8bc2075 with `build/` empty, in 1 h 50 min to the GDS. Its tree stage gave
+the same region medians as trial cts-20 (3.092 to 3.248 ns). The whole
+sign-off run with `--record` (`make signoff SIGNOFF_FLAGS=--record`)
+ended
 
-| Figure | Limit | Release 1.1, route-16 | Route-17r (estimate) |
-|---|---|---|---|
-| Virus power | at most 85.0 mW | 78.98 mW (macro access counted at its enables' duty product) | 83.40 mW, every macro access counted |
-| Setup at slow, func and bist / shift | at least +0.10 ns | +0.178 / +0.510 ns | +0.141 / +0.611 ns |
-| Setup at typical and fast, func | 0 | +2.778, +4.270 ns | +2.854, +4.273 ns |
-| Hold at slow / typical / fast, every mode | fast at least +0.05 ns | +0.205 / +0.119 / +0.067 ns | +0.193 / +0.121 / +0.057 ns |
-| Insertion / skew, slow | 3.5 / 0.6 ns | 3.385 / 0.347 ns | 3.357 / 0.340 ns |
-| Insertion / skew, typical / fast | 3.5 / 0.6 ns | 2.171 / 0.226, 1.493 / 0.169 ns | 2.246 / 0.282, 1.604 / 0.257 ns |
-| Clock pin slew, typical | at most 150 ps | 112.4 ps | 112.1 ps |
-| IR drop VDD, VSS at the virus load | 1.6% per rail | 1.234%, 0.806% | 1.313%, 0.870% |
-| IR drop at 1.25 times | at most 2% per rail | 1.543%, 1.008% | 1.642%, 1.087% |
-| Shift power | below the virus power | 32.95 mW | 32.91 mW |
-| Chains | balanced, placement-ordered | 1,094, 1,094, 1,093, 1,093 | the same |
+    SIGNOFF PASS burnet_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and every own check of the target passed: the IR statement, the macro
+access count, the four-state simulations, the clock tree, the scan shift,
+BIST with faulty macros, the shift power, the floorplan check and the
+hand-off views read back. Commit 173f12c holds the `runs/signoff.csv` that
+it wrote. `make views-faults` rejected every spoiled view, and `make
+ir-map` drew `runs/ir_vdd.png` and `runs/ir_vss.png` from the same run.
+The record *Release 1.2: route-18* gives the runs and each attempt, failed
+ones too, and the release bars.
+
+| File | SHA-256 |
+|---|---|
+| `build/burnet_acq/10_final.odb` | `a8fae54726bc12b92178e928fcbc3cc9886186544d0a6505999221446d95944d` |
+| `build/burnet_acq/final.gds` | `f50596bfdc6197462239884b4a66dbaf84ed2a15f6fd77a91e3c91678b542246` |
+| `build/burnet_acq/final.v` | `23fbca5526001d550183301d584d2b279a3f142196883b55274b0cd61cdada3b` |
+
+The chain hand-off `scan_chains.tsv` of route-18 names these three sums
+in its header. It lists chains of 1,094, 1,094, 1,093 and 1,093 flops and
+no spare flop.
+
+### ECO rehearsal
+
+The rehearsal ran on a copy of route-18's `10_final.odb` and `final.gds`.
+Its change is VERSION 0x01 to 0x02, and BIST_FAIL as an interrupt source
+enabled by INT_ENABLE[12]: the RTL diff `eco/bist_fail_irq.patch` and the
+directed test `eco/bist_fail_irq_tb.sv`. The diff stays a patch and is not
+merged. `make eco-change` writes the change file `eco/bist_fail_irq.tcl`
+from the database. The new register, its next-state mux and a buffer for
+its output come from `spare_pass_sequencer_0`, 353.7 um from the nearest
+ID cell. Six gates on the read and interrupt paths come from
+`spare_grid_3_2`, the group nearest the logic they join. The spare flop's
+clock is `clk_leaf_free_1_19`, an existing leaf of an ungated clk region,
+which then had 8 clock pins. Its reset is a branch of `chip_rst_n`. The
+record *Metal-only ECO stage* gives the runs and the skew.
+
+The stage took 14.3 minutes at four threads, with no router marker, no
+antenna violation and every shape outside Metal1 to Metal5 equal to the
+released GDS. Sign-off of the rehearsal configuration
+(`make eco-signoff`: `signoff run signoff/burnet_acq_eco.toml --only
+logic,timing,layout,decks`) ended
+
+    SIGNOFF PARTIAL burnet_acq_eco (not signed off): 23 passed
+
+with no check failed; PARTIAL names the groups left out by `--only`.
+Frozen passed 12 of 12 items with no change to ports, clock tree cells,
+placement, base layers, pins or outline, and none on TopVia1 to TopMetal2.
+Its one exception is the spare flop as a new clock sink. Sign-off counted
+43 nets rerouted. Equivalence against the resynthesized patched RTL and
+the rtl check against the patched RTL passed. Setup at slow was +0.141 ns
+(func and bist) and +0.611 ns (shift), and hold at fast +0.058 ns in every
+mode. DRC (3 of 3, 2,944 s) and LVS (24 of 24) were clean, and power was
+83.41 mW with a drop of 1.314% on VDD. At typical the new leaf's clock pin
+slew was 127.6 ps (limit 150). The spare flop's clock arrived 0.085 ns
+(slow), 0.116 ns (typical) and 0.124 ns (fast) after that of INT_ENABLE[4].
+The directed test passed its 32 checks on the rehearsal's final netlist.
 
 ## Targets and results
 
-The table gives each target of the specification for release 1.0
-(route-14: its whole sign-off run at commit 5c2cdc1 and the release run at
-commit 3e7a229, which gave the same figures) and release 1.1 (route-16:
-the whole run with `--record` at commit e2d78a8). Own checks ran on the
-same builds.
+The table gives each target of the specification for release 1.1
+(route-16: the whole sign-off run with `--record` at commit e2d78a8) and
+release 1.2 (route-18: the whole run with `--record` in a fresh clone of
+commit 8bc2075). Own checks ran on the same builds. Release 1.0's figures
+are in the record *Release 1.0: reproducible GDS and release bars*.
 
-| Target | Limit | Release 1.0, route-14 | Release 1.1, route-16 | Source |
+| Target | Limit | Release 1.1, route-16 | Release 1.2, route-18 | Source |
 |---|---|---|---|---|
-| Logic cells (buffers and ties aside) | about 30,000, at most 60,000 | 38,463 | 38,463 | sign-off `size` |
+| Logic cells (buffers and ties aside) | about 30,000, at most 60,000 | 38,463 | 38,404 | sign-off `size` |
 | One-pass cycles, 48 taps | at most 13,584 | 13,554 | 13,554 | testbench `test=workload`, sign-off |
 | Testbench | all pass | 17 of 17 items | 17 of 17 items | sign-off `bench` |
 | Mutants caught | 85% of all, 70% of control | 86.7% (26 of 30), 95% of control | 86.7% (26 of 30), 95% of control | sign-off `mutants` |
 | Coverage, lines and branches | 90% each | 98.6%, 97.5% | 98.6%, 97.5% | sign-off `coverage` |
 | Core and die at freeze | core at most 2,903,040 um2, die at most 6,124,820 um2 | core 2,400 x 1,209.6 um, die 3,140.16 x 1,950.48 um | the same | sign-off `goals` |
-| Matched filter density | at most 60% | 53.1% of 1,400 x 306 um | 53.1% (same placement) | check-floorplan |
+| Matched filter density | at most 60% | 53.1% of 1,400 x 306 um | 51.6% of 1,400 x 314 um | check-floorplan |
 | Kept south-east corner | no cells or metal below TopMetal1 | met | met | check-floorplan |
-| Setup WNS at slow, func and bist | 0 at every corner; +0.10 ns at slow for 1.1 | +0.200 ns (+2.727 typical, +4.216 fast) | +0.178 ns (+2.778 typical, +4.270 fast) | sign-off timing reports |
-| Setup WNS at slow, shift | 0 at every corner; +0.10 ns at slow for 1.1 | +0.003 ns on `spi_miso` (+3.438, +5.244) | +0.510 ns (+3.777, +5.466) | sign-off timing reports |
-| Hold WNS, every mode | 0 at every corner; +0.05 ns at fast for 1.1 | +0.213 slow, +0.122 typical, +0.064 fast | +0.205 slow, +0.119 typical, +0.067 fast | sign-off timing reports |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.210 / 0.419 ns slow, 2.053 / 0.266 typical, 1.417 / 0.198 fast | 3.385 / 0.347 ns slow, 2.171 / 0.226 typical, 1.493 / 0.169 fast | `scripts/clock_tree.tcl` on sign-off's SPEF |
-| Port register skew | 1.2 ns in shift, 1.5 ns for `spi_sck` | 1.038 ns, 1.081 ns at slow | 0.292 ns, 0.482 ns at slow | sign-off `clocks` |
-| Clock pin slew, typical | at most 150 ps | 129.2 ps | 112.4 ps | sign-off `clocks` |
+| Setup WNS at slow, func and bist | at least +0.10 ns at slow, 0 at the others | +0.178 ns (+2.778 typical, +4.270 fast) | +0.141 ns (+2.854 typical, +4.273 fast) | sign-off timing reports |
+| Setup WNS at slow, shift | at least +0.10 ns at slow, 0 at the others | +0.510 ns (+3.777, +5.466) | +0.611 ns (+3.755, +5.404) | sign-off timing reports |
+| Hold WNS, every mode | at least +0.05 ns at fast, 0 at the others | +0.205 slow, +0.119 typical, +0.067 fast | +0.193 slow, +0.121 typical, +0.057 fast | sign-off timing reports |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | 3.385 / 0.347 ns slow, 2.171 / 0.226 typical, 1.493 / 0.169 fast | 3.357 / 0.340 ns slow, 2.246 / 0.282 typical, 1.604 / 0.257 fast | `scripts/clock_tree.tcl` on sign-off's SPEF |
+| Port register skew | 1.2 ns in shift, 1.5 ns for `spi_sck` | 0.292 ns, 0.482 ns at slow | 0.374 ns, 0.496 ns at slow | sign-off `clocks` |
+| Clock pin slew, typical | at most 150 ps | 112.4 ps | 112.1 ps | sign-off `clocks` |
 | Slew, capacitance and fanout | Liberty's limits | met | met | sign-off `electrical` |
 | Antenna | no net over the ratio | met | met | sign-off `antenna` |
-| Scan shift, four chains | balanced within one flop, every position unloads its flop | 1,094, 1,094, 1,093, 1,093, pass | the same, pass | `scripts/scan_shift.sh` |
+| Scan shift, four chains | balanced within one flop, placement-ordered, every position unloads its flop | 1,094, 1,094, 1,093, 1,093, pass | the same, pass, no spare flop in a chain | `scripts/scan_shift.sh` |
 | Four-state after reset | no unknown control output | pass on RTL, synthesized and final netlists | pass on all three | `scripts/four_state.sh` |
 | BIST with a stuck read bit | the faulty macro alone reported | pass on RTL and final netlist | pass on both | `scripts/bist_faults.sh` |
 | Gate-level testbench, equivalence, crossings | pass | pass | pass | sign-off |
 | Router markers | none | 0 | 0 | sign-off `routing` |
-| Power at the virus load | measured; goal of at most 85.0 mW for 1.1 | 93.57 mW (clock 29.63, registers 28.70, macros 23.95) | 78.98 mW (clock 15.44, registers 28.30, macros 23.95) | sign-off `power`, `make power-breakdown` |
-| Shift power at 25 MHz | below the virus power | 35.91 mW | 32.95 mW | `scripts/shift_power.sh` |
-| Static IR drop at the virus load | 1.6% per rail, 2% at 1.25 times | VDD 1.494%, VSS 0.981%; 1.868% and 1.226% at 1.25 times | VDD 1.234%, VSS 0.806%; 1.543% and 1.008% at 1.25 times | sign-off `ir`, `scripts/ir_statement.py` |
-| DRC, LVS | clean | clean | clean | sign-off |
-| Hand-off views | read back, models within 20 ps of the chip | pass (41 arcs a corner) | pass (41 arcs a corner) | `make views-check` |
+| Power at the virus load | at most 85.0 mW (goal) | 78.98 mW, each macro access at its enables' duty product (clock 15.44, registers 28.30, macros 23.95) | 83.40 mW, every macro access counted (clock 15.13, registers 28.39, macros 28.86 with 4.91 of settings) | sign-off `power` |
+| Shift power at 25 MHz | below the virus power | 32.95 mW | 32.91 mW | `scripts/shift_power.sh` |
+| Static IR drop at the virus load | 2% per rail at 1.25 times | VDD 1.234%, VSS 0.806%; 1.543% and 1.008% at 1.25 times | VDD 1.313%, VSS 0.870%; 1.642% and 1.087% at 1.25 times, at the full count | sign-off `ir`, `scripts/ir_statement.py` |
+| DRC, LVS | clean | clean | clean (DRC 2,883 s) | sign-off |
+| Hand-off views | read back, models within 20 ps of the chip | pass (41 arcs a corner) | pass (41 arcs a corner), every spoiled view rejected | `make views-check`, `make views-faults` |
 
 Placement figures rest on estimated parasitics, and every timing figure on
-the kit's SRAM Liberty. Power and IR drop are at the typical corner.
-Release 1.0's shift setup met the limit of 0 but not the margin of
-+0.10 ns that release 1.1 adds.
+the kit's SRAM Liberty. Power and IR drop are at the typical corner. Release
+1.1's power and drop are at sign-off's own count of macro access, which
+`make macro-access` found 4.91 mW short on route-17r and route-18.
 
 ## Open items
 
@@ -197,32 +250,36 @@ Release 1.0's shift setup met the limit of 0 but not the margin of
   the `spi_miso` output, whose clock passes five delay buffers that its
   tree stage adds to the SPI branch. Release 1.1 adds none and meets it by
   +0.510 ns. Release 1.0 is not changed.
-- Release 1.1's clock network has 264 `sg13g2_buf_16` branches from the
-  tree builder at 7.66 mW, about half of it, which are not sized by their
-  load; release 1.2 sizes those of early regions (191 left, 5.35 mW in
-  route-17r). Gating the clocks of held registers (3,011 flops at
-  16.15 mW, all of peak sort and the noncoherent accumulators among them)
-  and making cells on paths with slack smaller were considered and not
-  tried, so no RTL changed (record *Clock tree for power*, section 3).
+- The clock network of release 1.2 has 191 `sg13g2_buf_16` (5.35 mW in
+  route-17r's breakdown, against 264 at 7.66 mW in release 1.1). Only the
+  branches of early regions are sized by their load. Gating the clocks of
+  held registers (3,011 flops at 16.15 mW in release 1.1, all of peak sort
+  and the noncoherent accumulators among them) and making cells on paths
+  with slack smaller were considered and not tried, so no RTL changed
+  (record *Clock tree for power*, section 3).
+- Hold at fast is met by +0.057 ns against the margin of +0.05 ns, in
+  every mode.
 - The ECO stages still split one clock buffer that a later stage took over
   the fanout limit, and the setup ECO stage's guard keeps macro inputs
   under 0.50 ns of slew at slow on the flow's extraction, not sign-off's.
 - The LVS short of route-3 was two Via1 cuts of different nets at the kit's
   minimum spacing of 0.22 um, which the kit's Magic input rules merge into one
-  contact. Route-14's and route-16's LVS is clean, and the router can still
-  place such a pair. A stricter cut spacing for the router is proposed in
-  the record *LVS short of route-3* and was not tried.
+  contact. Route-14's, route-16's and route-18's LVS is clean, and the
+  router can still place such a pair. A stricter cut spacing for the router
+  is proposed in the record *LVS short of route-3* and was not tried.
 - Releases 1.0 and 1.1 were signed off with each SRAM access counted at
-  the product of its enable duties, about 5 mW low. Release 1.2 adds the
-  missing access power through `signoff/macro_access.toml`.
-- Release 1.2 is not signed off. Still to run: a build of the current
-  commit from a fresh clone, the whole sign-off with `--record`, DRC on
-  it, mutants, the own checks, the views with `make views-faults`, the
-  metal-only ECO rehearsal with its own sign-off configuration, the
-  release bars and the tag `v1.2`.
-- The timing models are now sorted, but `make views` and `make
-  views-faults` have not run on a final database since (record *Hand-off
-  views of route-10*, section 9).
+  the product of its enable duties. On the same workload the count of
+  `make macro-access` finds 4.913 mW more, which release 1.2 adds.
+- The macro access setting of the sample memories is spread evenly over
+  four instances, although memory 0 draws all of it (0.406 mW).
+- The metal-only ECO stage removes the wires of the touched nets and runs
+  the detailed router on the whole block, which also rewires some nets
+  that the change does not touch (18 of 43 rerouted nets in trial
+  eco-r17-2). Wires are not held. The held-wire route, in which untouched
+  nets are made special in a scratch session from the DEF, was not built.
+- `flow/fill_gds.py` exits with status 0 on its own errors inside KLayout,
+  so a failed fill shows only in the GDS checks after it. The ECO stage's
+  fill script exits with 1.
 
 ## Tools
 
