@@ -70,7 +70,7 @@ with ``-D eco_dir`` and ``-D base_dir`` pointing at the trial's folders.
                                                                       2.51) on the BIST_RESULT NOR (``_32694_``)
    eco-r17-2  register, mux and buffer in                 10 min,     14 of 14 groups pass: setup +0.141 ns, hold
               ``spare_pass_sequencer_0`` (353.7 um);      clean       +0.058 ns, frozen 12 of 12 with the spare flop
-              six gates in ``spare_grid_3_2``                          excepted from clock_tree, equiv and rtl pass
+              six gates in ``spare_grid_3_2``                         excepted from clock_tree, equiv and rtl pass
    =========  ==========================================  ==========  ====================================================
 
 In eco-r17-1 every gate sat 400 um from the logic it joins. The STATUS
@@ -92,19 +92,113 @@ macros, power, routing, IR, LVS (24 of 24 items) and DRC (3 of 3 items,
 access settings (78.494 mW), which the rehearsal configuration has
 included since, as the release's does.
 
-3. Not run
+3. Rehearsal on route-18 (release 1.2)
+--------------------------------------
+
+Route-18's ``10_final.odb`` and ``final.gds`` were copied into
+``build/burnet_acq/`` of a second clone of commit c35561b, and the
+rehearsal ran there with the commands of ``make eco-change``, ``make
+eco-rtl``, ``make eco-metal`` and ``make eco-signoff`` (their targets would
+have rebuilt the flow in a clone without its stamps). The rehearsal
+configuration took the macro access settings from commit 65cfd4a on.
+
+``eco/bist_fail_irq_resolve.tcl`` wrote a change file equal byte for
+byte to the one committed from route-17r::
+
+   [INFO FLW-0191] far group spare_pass_sequencer_0: 380.8 um from INT_ENABLE's registers, 353.7 um from the nearest ID cell
+   [INFO FLW-0195] near group spare_grid_3_2: 126.1 um from the centre of the cells it joins
+   [INFO FLW-0192] spare flop clock: clk_leaf_free_1_19 (7 loads, driver 163.3 um away), root clk_pad
+   [INFO FLW-0193] spare flop reset: net19700 (4 loads, driver 219.5 um away), root u_core.chip_rst_n
+
+Table 3 gives the spares. The far group's three cells lie at least
+353.7 um from every VERSION tie of the ID register, and the six near
+gates sit next to the read and interrupt logic that they join. The two
+VERSION bits moved to their partner ties.
+
+.. table:: Table 3  Spares of the rehearsal
+
+   ==================================  ====================  ==============================================
+   Spare                               Cell                  Role
+   ==================================  ====================  ==============================================
+   ``spare_pass_sequencer_0_flop_0``   ``sdfrbpq_1``         INT_ENABLE[12]
+   ``spare_pass_sequencer_0_mux2_0``   ``mux2_1``            its next state: hold, or ``bus_wdata[12]``
+   ``spare_pass_sequencer_0_buf_0``    ``buf_1``             drives INT_ENABLE[12] to the near group
+   ``spare_grid_3_2_nand2_0``          ``nand2_1``           BIST_FAIL from the BIST_RESULT NOR terms
+   ``spare_grid_3_2_ao21_0``           ``a21oi_1``           interrupt next state, inverted
+   ``spare_grid_3_2_inv_0``            ``inv_1``             interrupt next state, to ``irq``'s D
+   ``spare_grid_3_2_inv_1``            ``inv_1``             BIST_FAIL inverted
+   ``spare_grid_3_2_nand2_1``          ``nand2_1``           read of INT_ENABLE[12], inverted
+   ``spare_grid_3_2_oa21_0``           ``o21ai_1``           read data bit 12 in place of the STATUS term
+   ``spare_version_0`` and ``_1``      ``tielo``, ``tiehi``  VERSION bits 0 and 1, 0x01 to 0x02
+   ==================================  ====================  ==============================================
+
+The stage took 14.3 minutes at four threads. It created 9 nets, routed 25
+touched nets again, and ended with no router marker and no antenna
+violation. All 144,652 cells and 104,925 supply shapes were unchanged, as
+were the 167,795 placements and the 374 shapes outside Metal1 to Metal5
+against the released GDS.
+
+The directed test passed on the patched RTL and on the stage's
+``final.v``: ``final: ECO TEST PASS (32 checks)``.
+
+Sign-off of ``signoff/burnet_acq_eco.toml`` with ``--only
+logic,timing,layout,decks`` ended ``SIGNOFF PARTIAL burnet_acq_eco (not
+signed off): 23 passed``, with no check failed:
+
+.. table:: Table 4  Sign-off of the rehearsal
+
+   ================================  ==========================================================
+   Check                             Result
+   ================================  ==========================================================
+   frozen                            12 of 12; ports, clock_tree (one except, the spare flop),
+                                     placement, base_layers, pins, pin_order, outline and
+                                     TopVia1 to TopMetal2 with 0 changes; 43 nets rerouted
+   equiv, rtl                        pass against ``build/eco/1_synth.v`` and the patched RTL
+   structure, crossings, size        pass
+   setup, slow                       +0.141 ns func and bist, +0.611 ns shift
+   setup, typical and fast           +2.854 and +4.274 ns func, +3.755 and +5.404 ns shift
+   hold, slow / typical / fast       +0.193 / +0.121 / +0.058 ns, every mode
+   clocks                            pass; clock pin slew 127.6 ps at typical
+   power, ir                         83.41 mW; VDD 1.314%, VSS 0.870% at the virus load
+   routing, antenna, grid            pass
+   DRC                               3 of 3, 2,944 s
+   LVS                               24 of 24, 880 s
+   ================================  ==========================================================
+
+``eco/spare_clock.tcl`` on sign-off's parasitics gave the spare flop's
+clock. Its pin went onto ``clk_leaf_free_1_19``, whose ``sg13g2_buf_2``
+driver stands 163 um away and whose path from the clk pad has 19 cells. The
+leaf then held 8 clock pins, the fanout limit. Table 5 gives its arrival
+against the registers it exchanges data with. The worst hold path into it
+at fast (from ``bus_wdata[12]``) had +0.239 ns.
+
+.. table:: Table 5  Clock arrival at the spare flop less that at its neighbours (ns)
+
+   ===========================  =======  =======  =======
+   Register                     slow     typical  fast
+   ===========================  =======  =======  =======
+   spare flop, absolute         3.306    2.178    1.535
+   ``int_enable[4]``            +0.085   +0.116   +0.124
+   ``irq``                      +0.108   +0.123   +0.123
+   ``bus_rdata[12]``            +0.081   +0.113   +0.123
+   ``bus_wdata[12]``            +0.113   +0.132   +0.132
+   ``bus_write``                +0.155   +0.155   +0.147
+   ===========================  =======  =======  =======
+
+The new sink's wire raised that leaf's clock pin slew at typical from
+112.1 ps to 127.6 ps, the largest in the rehearsal, within the 150 ps
+target. The resolver and the clock report were each seen to fail on a
+bad input: the resolver on a release 1.1 database (``0 VERSION tie cells
+found, not 16``), and the clock report on the unchanged base (``0 spare
+flops on a clock, not 1``).
+
+4. Not run
 ----------
 
-- The rehearsal of the full change (VERSION 0x02 and BIST_FAIL as an
-  interrupt source, ``eco/bist_fail_irq.patch``) on a release database:
-  its change file ``eco/bist_fail_irq.tcl`` is a draft that names nets by
-  the registers around them and must be resolved on that database, and
-  the clock of its spare flop needs an ``except`` entry with its reason
-  in ``[frozen]``.
-- Timing, power, IR, LVS, equivalence and structure of an ECO database.
-- The configuration's ``design`` is the frozen RTL, so its rtl check needs
-  a design description of the patched copy.
-- The holding of untouched wires described in the closing notes was not
-  built, so the whole-block detailed route can move other nets' wires.
+- The held-wire route: untouched nets are not made special, so the
+  whole-block detailed route may move other nets' wires. Sign-off counted
+  43 nets rerouted, and the change touches 25.
+- The rehearsal's sign-off groups function and project were not run (the
+  testbench is the release's; the directed test stands for the change).
 - ``flow/fill_gds.py`` exits with status 0 on its own errors inside
   KLayout; the ECO fill script exits with 1.

@@ -51,6 +51,8 @@ spares-1     spares in the filter region          repair  unread    unread      
 spares-2     spares-1, none in the region         repair  unread    unread      unread  unread    unrouted  unread
 spares-3     spares-2, 20% filter room            legal   -0.106    -1.272      unread  unread    unrouted  1,619,145
 spares-4     spares-3, second repair round        legal   +0.321    0.000       unread  unread    unrouted  1,620,954
+route-17     c208eee, spares and VERSION ties     routed  +0.141    0           +0.057  0         0         1,668,482
+route-18     8bc2075, fresh clone, release 1.2    routed  +0.141    0           +0.057  0         0         1,668,482
 ===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
 
 Rows place-rc1 onwards use wire estimates that follow extraction
@@ -66,7 +68,9 @@ Route-5, route-9, route-10 and route-12 are sign-off's figures, like
 route-3's. Route-11's are the flow's own after repair on its global route,
 where it was stopped. Route-13's are the flow's own after the route
 stage's repair on its global route; it stopped in the functional ECO
-stage (record Route-13). Route-14's, route-15's and route-16's are sign-off's, like route-12's. Route-6
+stage (record Route-13). Route-14's, route-15's and route-16's are sign-off's, like route-12's.
+Route-17's are sign-off's on route-17r, its copy with the spare tie nets
+renamed, and route-18's are sign-off's. Route-6
 stopped in setup repair after global routing and route-7 in legalization.
 Route-8 was stopped after its last global route, and its columns are the
 flow's own there.
@@ -101,4 +105,5 @@ described in Clock tree for power, and route-16, release 1.1, in Release
 1.1: route-16.
 The spare cell runs spares-1 to spares-4 and the tree trials cts-14 to
 cts-20 of release 1.2 are described in Spare cells: placement and clock
-tree trials.
+tree trials, route-17 in Route-17, route-18 in Release 1.2: route-18,
+and the metal-only ECO runs on them in Metal-only ECO stage.

@@ -12,7 +12,7 @@ code-phase peaks of each satellite over SPI. The chip is one flat level,
 `burnet_acq`, with a 52-pad ring, 12 SRAM macros and about 39,000 logic cells,
 and its core clock is 140 MHz at the slow corner.
 
-![Routed chip, run route-16 (release 1.1)](runs/routed.png)
+![Routed chip, run route-18 (release 1.2)](runs/routed_18.png)
 
 ## Release 1.0
 
@@ -273,9 +273,9 @@ the kit's SRAM Liberty. Power and IR drop are at the typical corner. Release
 - The macro access setting of the sample memories is spread evenly over
   four instances, although memory 0 draws all of it (0.406 mW).
 - The metal-only ECO stage removes the wires of the touched nets and runs
-  the detailed router on the whole block, which also rewires some nets
-  that the change does not touch (18 of 43 rerouted nets in trial
-  eco-r17-2). Wires are not held. The held-wire route, in which untouched
+  the detailed router on the whole block, which may also rewire nets
+  that the change does not touch (sign-off counted 43 nets rerouted in the
+  rehearsal, where the change touches 25). Wires are not held. The held-wire route, in which untouched
   nets are made special in a scratch session from the DEF, was not built.
 - `flow/fill_gds.py` exits with status 0 on its own errors inside KLayout,
   so a failed fill shows only in the GDS checks after it. The ECO stage's
@@ -327,7 +327,7 @@ takes about three and a half more.
 | `make views-check` | reads every view back in fresh sessions and holds each Liberty model's port arcs to the chip's own timing (`runs/views.rst`) |
 | `make views-faults` | each read-back on one spoiled view, which it must reject |
 | `make ir-map IR_RUN=DIR` | drop maps `runs/ir_vdd.png` and `runs/ir_vss.png` from the sign-off run in DIR (`runs/ir_virus.rst`) |
-| `make picture` | `final.png`, the routed chip (copied to `runs/routed.png`) |
+| `make picture` | `final.png`, the routed chip (copied to `runs/routed_18.png` for release 1.2, `runs/routed.png` for 1.1) |
 | `make eco-func`, `make eco-setup`, `make eco`, `make eco-clock` | the ECO stages on the routed database: late clock regions balanced and functional setup and capacitance repaired by sizing, buffers beside slow drivers of paths that still fail, of nets over their slew limit and of macro inputs over 0.50 ns, shift hold by delay cells, then clock buffers over the fanout limit split, far clock pins given a copy of their leaf and shift-mode capacitance repaired |
 | `make bist-faults` | BIST with one stuck macro read bit at a time, on the RTL and on `final.v` |
 | `make shift-power` | scan shift power at 25 MHz against the virus power of the last whole sign-off run |
@@ -336,7 +336,10 @@ takes about three and a half more.
 | `make power-estimate POWER_STAGE=7_cts` | the virus power estimated on a flow database, with a sign-off run's activity and placement or global-route parasitics |
 | `make macro-access` | the workload with probes on every SRAM clock pin, the access power that sign-off's power check misses per macro kind, compared with the last whole run's power table (`MACRO_ACCESS_TABLE=--no-table` without one), and the committed settings held to it |
 | `make macro-access-faults` | the generator on eight bad inputs, each of which it must refuse |
-| `make eco-rtl`, `make eco-rtl-unpatched` | the ECO patch applied to a copy, its directed test and the copy's synthesis in `build/eco/`; the directed test on the frozen RTL, which must fail |
+| `make eco-rtl`, `make eco-rtl-unpatched` | the ECO patch applied to a copy, its directed test and the copy's synthesis in `build/eco/` with the design file that the rehearsal's sign-off reads; the directed test on the frozen RTL, which must fail |
+| `make eco-change` | the rehearsal's change file `eco/bist_fail_irq.tcl` written from the final database: each synthesized net checked by its neighbours, the spare groups, clock leaf and reset branch chosen |
+| `make eco-metal ECO_CHANGE=FILE` | the metal-only stage on the final database into `build/eco_metal/` (default change `eco/bist_fail_irq.tcl`; `eco/version_only.tcl` turns VERSION alone) |
+| `make eco-signoff`, `make eco-spare-clock` | the rehearsal's sign-off (`--only logic,timing,layout,decks` with `[frozen]`), and the spare flop's clock leaf, arrival and worst paths on its parasitics |
 | `make cases` | regenerates `tests/cases/` from `model/make_cases.py` |
 | `python3 model/acq_model.py --self-test` | the reference model's own checks |
 
