@@ -304,6 +304,8 @@ distribution (make, Python 3 and NumPy) and runs, in order:
   refuse
 - the macro access count of the workload, which must give the committed
   `signoff/macro_access.toml`, and its eight refused bad inputs
+- the ECO patch applied to a copy with its directed test and synthesis,
+  and the directed test on the frozen RTL, which must fail
 - the timing model sort on its hand-written case, and its check, which
   must refuse the unsorted model
 - the port arc comparison on its hand-written cases, one passing and two
