@@ -109,13 +109,13 @@ run:
 
 .. table:: Table 4  Access power per macro kind (mW)
 
-   ==================================  =====  ==========  =================  ========  ===============
-   Kind                                Count  Full count  Sign-off weighted  Missing   Setting each
-   ==================================  =====  ==========  =================  ========  ===============
-   ``RM_IHPSG13_2P_256x32_c2_bm_bist``  4     27.8315     23.3245            4.5070    1.1268
-   ``RM_IHPSG13_1P_256x64_c2_bm_bist``  4     0.4357      0.0299             0.4059    0.1015
-   ``RM_IHPSG13_1P_256x32_c2_bm_bist``  4     0.0000      0.0000             0.0000    none
-   ==================================  =====  ==========  =================  ========  ===============
+   ===================================  =====  ==========  ===================  ========  ============
+   Kind                                 Count  Full count  Counted by sign-off  Missing   Setting each
+   ===================================  =====  ==========  ===================  ========  ============
+   ``RM_IHPSG13_2P_256x32_c2_bm_bist``  4      27.8315     23.3245              4.5070    1.1268
+   ``RM_IHPSG13_1P_256x64_c2_bm_bist``  4      0.4357      0.0299               0.4059    0.1015
+   ``RM_IHPSG13_1P_256x32_c2_bm_bist``  4      0.0000      0.0000               0.0000    none
+   ===================================  =====  ==========  ===================  ========  ============
 
 The settings add 4.913 mW to sign-off's load. The coherent memories each
 miss the same 1.1268 mW, so the even spread over the kind is right in
@@ -159,4 +159,25 @@ directed test passed on its final netlist.
 7. Release bars
 ---------------
 
-RELEASE_BARS
+The clone was moved to commit 628be97, whose flow inputs are those of
+8bc2075, so make rebuilt nothing. ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8`` then ran the release bars and the own checks, from 23:37 to
+00:19, and ended::
+
+   SIGNOFF PASS burnet_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check passed 24 of 24 figures against ``runs/signoff.csv``.
+DRC took 1,063 s and noted that the kit's extra rules are not run for a
+release of over 10,000 cells. Every own check of the target passed again
+with the figures of section 5. ``signoff/pending`` is empty. The tag
+``v1.2`` is on the commit that records this run; its flow inputs are
+those of 8bc2075.
+
+8. Not run
+----------
+
+- A second build of route-18 from an empty ``build/`` to compare the GDS
+  byte for byte, as release 1.1 did. Route-18 itself was built from empty.
+- The kit's extra DRC rules, which sign-off leaves out at this size.
+- The power breakdown (``make power-breakdown``) on route-18; route-17r's
+  breakdown stands for it (record *Route-17*), with the same total.

@@ -85,7 +85,7 @@ failed ones too (route-15 failed sign-off on one macro pin's slew).
 | `build/burnet_acq/final.gds` | `93a6265416ccec2c9b832492828142ea638ee513f66b90ac6abace5a4d6c772c` |
 | `build/burnet_acq/final.v` | `230bbfce2eabd26ae8b78d450b217e45d267757c605e0c6bab8c4835ae39dec8` |
 
-Release 1.0 stays buildable from its tag `v1.0`.
+Releases 1.0 and 1.1 stay buildable from their tags `v1.0` and `v1.1`.
 
 ## Release 1.2
 
@@ -153,8 +153,14 @@ BIST with faulty macros, the shift power, the floorplan check and the
 hand-off views read back. Commit 173f12c holds the `runs/signoff.csv` that
 it wrote. `make views-faults` rejected every spoiled view, and `make
 ir-map` drew `runs/ir_vdd.png` and `runs/ir_vss.png` from the same run.
-The record *Release 1.2: route-18* gives the runs and each attempt, failed
-ones too, and the release bars.
+The release bars, `make signoff SIGNOFF_FLAGS=--release` at eight threads
+in the same clone at commit 628be97 (flow inputs those of 8bc2075), ended
+
+    SIGNOFF PASS burnet_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the record check at 24 of 24 items and every own check of the
+target passing again. `signoff/pending` is empty. The record *Release
+1.2: route-18* gives the runs and each attempt, failed ones too.
 
 | File | SHA-256 |
 |---|---|
