@@ -152,7 +152,9 @@ signed off): 23 passed``, with no check failed:
    ================================  ==========================================================
    frozen                            12 of 12; ports, clock_tree (one except, the spare flop),
                                      placement, base_layers, pins, pin_order, outline and
-                                     TopVia1 to TopMetal2 with 0 changes; 43 nets rerouted
+                                     TopVia1 to TopMetal2 with 0 changes; 43 nets rerouted,
+                                     cells_added and cells_removed 2 each (not traced, while
+                                     the stage found every cell unchanged)
    equiv, rtl                        pass against ``build/eco/1_synth.v`` and the patched RTL
    structure, crossings, size        pass
    setup, slow                       +0.141 ns func and bist, +0.611 ns shift
