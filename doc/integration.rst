@@ -189,7 +189,7 @@ After power-up the host brings the chip into operation as follows:
    SNAPSHOT_WORDS is 0.
 3. Keep ``spi_cs_n`` high for at least 50 ns after ``rst_n`` rises before the
    first frame. A frame that is in progress when ``rst_n`` rises is ignored.
-4. Read ID (address 0x00). It reads 0x42410130 at the 48 taps of this chip.
+4. Read ID (address 0x00). It reads 0x42410230 at the 48 taps of this chip.
 5. If required, run the memory BIST (section 4.3).
 6. Set INT_ENABLE, then capture a snapshot by setting CONTROL.CAPTURE_ENABLE.
    A search start before the first capture is refused with BOUND_ERROR,
@@ -282,6 +282,7 @@ over SPI with the registers of Table 6.
    STATUS       0x03     6      BIST_DONE       set at the end, write 1 to clear
    STATUS       0x03     12     BIST_FAIL       OR of BIST_RESULT[11:0]
    INT_ENABLE   0x04     6      BIST_DONE       1 puts BIST_DONE onto ``irq``
+   INT_ENABLE   0x04     12     BIST_FAIL       1 puts BIST_FAIL onto ``irq``
    BIST_RESULT  0x0D     3:0    SAMPLE          sample memories 0 to 3, 1 means fail
    BIST_RESULT  0x0D     7:4    COHERENT        coherent memories of banks 0 to 3
    BIST_RESULT  0x0D     11:8   NONCOHERENT     noncoherent memories of banks 0 to 3

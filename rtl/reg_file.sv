@@ -58,7 +58,7 @@ module reg_file (
 
   localparam logic [15:0] ID_CODE    = 16'h4241;
 
-  // VERSION (0x01) comes from tie cells that a metal-only change can
+  // VERSION (0x02) comes from tie cells that a metal-only change can
   // rewire (id_version)
   logic [7:0] id_version_value;
 
@@ -95,8 +95,9 @@ module reg_file (
   logic        bist_done_flag;
   logic        bound_error;
   logic        busy_error;
-  logic [4:0]  int_enable;
+  logic [5:0]  int_enable;
   logic [4:0]  event_flags;
+  logic        bist_fail;
   logic [31:0] status_value;
   logic [31:0] int_enable_value;
   logic [31:0] bank_prn_value;
@@ -215,9 +216,9 @@ module reg_file (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      int_enable <= 5'd0;
+      int_enable <= 6'd0;
     end else if (write_int_enable) begin
-      int_enable <= {bus_wdata[9:8], bus_wdata[6:4]};
+      int_enable <= {bus_wdata[12], bus_wdata[9:8], bus_wdata[6:4]};
     end
   end
 
@@ -273,11 +274,15 @@ module reg_file (
 
   assign event_flags = {busy_error, bound_error, bist_done_flag, capture_done_flag, search_done_flag};
 
+  // BIST_FAIL is the level of BIST_RESULT, not a flag, so a write 1 to
+  // STATUS[12] leaves it and its interrupt as they are.
+  assign bist_fail = |bist_result;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= |(event_flags & int_enable);
+      irq <= |(event_flags & int_enable[4:0]) || (bist_fail && int_enable[5]);
     end
   end
 
@@ -285,9 +290,9 @@ module reg_file (
   // Read mux
   // ------------------------------------------------------------------
 
-  assign status_value = {19'd0, |bist_result, 2'b00, busy_error, bound_error, 1'b0, bist_done_flag, capture_done_flag, search_done_flag, 1'b0, bist_busy, capture_busy, search_busy};
+  assign status_value = {19'd0, bist_fail, 2'b00, busy_error, bound_error, 1'b0, bist_done_flag, capture_done_flag, search_done_flag, 1'b0, bist_busy, capture_busy, search_busy};
 
-  assign int_enable_value = {22'd0, int_enable[4:3], 1'b0, int_enable[2:0], 4'd0};
+  assign int_enable_value = {19'd0, int_enable[5], 2'b00, int_enable[4:3], 1'b0, int_enable[2:0], 4'd0};
   assign bank_prn_value   = {3'd0, bank_prn[19:15], 3'd0, bank_prn[14:10], 3'd0, bank_prn[9:5], 3'd0, bank_prn[4:0]};
 
   // peak table, power and phase words interleaved

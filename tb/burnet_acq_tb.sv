@@ -434,7 +434,7 @@ module burnet_acq_tb;
   task automatic identify();
     logic [31:0] id;
     reg_read(REG_ID, id);
-    check_word("ID without its tap count", {id[31:8], 8'h0}, 32'h4241_0100);
+    check_word("ID without its tap count", {id[31:8], 8'h0}, 32'h4241_0200);
     taps = int'(id[7:0]);
     if (taps < 48 || taps > 96) begin
       fail($sformatf("ID reports %0d taps, outside 48 to 96", taps));
@@ -446,7 +446,7 @@ module burnet_acq_tb;
 
   function automatic logic [31:0] reset_value(input int address);
     case (address)
-      'h00:    return {24'h4241_01, 8'(taps)};
+      'h00:    return {24'h4241_02, 8'(taps)};
       'h05:    return 32'h0000_03FF;
       'h08:    return 32'h0000_0101;
       'h0B:    return 32'h0302_0100;
@@ -457,7 +457,7 @@ module burnet_acq_tb;
 
   function automatic logic [31:0] field_mask(input int address);
     case (address)
-      'h04:    return 32'h0000_0370;
+      'h04:    return 32'h0000_1370;
       'h05:    return 32'h0000_03FF;
       'h07:    return 32'h0000_3FFF;
       'h08:    return 32'h0000_0707;

@@ -219,7 +219,7 @@ module bist_faults_tb;
     #(100.0);
 
     spi_read(REG_ID, id);
-    check(id[31:8] === 24'h4241_01, "id", $sformatf("0x%08h", id));
+    check(id[31:8] === 24'h4241_02, "id", $sformatf("0x%08h", id));
     spi_write(REG_INT_ENABLE, BIST_DONE);
 
     run_bist("bist_clean_first", -1);
