@@ -3,11 +3,18 @@
 # ------------------------------------------------------------------
 
 DESIGN    := burnet_acq
-BUILD     := build/$(DESIGN)
 THREADS   := 8
+
+# Release 1.3 is a metal-only stepping of release 1.2. BUILD holds the
+# release 1.2 base, built from release 1.2's RTL (BASE_RTL), and STEP the
+# stepping that the metal-only stage makes from it.
+BUILD     := build/$(DESIGN)
+BASE_RTL  := build/base
+STEP      := build/stepping
 
 OPENROAD  := openroad -no_init -no_splash -threads $(THREADS) -exit
 RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BASE_FILES := $(addprefix $(BASE_RTL)/,$(shell awk 'NF {print $$2}' base/rtl_1_2.sha256))
 SDC       := $(wildcard constraints/*.sdc)
 
 # a Python with KLayout's module, for the GDS read-back
@@ -36,7 +43,7 @@ report-placed: $(BUILD)/5_dpl_timing.txt
 # A stamp holds the SHA-256 of a stage's inputs and is rewritten only
 # when one of them changes, so a stage reruns on new content and never
 # on a new date alone.
-$(BUILD)/1_synth.sha256:      flow/synth.tcl design.json $(RTL)
+$(BUILD)/1_synth.sha256:      flow/synth.tcl $(BASE_RTL)/design.json $(BASE_FILES)
 $(BUILD)/2_floorplan.sha256:  flow/floorplan.tcl flow/config.tcl $(BUILD)/1_synth.v
 $(BUILD)/3_scan.sha256:       flow/scan.tcl flow/config.tcl $(BUILD)/2_floorplan.odb
 $(BUILD)/4_pdn.sha256:        flow/pdn.tcl flow/config.tcl $(BUILD)/3_scan.odb
@@ -45,10 +52,17 @@ $(BUILD)/5_rsz.sha256:        flow/repair.tcl flow/repair_lib.tcl flow/config.tc
 $(BUILD)/5_dpl.sha256:        flow/detail_place.tcl flow/pictures.tcl flow/config.tcl $(BUILD)/5_rsz.odb
 $(BUILD)/5_dpl_timing.sha256: flow/report_placed.tcl flow/config.tcl $(SDC) $(BUILD)/5_dpl.odb
 
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 $(BUILD)/%.sha256: FORCE
-	@mkdir -p $(BUILD)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(stamp)
+
+$(STEP)/%.sha256: FORCE
+	$(stamp)
 
 FORCE:
 
@@ -56,8 +70,21 @@ FORCE:
 # Stages
 # ------------------------------------------------------------------
 
+# ------------------------------------------------------------------
+# Release 1.2 RTL
+# ------------------------------------------------------------------
+
+# rtl/ holds release 1.3. The base is synthesized from rtl/ with
+# base/rtl_1_2.patch applied, and every file must then equal release
+# 1.2's by its SHA-256 (base/rtl_1_2.sha256), so the base cannot drift.
+.PHONY: base-rtl
+base-rtl: $(BASE_RTL)/design.json
+
+$(BASE_RTL)/design.json $(BASE_FILES) &: base/rtl_1_2.patch base/rtl_1_2.sha256 scripts/base_rtl.sh design.json $(RTL)
+	scripts/base_rtl.sh $(BASE_RTL)
+
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sha256
-	yosys -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
+	DESIGN_FILE=$(BASE_RTL)/design.json yosys -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sha256
 	$(OPENROAD) -log $(BUILD)/2_floorplan.log flow/floorplan.tcl
@@ -158,16 +185,98 @@ $(BUILD)/final.gds: $(BUILD)/final.sha256
 	$(OPENROAD) -log $(BUILD)/10_final.log flow/finish.tcl
 	$(OPENROAD) -log $(BUILD)/scan_chains.log flow/chain_order.tcl
 
-# The routed picture, which runs/routed.png copies
-.PHONY: picture
-picture: $(BUILD)/final.gds
-	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui -log $(BUILD)/final_picture.log flow/route_picture.tcl
+# Base integrity: the rebuilt base must be release 1.2 byte for byte.
+.PHONY: base-check
+base-check: $(BUILD)/final.gds
+	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/base/release_1_2.sha256
 
 # A new chain_order.tcl writes the table again from the final database
 # without a new GDS. The GDS is order-only here because its own recipe
 # writes the table after it.
 $(BUILD)/scan_chains.tsv: flow/chain_order.tcl | $(BUILD)/final.gds
 	$(OPENROAD) -log $(BUILD)/scan_chains.log flow/chain_order.tcl
+
+# ------------------------------------------------------------------
+# Release 1.3 stepping
+# ------------------------------------------------------------------
+
+# The new RTL is synthesized for sign-off's equivalence and gate
+# simulation. The layout is the base's, changed on Metal1 to Metal5 only.
+.PHONY: step-synth eco-change stepping step-chains chains-compare picture
+
+step-synth: $(STEP)/1_synth.v
+
+$(STEP)/1_synth.sha256: flow/synth.tcl design.json $(RTL)
+
+$(STEP)/1_synth.v: $(STEP)/1_synth.sha256
+	BUILD_DIR=$(STEP) yosys -q -l $(STEP)/1_synth.log -c flow/synth.tcl
+
+# The change file is written again from the rebuilt base: its logic
+# nets are checked by their neighbours, and the spare flop's clock and
+# reset branches are chosen there (eco/bist_fail_irq_resolve.tcl). It
+# must equal the committed one, which the stage reads.
+ECO_CHANGE := eco/bist_fail_irq.tcl
+
+eco-change: $(STEP)/change.tcl
+
+$(STEP)/change.sha256: eco/bist_fail_irq_resolve.tcl flow/config.tcl $(BUILD)/final.gds
+
+$(STEP)/change.tcl: $(STEP)/change.sha256
+	ECO_CHANGE_OUT=$@ $(OPENROAD) -log $(STEP)/eco_change.log eco/bist_fail_irq_resolve.tcl
+	cmp $(ECO_CHANGE) $@
+
+# Spares and tie partners are rewired as the change file says, only
+# the touched nets are routed, and the GDS keeps every shape outside
+# Metal1 to Metal5 and their vias. The chain hand-off and the spare
+# inventory are written from the same database.
+stepping: $(STEP)/final.gds
+
+$(STEP)/final.sha256: flow/eco_metal.tcl flow/eco_metal_fill.py flow/stream_gds.py flow/config.tcl \
+                      $(ECO_CHANGE) $(BUILD)/final.gds
+
+$(STEP)/final.gds: $(STEP)/final.sha256 | $(STEP)/change.tcl
+	ECO_CHANGE=$(ECO_CHANGE) ECO_DIR=$(STEP) ECO_BASE=$(BUILD)/10_final.odb ECO_BASE_GDS=$(BUILD)/final.gds \
+	  $(OPENROAD) -log $(STEP)/eco_metal.log flow/eco_metal.tcl
+	BUILD_DIR=$(STEP) $(OPENROAD) -log $(STEP)/scan_chains.log flow/chain_order.tcl
+
+step-chains: $(STEP)/scan_chains.tsv
+
+$(STEP)/scan_chains.tsv: flow/chain_order.tcl | $(STEP)/final.gds
+	BUILD_DIR=$(STEP) $(OPENROAD) -log $(STEP)/scan_chains.log flow/chain_order.tcl
+
+# The stepping's chains must list the base's flops in the base's order
+# and places; only the header, with the databases' sums, differs.
+chains-compare: $(STEP)/scan_chains.tsv $(BUILD)/scan_chains.tsv
+	grep -v '^#' $(BUILD)/scan_chains.tsv > $(STEP)/chains_base.tsv
+	grep -v '^#' $(STEP)/scan_chains.tsv > $(STEP)/chains_stepping.tsv
+	test -s $(STEP)/chains_base.tsv
+	cmp $(STEP)/chains_base.tsv $(STEP)/chains_stepping.tsv
+	echo "$$(($$(wc -l < $(STEP)/chains_stepping.tsv) - 1)) chain flops as in release 1.2"
+
+# The routed picture, which runs/routed_*.png copies
+picture: $(STEP)/final.gds
+	BUILD_DIR=$(STEP) QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui \
+	  -log $(STEP)/final_picture.log flow/route_picture.tcl
+
+# The spare flop's clock leaf, its arrival against the registers it
+# exchanges data with, and its worst paths, on the sign-off parasitics
+.PHONY: eco-spare-clock
+eco-spare-clock:
+	SPARE_CLOCK_DB=$(STEP)/10_final.odb SPARE_CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	  $(OPENROAD) eco/spare_clock.tcl
+
+# The fill must refuse a GDS without a seal ring, so this target passes
+# only when fill_gds.py fails on one.
+.PHONY: fill-faults
+FILL_FAULTS := build/fill_faults
+
+fill-faults:
+	mkdir -p $(FILL_FAULTS)
+	$(PYTHON_EXE) tests/cases/unsealed_gds.py $(FILL_FAULTS)/unsealed.gds
+	klayout -zz -rd in_file=$(FILL_FAULTS)/unsealed.gds -rd out_file=$(FILL_FAULTS)/filled.gds \
+	  -r flow/fill_gds.py > $(FILL_FAULTS)/fill.log; status=$$?; \
+	cat $(FILL_FAULTS)/fill.log; \
+	test $$status -ne 0 && grep -q '^ERROR: fill_gds.py: .* has no seal ring' $(FILL_FAULTS)/fill.log
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -178,7 +287,7 @@ $(BUILD)/scan_chains.tsv: flow/chain_order.tcl | $(BUILD)/final.gds
 # a session, and the constraints one mode a session.
 .PHONY: views views-check views-faults
 
-VIEWS        := $(BUILD)/views
+VIEWS        := $(STEP)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func bist shift
 
@@ -188,41 +297,41 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef
 
 views: $(VIEW_FILES)
 
-$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views_$(corner).sha256): flow/views.tcl flow/sort_timing_model.tcl flow/config.tcl $(SDC) $(BUILD)/final.gds
-$(foreach mode,$(VIEW_MODES),$(BUILD)/views_$(mode).sha256):     flow/views_sdc.tcl flow/config.tcl $(SDC) $(BUILD)/final.gds
+$(foreach corner,$(VIEW_CORNERS),$(STEP)/views_$(corner).sha256): flow/views.tcl flow/sort_timing_model.tcl flow/config.tcl $(SDC) $(STEP)/final.gds
+$(foreach mode,$(VIEW_MODES),$(STEP)/views_$(mode).sha256):     flow/views_sdc.tcl flow/config.tcl $(SDC) $(STEP)/final.gds
 
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/views_%.sha256
-	VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/views_$*.log flow/views.tcl
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(STEP)/views_%.sha256
+	BUILD_DIR=$(STEP) VIEW_CORNER=$* $(OPENROAD) -log $(STEP)/views_$*.log flow/views.tcl
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/views_%.sha256
-	VIEW_MODE=$* $(OPENROAD) -log $(BUILD)/views_$*.log flow/views_sdc.tcl
+$(VIEWS)/$(DESIGN)_%.sdc: $(STEP)/views_%.sha256
+	BUILD_DIR=$(STEP) VIEW_MODE=$* $(OPENROAD) -log $(STEP)/views_$*.log flow/views_sdc.tcl
 
 # the slow session also writes the abstract
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 	test -s $@
 
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+$(VIEWS)/$(DESIGN).gds: $(STEP)/final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).v: $(BUILD)/final.gds
+$(VIEWS)/$(DESIGN).v: $(STEP)/final.gds
 	mkdir -p $(VIEWS)
-	cp $(BUILD)/final.v $@
+	cp $(STEP)/final.v $@
 
 # Every view is read back in sessions apart from the ones that wrote
 # it, and the timing models are held to the chip's own port timing at
 # their corner.
-VIEWS_CHECK := $(BUILD)/views_check
+VIEWS_CHECK := $(STEP)/views_check
 
 views-check: views
 	mkdir -p $(VIEWS_CHECK)
 	status=0; \
-	$(OPENROAD) -log $(VIEWS_CHECK)/read_views.log scripts/read_views.tcl || status=1; \
+	BUILD_DIR=$(STEP) $(OPENROAD) -log $(VIEWS_CHECK)/read_views.log scripts/read_views.tcl || status=1; \
 	$(PYTHON_EXE) scripts/check_gds.py $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(DESIGN) \
 	  > $(VIEWS_CHECK)/check_gds.txt || status=1; \
 	cat $(VIEWS_CHECK)/check_gds.txt; \
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner ARCS_FILE=$(VIEWS_CHECK)/arcs_$$corner.tsv \
+	  BUILD_DIR=$(STEP) VIEW_CORNER=$$corner ARCS_FILE=$(VIEWS_CHECK)/arcs_$$corner.tsv \
 	    $(OPENROAD) -log $(VIEWS_CHECK)/port_arcs_$$corner.log scripts/port_arcs.tcl || status=1; \
 	  python3 scripts/compare_arcs.py $(VIEWS)/$(DESIGN)_$$corner.lib $(VIEWS_CHECK)/arcs_$$corner.tsv \
 	    $(VIEWS)/$(DESIGN)_func.sdc > $(VIEWS_CHECK)/arcs_$$corner.txt || status=1; \
@@ -232,7 +341,7 @@ views-check: views
 
 # Each read-back on one spoiled view, which it must reject
 views-faults: views-check
-	scripts/view_faults.sh $(VIEWS) $(BUILD)/views_faults $(VIEWS_CHECK)/arcs_fast.tsv
+	scripts/view_faults.sh $(VIEWS) $(STEP)/views_faults $(VIEWS_CHECK)/arcs_fast.tsv
 
 # ------------------------------------------------------------------
 # Own checks
@@ -240,41 +349,41 @@ views-faults: views-check
 
 .PHONY: four-state clock-tree scan-shift scan-shift-swapped bist-faults shift-power
 
-four-state: $(BUILD)/1_synth.v $(BUILD)/final.gds
+four-state: $(STEP)/1_synth.v $(STEP)/final.gds
 	scripts/four_state.sh
-	scripts/four_state.sh $(BUILD)/1_synth.v
-	scripts/four_state.sh $(BUILD)/final.v
+	scripts/four_state.sh $(STEP)/1_synth.v
+	scripts/four_state.sh $(STEP)/final.v
 
 # Clock insertion and skew on the parasitics of the last whole sign-off
 # run, at the slow, typical and fast corners
-clock-tree: $(BUILD)/final.gds
-	CLOCK_TREE_DB=$(BUILD)/10_final.odb CLOCK_TREE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+clock-tree: $(STEP)/final.gds
+	CLOCK_TREE_DB=$(STEP)/10_final.odb CLOCK_TREE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 	  $(OPENROAD) scripts/clock_tree.tcl
 
-scan-shift: $(BUILD)/scan_chains.tsv
-	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.tsv
+scan-shift: $(STEP)/scan_chains.tsv
+	scripts/scan_shift.sh $(STEP)/final.v $(STEP)/scan_chains.tsv
 
 # The shift run must reject a hand-off with two positions of chain 2
 # swapped, so this target passes only when scan_shift.sh fails on them.
-SWAPPED := $(BUILD)/scan_chains_swapped.tsv
+SWAPPED := $(STEP)/scan_chains_swapped.tsv
 
-scan-shift-swapped: $(BUILD)/scan_chains.tsv
-	python3 tests/cases/swapped_chain_order.py $(BUILD)/scan_chains.tsv 2 516 517 > $(SWAPPED)
-	CHECK_DIR=$(BUILD)/checks_swapped scripts/scan_shift.sh $(BUILD)/final.v $(SWAPPED) \
-	  > $(BUILD)/scan_shift_swapped.log; status=$$?; \
-	cat $(BUILD)/scan_shift_swapped.log; \
-	test $$status -ne 0 && grep -q '^FAIL  unload_2 .* first at position 516 ' $(BUILD)/scan_shift_swapped.log
+scan-shift-swapped: $(STEP)/scan_chains.tsv
+	python3 tests/cases/swapped_chain_order.py $(STEP)/scan_chains.tsv 2 516 517 > $(SWAPPED)
+	CHECK_DIR=$(STEP)/checks_swapped scripts/scan_shift.sh $(STEP)/final.v $(SWAPPED) \
+	  > $(STEP)/scan_shift_swapped.log; status=$$?; \
+	cat $(STEP)/scan_shift_swapped.log; \
+	test $$status -ne 0 && grep -q '^FAIL  unload_2 .* first at position 516 ' $(STEP)/scan_shift_swapped.log
 
-bist-faults: $(BUILD)/final.gds
+bist-faults: $(STEP)/final.gds
 	scripts/bist_faults.sh
-	scripts/bist_faults.sh $(BUILD)/final.v
+	scripts/bist_faults.sh $(STEP)/final.v
 
 # Shift power at the typical corner, on the parasitics and against the
 # virus power of a whole sign-off run (SIGNOFF_OUT).
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
-shift-power: $(BUILD)/scan_chains.tsv
-	scripts/shift_power.sh $(BUILD)/final.v $(BUILD)/scan_chains.tsv $(BUILD)/10_final.odb \
+shift-power: $(STEP)/scan_chains.tsv
+	scripts/shift_power.sh $(STEP)/final.v $(STEP)/scan_chains.tsv $(STEP)/10_final.odb \
 	  $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef $(SIGNOFF_OUT)/report.json
 
 # Virus power by group, unit and clock level from the files of a whole
@@ -367,66 +476,6 @@ macro-access-faults:
 	test ! -e $(MACRO_ACCESS_FAULTS)/macro_access.toml || status=1; \
 	exit $$status
 
-# ------------------------------------------------------------------
-# Metal-only ECO rehearsal
-# ------------------------------------------------------------------
-
-# The change stays a patch in eco/: it is applied to a copy of the RTL,
-# tests and documents, its directed test runs there, and the copy is
-# synthesized again for the equivalence check of the rehearsal.
-.PHONY: eco-rtl eco-rtl-unpatched
-
-ECO_RTL := build/eco
-
-$(ECO_RTL)/1_synth.v: eco/bist_fail_irq.patch eco/bist_fail_irq_doc.patch eco/bist_fail_irq_tb.sv \
-                      scripts/eco_rtl.sh flow/synth.tcl design.json $(RTL)
-	ECO_DIR=$(ECO_RTL) scripts/eco_rtl.sh all
-
-eco-rtl: $(ECO_RTL)/1_synth.v
-
-# The directed test must fail on the frozen RTL.
-eco-rtl-unpatched:
-	ECO_DIR=$(ECO_RTL)/unpatched scripts/eco_rtl.sh unpatched
-
-# The metal-only stage on the released database: spares and tie
-# partners are rewired as the change file says, only Metal1 to Metal5
-# and their vias change, and the GDS keeps every other layer's shapes.
-.PHONY: eco-metal eco-signoff
-
-ECO_METAL  := build/eco_metal
-ECO_CHANGE := eco/bist_fail_irq.tcl
-
-# The rehearsal's change file is written from the released database:
-# its logic nets are checked by their neighbours, and the spare flop's
-# clock and reset branches are chosen there (eco/bist_fail_irq_resolve.tcl).
-# The file is committed with the release it was written from.
-.PHONY: eco-change
-eco-change: $(BUILD)/final.gds
-	$(OPENROAD) -log build/eco_change.log eco/bist_fail_irq_resolve.tcl
-
-eco-metal: $(ECO_METAL)/final.gds
-
-$(ECO_METAL)/final.sha256: flow/eco_metal.tcl flow/eco_metal_fill.py flow/stream_gds.py flow/config.tcl \
-                           $(ECO_CHANGE) $(BUILD)/final.gds FORCE
-	@mkdir -p $(ECO_METAL)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_METAL)/final.gds: $(ECO_METAL)/final.sha256
-	ECO_CHANGE=$(ECO_CHANGE) ECO_DIR=$(ECO_METAL) $(OPENROAD) -log $(ECO_METAL)/eco_metal.log flow/eco_metal.tcl
-
-# The spare flop's clock leaf, its arrival against the registers it
-# exchanges data with, and its worst paths, on the rehearsal's sign-off
-# parasitics (after make eco-signoff)
-.PHONY: eco-spare-clock
-eco-spare-clock:
-	SPARE_CLOCK_DB=$(ECO_METAL)/10_final.odb SPARE_CLOCK_SPEF_DIR=build/signoff/eco/parasitics \
-	  $(OPENROAD) eco/spare_clock.tcl
-
-eco-signoff: $(ECO_METAL)/final.gds $(ECO_RTL)/1_synth.v
-	test -s $(ECO_RTL)/design.json
-	signoff run signoff/burnet_acq_eco.toml --only logic,timing,layout,decks --out build/signoff/eco
-
 # Drop maps of each rail from a sign-off run that held the ir check,
 # for example IR_RUN=build/so_ir after an --only power,ir run
 .PHONY: ir-map
@@ -434,20 +483,23 @@ eco-signoff: $(ECO_METAL)/final.gds $(ECO_RTL)/1_synth.v
 IR_RUN := build/signoff/$(DESIGN)
 
 ir-map:
-	python3 scripts/ir_map.py $(IR_RUN) $(BUILD)/final.def runs
+	python3 scripts/ir_map.py $(IR_RUN) $(STEP)/final.def runs
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-# The command and the own checks all run, and the target fails if any
-# of them failed.
+# The base is rebuilt and held to release 1.2, the stepping is made
+# from it, and then the command and the own checks all run on the
+# stepping. The target fails if any of them failed.
 .PHONY: signoff
 
 SIGNOFF_FLAGS :=
 
-signoff: $(BUILD)/final.gds $(BUILD)/scan_chains.tsv
+signoff: $(STEP)/final.gds $(STEP)/scan_chains.tsv $(STEP)/1_synth.v
 	status=0; \
+	$(MAKE) base-check || status=1; \
+	$(MAKE) chains-compare || status=1; \
 	signoff run signoff/burnet_acq.toml $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/ir_statement.py || status=1; \
 	$(MAKE) macro-access || status=1; \
@@ -458,4 +510,5 @@ signoff: $(BUILD)/final.gds $(BUILD)/scan_chains.tsv
 	$(MAKE) shift-power || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) views-check || status=1; \
+	$(MAKE) power-breakdown || status=1; \
 	exit $$status

@@ -10,7 +10,8 @@ set gds_file     $build_dir/final.gds
 set netlist_file $build_dir/final.v
 
 # a failed trace must leave no table behind
-file delete $table_file [file join [file dirname $table_file] spare_flops.tsv]
+file delete $table_file [file join [file dirname $table_file] spare_flops.tsv] \
+  [file join [file dirname $table_file] spare_inventory.tsv]
 foreach file [list $database $gds_file $netlist_file] {
   if {![file exists $file]} {
     utl::error FLW 44 "$file is missing"
@@ -238,34 +239,113 @@ close $channel
 utl::info FLW 52 "[llength $rows] flops written to $table_file"
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# A spare is used once an output drives a load. Tie cells hold the
+# spares' inputs and are counted with their group.
+proc spare_use {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return [list used [plain [$net getName]]]
+    }
+  }
+  return [list free -]
+}
+
+# ------------------------------------------------------------------
 # Spare flops
 # ------------------------------------------------------------------
 
-# Spare flops are in no chain. Their clock, reset and scan pins are tied
-# low until a metal change takes them.
+# Spare flops are in no chain. A free one has its clock, reset and
+# scan pins tied low; a used one keeps SCD and SCE tied low, so it is a
+# non-scan flop.
 set spare_file [file join [file dirname $table_file] spare_flops.tsv]
 set spares {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     lassign [$inst getOrigin] origin_x origin_y
+    lassign [spare_use $inst] use output
     lappend spares [list [$inst getName] [[$inst getMaster] getName] \
       [microns $origin_x] [microns $origin_y] \
       [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] \
       [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]] \
-      [$inst getOrient] [$inst getPlacementStatus]]
+      [$inst getOrient] [$inst getPlacementStatus] $use $output]
   }
 }
 if {[llength $spares] == 0} {
   utl::error FLW 53 "no spare flop in the database"
 }
 set channel [open $spare_file w]
-puts $channel "# Burnet-ACQ spare flops, in no scan chain, CLK, RESET_B, D, SCD and SCE tied low"
+puts $channel "# Burnet-ACQ spare flops, in no scan chain; a free one has CLK, RESET_B, D, SCD and SCE tied low"
 puts $channel [format "# %-9s %-32s sha256 %s" database $database [sha256 $database]]
 puts $channel "# coordinates in um on the die"
-puts $channel [join {instance cell origin_x_um origin_y_um centre_x_um centre_y_um orientation status} \t]
+puts $channel [join {instance cell origin_x_um origin_y_um centre_x_um centre_y_um orientation status use output_net} \t]
 foreach row [lsort -index 0 $spares] {
   puts $channel [join $row \t]
 }
 close $channel
 utl::info FLW 54 "[llength $spares] spare flops written to $spare_file"
+
+# ------------------------------------------------------------------
+# Spare inventory
+# ------------------------------------------------------------------
+
+# Spares used and left per group and kind, so that the next change
+# starts from a true count
+set inventory_file [file join [file dirname $table_file] spare_inventory.tsv]
+array set total {}
+array set used {}
+array set users {}
+set unknown {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {[regexp {^(spare_version)_[0-9]+$} $name -> group]} {
+    set kind version_tie
+  } elseif {![regexp {^(spare_.+)_(flop|mux2|nand2|nor2|ao21|oa21|inv|buf|tie)_[0-9]+$} $name -> group kind]} {
+    lappend unknown $name
+    continue
+  }
+  set key [list $group $kind [[$inst getMaster] getName]]
+  incr total($key)
+  if {![info exists used($key)]} {
+    set used($key) 0
+    set users($key) {}
+  }
+  if {$kind ne "tie" && [lindex [spare_use $inst] 0] eq "used"} {
+    incr used($key)
+    lappend users($key) $name
+  }
+}
+if {[llength $unknown] > 0} {
+  utl::error FLW 55 "[llength $unknown] spare cells of no known kind, first [lindex $unknown 0]"
+}
+
+set channel [open $inventory_file w]
+puts $channel "# Burnet-ACQ spare cells used and left, per group and kind (ties hold the free spares' inputs)"
+puts $channel [format "# %-9s %-32s sha256 %s" database $database [sha256 $database]]
+puts $channel [join {group kind cell count used left used_instances} \t]
+set spare_count 0
+set used_count  0
+foreach key [lsort [array names total]] {
+  lassign $key group kind master
+  set left [expr {$total($key) - $used($key)}]
+  if {$kind eq "tie"} {
+    set left -
+  } else {
+    incr spare_count $total($key)
+    incr used_count  $used($key)
+  }
+  set listed [expr {[llength $users($key)] ? [join [lsort $users($key)] ,] : "-"}]
+  puts $channel [join [list $group $kind $master $total($key) $used($key) $left $listed] \t]
+}
+close $channel
+utl::info FLW 56 "$used_count of $spare_count spare cells used, inventory written to $inventory_file"

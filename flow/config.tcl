@@ -4,6 +4,13 @@
 
 set design        burnet_acq
 set build_dir     build/$design
+
+# BUILD_DIR points the scripts that read a final database at another
+# build, such as the metal-only stepping (build/stepping).
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+
 set thread_count  8
 
 # ------------------------------------------------------------------

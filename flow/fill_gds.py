@@ -2,7 +2,18 @@
 # fill_gds.py    Activ, GatPoly and metal fill, kept corner marker removal
 # ------------------------------------------------------------------
 
+import struct
+import sys
+
 import pya
+
+
+# KLayout ends with status 0 on SystemExit with a message, so every
+# error goes through here.
+def fail(message):
+    print(f"ERROR: fill_gds.py: {message}")
+    sys.exit(1)
+
 
 layout = pya.Layout()
 layout.read(in_file)
@@ -25,6 +36,8 @@ no_fill     = layout.layer(160, 0)
 seal = pya.Region(top.begin_shapes_rec(edge_seal))
 inside = seal.merged().holes()
 inside.size(-int(5.0 / dbu))
+if inside.is_empty():
+    fail(f"{in_file} has no seal ring around {top.name}")
 
 # The seal ring and the metal fill arrays are instances too, and are
 # left out of the keep-out.
@@ -38,6 +51,8 @@ for instance in top.each_inst():
 cells.size(margin)
 
 kept = pya.Region(top.begin_shapes_rec(no_fill))
+if kept.is_empty():
+    fail(f"{in_file} has no kept corner marker")
 free = inside - cells - kept.sized(margin)
 
 # ------------------------------------------------------------------
@@ -124,8 +139,6 @@ options.write_context_info = False
 options.gds2_write_timestamps = False
 layout.write(out_file, options)
 
-import struct
-
 GDS_DATE = (2026, 12, 21, 0, 0, 0)      # year, month, day, hour, minute, second
 BGNLIB, BGNSTR = 0x0102, 0x0502
 stamp = struct.pack(">12h", *(GDS_DATE * 2))   # modification and access time
@@ -137,17 +150,17 @@ with open(out_file, "r+b") as stream:
     while offset + 4 <= len(data):
         length, kind = struct.unpack_from(">HH", data, offset)
         if length < 4:
-            raise SystemExit(f"fill_gds.py: GDS record of length {length} at byte {offset}")
+            fail(f"GDS record of length {length} at byte {offset}")
         if kind in (BGNLIB, BGNSTR):
             if length != 28 or any(data[offset + 4:offset + 28]):
-                raise SystemExit(f"fill_gds.py: record {kind:#06x} at byte {offset} is not an undated date record")
+                fail(f"record {kind:#06x} at byte {offset} is not an undated date record")
             data[offset + 4:offset + 28] = stamp
             dated += 1
         offset += length
         if kind == 0x0400:                  # ENDLIB
             break
     else:
-        raise SystemExit("fill_gds.py: no ENDLIB record")
+        fail("no ENDLIB record")
     stream.seek(0)
     stream.write(data)
 print(f"{dated} BGNLIB and BGNSTR records dated {GDS_DATE}")

@@ -10,7 +10,14 @@ package require json
 # ------------------------------------------------------------------
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set channel [open $root/design.json]
+
+# DESIGN_FILE names another design file, such as release 1.2's for the
+# base of a metal-only stepping (scripts/base_rtl.sh).
+set design_file $root/design.json
+if {[info exists ::env(DESIGN_FILE)]} {
+  set design_file [file join $root $::env(DESIGN_FILE)]
+}
+set channel [open $design_file]
 set design [json::json2dict [read $channel]]
 close $channel
 set top [dict get $design top]
@@ -42,7 +49,7 @@ foreach lib [list $cell_lib $io_lib {*}$macro_libs] {
 
 set sources {}
 foreach file [dict get $design files] {
-  lappend sources $root/$file
+  lappend sources [file join $root $file]
 }
 read_slang --keep-hierarchy --ignore-assertions --top $top {*}$sources
 hierarchy -check -top $top

@@ -5,10 +5,26 @@
 include = ["signoff/burnet_acq.limits.toml", "signoff/macro_access.toml"]
 design  = "design.json"
 
+# Release 1.3 is a metal-only stepping of release 1.2: the new RTL's
+# netlist, and the stepping's layout made from the rebuilt base
 [files]
-synth = "build/burnet_acq/1_synth.v"
-odb   = "build/burnet_acq/10_final.odb"
-gds   = "build/burnet_acq/final.gds"
+synth = "build/stepping/1_synth.v"
+odb   = "build/stepping/10_final.odb"
+gds   = "build/stepping/final.gds"
+
+# ------------------------------------------------------------------
+# Frozen base
+# ------------------------------------------------------------------
+
+# Every cell keeps its master and place, fill cells too, and the grid's
+# TopMetal layers and their vias keep every shape. Only the touched
+# nets' wires and vias on Metal1 to Metal5 change.
+[frozen]
+start  = "build/burnet_acq/10_final.odb"
+keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_pass_sequencer_0_flop_0"]
+reason = "release 1.3 changes release 1.2 on Metal1 to Metal5 alone: spare cells and tie partners are connected there, and the spare flop that holds INT_ENABLE[12] joins the clock tree as a new sink of an existing leaf, with no tree cell added, moved or resized, so it is the one exception to clock_tree"
 
 # ------------------------------------------------------------------
 # Corners
