@@ -9,8 +9,10 @@ The plan was reviewed against the requirements before any design work, by
 reviewers who took no part in writing it. They worked concrete cases through
 it step by step and reported only faults that they could show. A second review
 later covered the decisions that fixed the register map, the formats and the
-interfaces, and its three cases are rows S1 to S3. The plan was fixed as
-stated, and no requirement was eased. Table 1 lists every finding with its
+interfaces, and its three cases are rows S1 to S3. A third review covered
+release 1.3's metal-only change (the BIST_FAIL interrupt and VERSION 0x02),
+and its cases are rows T1 to T4. The plan was fixed as stated, and no
+requirement was eased. Table 1 lists every finding with its
 failing case, its severity, the fix and the test or run that covers it.
 
 .. table:: Table 1  Review findings
@@ -71,6 +73,28 @@ failing case, its severity, the fix and the test or run that covers it.
          capture writer with CAPTURE_ENABLE                which cannot be set while SOFT_RESET is 1.  test=capture_edges
          still 1, so new words overwrote the               SNAPSHOT_WORDS survives, and a new capture
          stored snapshot.                                  needs a new rising enable.
+   T1    A move leaves the displaced VERSION     high      The change file parks each displaced tie    stepping stage, and
+         tie with no pin connected. Sign-off's             on a net of its own with no load            sign-off ``frozen``
+         frozen check counted 2 cells removed              (``parked``), which the stage creates.      figures of release 1.3
+         in the rehearsal, and the change file
+         that names the parked nets was not
+         read by the stage.
+   T2    A BIST fails with INT_ENABLE[12] set.   medium    None in the RTL, since BIST_FAIL is a       BIST fault bench items
+         The host clears BIST_DONE and keeps               level of BIST_RESULT by design. The host    on the RTL and the final
+         the enable, so ``irq`` stays high                 sets INT_ENABLE[12] only around a BIST      netlist
+         through the next capture and search               and clears it in its handler (interface
+         and masks their interrupts.                       4.4, integration 3.3 and 4.3).
+   T3    The INT_ENABLE[12] flop is in no        medium    None in the layout: its scan pins stay      ``make chains-compare``,
+         chain and loads its next state at                 tied, as the spare cells were placed.       ``spare_flops.tsv``
+         every shift clock, so it is unknown               The hand-off declares it non-scan and
+         at capture to a tool that does not                lists the 26 faults that the chains
+         model it, and release 1.2 patterns                cannot reach (integration 7.6), and
+         see VERSION 0x02 in an ID read.                   patterns are made from release 1.3.
+   T4    A release 1.2 driver that writes all    low       Integration section 8 asks software to      testbench INT_ENABLE
+         ones to INT_ENABLE enables BIST_FAIL              compare IDENT alone and to write only the   checks with all ones
+         and keeps ``irq`` high after a                    enables that it uses.
+         failing BIST, and one that compares
+         the whole ID refuses the part.
    ====  ======================================  ========  ==========================================  ===========================
 
 
@@ -86,3 +110,8 @@ SPI pad timing with 10 pF, the 220 ns front-end budget, the clock insertion
 estimate of 2.5 to 3 ns, the IR-drop limit of 1.6% and the pad counts per
 side. The pass budget was planned with margins of 25, 14 and 4 cycles at 48,
 64 and 96 taps, and test=workload measures 30 at 48 taps as built.
+For release 1.3 the review traced each spare gate of the change file
+against the nets that its generator checks and found the polarities and
+the interrupt's timing right. It also found sound the new flop's reset root
+(a soft reset keeps INT_ENABLE[12] like the other enables), its clock leaf
+of 8 loads at the fanout limit, and the two VERSION moves.

@@ -191,7 +191,8 @@ After power-up the host brings the chip into operation as follows:
    first frame. A frame that is in progress when ``rst_n`` rises is ignored.
 4. Read ID (address 0x00). It reads 0x42410230 at the 48 taps of this chip.
 5. If required, run the memory BIST (section 4.3).
-6. Set INT_ENABLE, then capture a snapshot by setting CONTROL.CAPTURE_ENABLE.
+6. Set INT_ENABLE with bit 12 clear, then capture a snapshot by setting
+   CONTROL.CAPTURE_ENABLE.
    A search start before the first capture is refused with BOUND_ERROR,
    because the search must fit in the captured snapshot.
 
@@ -239,8 +240,10 @@ functional use only through a chip reset with ``test_mode`` low.
 4.2  Scan shift
 ---------------
 
-Every flop is a scan flop, and the flops form four chains stitched in
-placement order, with no compression between the pads and the chains. Chain n
+Every flop but one is a scan flop in a chain, and the flops form four chains
+stitched in placement order, with no compression between the pads and the
+chains. The exception is the flop that holds INT_ENABLE[12] in release 1.3,
+a non-scan flop (section 7.6). Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``. Position 0 is the flop that drives
 ``scan_out``, so shift cycle k presents chain position k. Table 5 gives the
 chain lengths of run route-16, read from its chain order file and confirmed by
@@ -290,7 +293,12 @@ over SPI with the registers of Table 6.
 
 The host writes 0x00000040 to INT_ENABLE and 0x00000002 to COMMAND, waits for
 ``irq`` or polls STATUS until BIST_DONE is set, then reads BIST_RESULT and
-clears BIST_DONE by writing 0x00000040 to STATUS. The start is refused with
+clears BIST_DONE by writing 0x00000040 to STATUS. From release 1.3 a host can
+instead write 0x00001000 to INT_ENABLE, to be woken by a failure alone. On
+``irq`` it reads STATUS and BIST_RESULT, clears BIST_DONE and writes INT_ENABLE
+again with bit 12 clear. BIST_FAIL stays set until the next accepted
+START_BIST or a soft reset, so its interrupt stays until the enable is
+cleared. The start is refused with
 BUSY_ERROR while a capture or search runs or SOFT_RESET is 1. A run takes
 about 10,240 ``clk`` cycles (73 us), which is the specification's estimate,
 and the testbench's BIST run sets the exact count. The BIST overwrites the
@@ -562,3 +570,47 @@ buffers, and position 516
 (``u_core.g_bank[3].u_peak_sort.entry_power[67]$_DFFE_PN0P_``, placed ``MX``)
 has its centre at (1731.120, 980.910) um, 21.1 um west and 26.5 um north of
 this flop's centre.
+
+7.6  Non-scan flop of release 1.3
+---------------------------------
+
+Release 1.3 holds INT_ENABLE[12] in the spare flop
+``spare_pass_sequencer_0_flop_0`` (``sg13g2_sdfrbpq_1``, origin (1102.560,
+907.200) um, ``MX``), which is in no chain. ``spare_flops.tsv`` lists it as
+used, with its output net ``eco_int_enable_12``. Its SCD and SCE pins stay on
+the group's tie cell, so shift mode does not load it from a chain. At every
+shift clock it takes its functional next state, which is its own output or
+``bus_wdata[12]`` as the INT_ENABLE write decode selects, and those inputs are
+chain flops. Its reset is the ``rst_n`` pad in test mode, as for every flop,
+so with ``rst_n`` held high through shift and capture it keeps running. Its
+value in the capture cycle is therefore set by the loaded state of the write
+decode and of ``bus_wdata[12]`` in the last shift cycle. Pattern generation
+knows it only if it simulates that cycle, and a tool that treats a non-scan
+flop as unknown takes it as X there. Its captured value is never unloaded.
+
+The chains therefore cannot reach the flop's own state, the faults on its D,
+CLK and RESET_B pins, the faults on the mux and buffer of its group, and the
+faults on the near group's inputs that need INT_ENABLE[12] at a known value to
+be seen (the enable input of the interrupt term and the enable input of the
+read term, and through the first the BIST_FAIL input of the interrupt term).
+Counted from the netlist, these are 13 pins, or 26 stuck-at faults, beside
+the 4,374 chain flops. No fault simulation was run. Faults on the other near
+group gates, which build BIST_FAIL and the STATUS[12] read, lie on paths from
+chain flops to chain flops and are reached as before.
+
+Patterns generated on release 1.2 must not be used on release 1.3. A capture
+that reads ID sees VERSION 0x02, bit 12 of the read data and the ``irq`` flop
+depend on the new logic, and the non-scan flop must be declared to pattern
+generation. New patterns are generated from release 1.3's final netlist.
+
+
+8  Release 1.3 for release 1.2 software
+=======================================
+
+Release 1.3 differs from release 1.2 at the pins in three ways. ID reads
+0x42410230 (VERSION 0x02), INT_ENABLE[12] reads back as written, and a failing
+BIST raises ``irq`` while INT_ENABLE[12] is 1. Software should compare only
+IDENT (ID[31:16], 0x4241), accept any VERSION from 0x01 on, and write only the
+enables that it uses. A release 1.2 driver that writes all ones to INT_ENABLE
+enables BIST_FAIL, and after a failing BIST ``irq`` then stays high until the
+driver clears bit 12 or starts BIST again.

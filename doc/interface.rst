@@ -320,7 +320,10 @@ STATUS and INT_ENABLE as they are.
 BIST_FAIL is read only, so a write of 1 to STATUS[12] does not clear it. It
 follows BIST_RESULT, which the next accepted START_BIST, a soft reset and the
 chip reset clear, and its interrupt stays until then or until the host clears
-INT_ENABLE[12].
+INT_ENABLE[12]. INT_ENABLE[12] is therefore set only around a BIST run. A
+handler that finds BIST_FAIL set clears INT_ENABLE[12], or ``irq`` stays high
+and masks every later interrupt. The bit resets to 0, keeps its value over a
+soft reset like the other enables, and reads back as written.
 
 
 5  Requests that meet

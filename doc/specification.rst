@@ -855,9 +855,11 @@ planned density and held 51.4% after legalization in run spares-4.
 Every spare cell and its ties are named ``spare_GROUP_ROLE``, for example
 ``spare_reg_file_0_flop_1`` and ``spare_grid_3_1_tie_2``, and each tie net
 is named after its tie cell with ``_net`` appended (a net named exactly like
-a cell reads in SPEF as a pin of that cell). Sign-off needs no setting for them: a spare
-flop has no clock, is in no chain and drives nothing. The chain hand-off
-lists each spare flop with its placed location (section 15.3).
+a cell reads in SPEF as a pin of that cell). A free spare flop has no clock, is
+in no chain and drives nothing, so sign-off needs no setting for it. The chain
+hand-off lists each spare flop with its placed location and use, and a spare
+inventory gives the spares used and left in each group (section 15.3).
+Release 1.3 uses 11 of the 512 spares and partners (section 12.7).
 
 12.6  VERSION ties
 ------------------
@@ -868,7 +870,17 @@ the bit's one load in the register file's read path. A tie cell of the
 other value, ``spare_version_N``, stands beside it with its output open. A
 bit is turned over by moving its net from one tie to the other on Metal1
 and Metal2. The tie cells and their nets are kept out of tie repair and
-resizing. VERSION is 0x01, so the ID register reads 0x42410130.
+resizing. Release 1.2 has VERSION 0x01 (ID 0x42410130). Release 1.3 turns
+bits 0 and 1 over, so VERSION is 0x02 and the ID register reads 0x42410230.
+
+In release 1.3, ``spare_version_0`` and ``spare_version_1`` drive bits 0 and
+1, and the displaced ``u_bit0`` and ``u_bit1`` each drive a net of their own
+with no load (``eco_version_N_parked``). They are the partners for a later
+change of those bits. A displaced tie is not left without a connection,
+because sign-off's frozen check counts an instance with no connected pin as
+absent and would report it as removed. The RTL of release 1.3 names the new
+values ``u_bit0`` and ``u_bit1``, so for these two bits the RTL instance and
+the layout cell of the same name differ in value.
 
 12.7  Metal-only changes
 ------------------------
