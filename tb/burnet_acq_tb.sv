@@ -368,6 +368,17 @@ module burnet_acq_tb;
       fail($sformatf("no irq within %0d cycles (%s)", cycles, what));
   endtask
 
+  // STATUS polled until BIST_DONE, so that irq is free to stay low
+  task automatic wait_bist_polled(input longint cycles, input string what, output logic [31:0] status);
+    longint last;
+    last = clk_edges + cycles;
+    do
+      read_status(status);
+    while (status[6] !== 1'b1 && clk_edges < last);
+    if (status[6] !== 1'b1)
+      fail($sformatf("no BIST_DONE in STATUS within %0d cycles (%s)", cycles, what));
+  endtask
+
   task automatic wait_front_end(input string what);
     longint last;
     last = clk_edges + 400000;
@@ -896,6 +907,21 @@ module burnet_acq_tb;
     check_word("INT_ENABLE after a short reset and an early write", read_words[3], 32'h0);
     check_word("CAPTURE_LAST_WORD after a short reset", read_words[4], 32'h3FF);
 
+    // BIST_FAIL enable alone, without it and with all ones. INT_ENABLE is
+    // left at all ones, so the reset value check after the chip reset
+    // below shows that every enable bit is cleared.
+    reg_write(REG_INT_ENABLE, BIST_FAIL);
+    expect_reg(REG_INT_ENABLE, BIST_FAIL, "INT_ENABLE with BIST_FAIL alone");
+    check_irq(1'b0, "BIST_FAIL enabled with no fail");
+    reg_write(REG_STATUS, BIST_FAIL);
+    expect_status(32'h0, "after writing 1 to BIST_FAIL with no fail");
+    check_irq(1'b0, "BIST_FAIL written 1 with no fail");
+    reg_write(REG_INT_ENABLE, ~BIST_FAIL);
+    expect_reg(REG_INT_ENABLE, ~BIST_FAIL & field_mask(4), "INT_ENABLE with all ones but BIST_FAIL");
+    reg_write(REG_INT_ENABLE, 32'hFFFF_FFFF);
+    expect_reg(REG_INT_ENABLE, field_mask(4), "INT_ENABLE written with all ones");
+    check_irq(1'b0, "every interrupt enabled with STATUS clear");
+
     // clean reset, first frame at the earliest time
     chip_reset();
     identify();
@@ -1005,6 +1031,8 @@ module burnet_acq_tb;
     check_irq(1'b1, "BOUND_ERROR enabled");
     reg_write(REG_INT_ENABLE, SEARCH_DONE | CAPTURE_DONE | BIST_DONE);
     check_irq(1'b0, "only done bits enabled");
+    reg_write(REG_INT_ENABLE, BIST_FAIL);
+    check_irq(1'b0, "BIST_FAIL enabled with two errors and no fail");
     reg_write(REG_INT_ENABLE, BUSY_ERROR);
     check_irq(1'b1, "BUSY_ERROR enabled");
     reg_write(REG_STATUS, 32'hFFFF_FCFF);
@@ -1139,6 +1167,7 @@ module burnet_acq_tb;
     longint      cycles;
     bit          seen;
     int          words;
+    int          rises;
 
     basic_snapshot(words);
     chip_reset();
@@ -1237,6 +1266,28 @@ module burnet_acq_tb;
     check_word("BIST_RESULT after the last BIST", read_words[10], 32'h0);
     reg_write(REG_STATUS, BIST_DONE);
     check_irq(1'b0, "BIST_DONE cleared");
+
+    // passing BIST with BIST_FAIL enabled alone
+    reg_write(REG_INT_ENABLE, BIST_FAIL);
+    rises = irq_rises;
+    reg_write(REG_COMMAND, START_BIST);
+    wait_bist_polled(80000, "BIST with BIST_FAIL enabled", status);
+    check_word("STATUS after a passing BIST with BIST_FAIL enabled", status, BIST_DONE);
+    expect_reg(REG_BIST_RESULT, 32'h0, "BIST_RESULT after a passing BIST with BIST_FAIL enabled");
+    if (irq_rises != rises || irq !== 1'b0)
+      fail($sformatf("irq rose %0d times and is %b after a passing BIST with BIST_FAIL enabled",
+                     irq_rises - rises, irq));
+    reg_write(REG_STATUS, BIST_DONE | BIST_FAIL);
+    expect_status(32'h0, "after writing 1 to BIST_DONE and BIST_FAIL of a passing BIST");
+    check_irq(1'b0, "passing BIST with BIST_FAIL enabled");
+
+    // soft reset keeps the BIST_FAIL enable
+    reg_write(REG_CONTROL, SOFT_RESET);
+    expect_reg(REG_INT_ENABLE, BIST_FAIL, "INT_ENABLE during soft reset");
+    reg_write(REG_CONTROL, 32'h0);
+    expect_reg(REG_INT_ENABLE, BIST_FAIL, "INT_ENABLE after soft reset");
+    expect_status(32'h0, "after soft reset with BIST_FAIL enabled");
+    check_irq(1'b0, "soft reset with BIST_FAIL enabled");
   endtask
 
   // ================================================================

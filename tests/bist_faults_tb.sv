@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// bist_faults_tb.sv    Memory BIST with stuck read data bits
+// bist_faults_tb.sv    Memory BIST and its interrupt with stuck read bits
 // ------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -10,16 +10,24 @@ module bist_faults_tb;
   localparam real SPI_HALF    = 25.0;
   localparam int  BIST_LIMIT  = 30000;
   localparam int  FAULT_LIMIT = 16;
+  localparam int  IRQ_ITEMS   = 25;
+
+  // a STATUS read takes about 340 clk cycles, so 100 reads outlast BIST_LIMIT
+  localparam int  POLL_LIMIT  = 100;
 
   localparam logic [6:0] REG_ID          = 7'h00;
+  localparam logic [6:0] REG_CONTROL     = 7'h01;
   localparam logic [6:0] REG_COMMAND     = 7'h02;
   localparam logic [6:0] REG_STATUS      = 7'h03;
   localparam logic [6:0] REG_INT_ENABLE  = 7'h04;
   localparam logic [6:0] REG_BIST_RESULT = 7'h0D;
 
-  localparam logic [31:0] START_BIST = 32'h0000_0002;
-  localparam logic [31:0] BIST_DONE  = 32'h0000_0040;
-  localparam logic [31:0] BIST_FAIL  = 32'h0000_1000;
+  localparam logic [31:0] SOFT_RESET   = 32'h0000_0001;
+  localparam logic [31:0] START_BIST   = 32'h0000_0002;
+  localparam logic [31:0] BIST_BUSY    = 32'h0000_0004;
+  localparam logic [31:0] BIST_DONE    = 32'h0000_0040;
+  localparam logic [31:0] BIST_FAIL    = 32'h0000_1000;
+  localparam logic [31:0] OTHER_EVENTS = 32'h0000_0330;
 
   // ------------------------------------------------------------------
   // Pads
@@ -107,6 +115,12 @@ module bist_faults_tb;
     forever #(CLK_PERIOD / 2.0) clk = !clk;
   end
 
+  int irq_rises;
+
+  initial irq_rises = 0;
+
+  always @(posedge irq) irq_rises++;
+
   int failures;
   int passes;
 
@@ -118,6 +132,17 @@ module bist_faults_tb;
       $display("FAIL  %-28s %s", item, detail);
       failures++;
     end
+  endtask
+
+  task automatic check_word(input string item, input logic [31:0] got, input logic [31:0] expected);
+    check(got === expected, item, $sformatf("0x%08h, expected 0x%08h", got, expected));
+  endtask
+
+  // irq is registered on clk behind the write's own crossing, so it is
+  // sampled well after the frame.
+  task automatic check_irq(input string item, input logic expected);
+    #(50.0);
+    check(irq === expected, item, $sformatf("irq %b, expected %b", irq, expected));
   endtask
 
   // ------------------------------------------------------------------
@@ -158,6 +183,12 @@ module bist_faults_tb;
     spi_frame({1'b0, address}, value, ignored);
   endtask
 
+  task automatic expect_reg(input string item, input logic [6:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    spi_read(address, value);
+    check_word(item, value, expected);
+  endtask
+
   // ------------------------------------------------------------------
   // One BIST run
   // ------------------------------------------------------------------
@@ -191,6 +222,102 @@ module bist_faults_tb;
             $sformatf("STATUS 0x%08h, BIST_RESULT 0x%08h, expected 0x%08h with BIST_FAIL",
                       status, result, expected));
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // BIST_FAIL interrupt
+  // ------------------------------------------------------------------
+
+  // START_BIST, then STATUS polled until BIST_DONE, so that irq is free
+  // to stay low.
+  task automatic bist_polled(input string item, output logic [31:0] status);
+    int polls;
+
+    spi_write(REG_STATUS, BIST_DONE);
+    spi_write(REG_COMMAND, START_BIST);
+    polls = 0;
+    do begin
+      spi_read(REG_STATUS, status);
+      polls++;
+    end while (status[6] !== 1'b1 && polls < POLL_LIMIT);
+    check(status[6] === 1'b1, item, $sformatf("STATUS 0x%08h after %0d polls", status, polls));
+  endtask
+
+  task automatic wait_irq(input string item);
+    int cycles;
+
+    cycles = 0;
+    while (irq !== 1'b1 && cycles < BIST_LIMIT) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check(irq === 1'b1, item, $sformatf("irq %b after %0d clk cycles", irq, cycles));
+  endtask
+
+  task automatic check_no_rise(input string item, input int rises);
+    check(irq_rises == rises && irq === 1'b0, item,
+          $sformatf("%0d irq rises, irq %b", irq_rises - rises, irq));
+  endtask
+
+  // BIST_FAIL is a level that only a BIST start, a soft reset or the
+  // chip reset clears. The fault stays in until the last, passing BIST.
+  task automatic run_fail_interrupt(input int index);
+    logic [31:0] status;
+    logic [31:0] result;
+    int          rises;
+
+    result = 32'h1 << fault_result[index];
+    inject(index);
+
+    // failing BIST with every other source enabled
+    spi_write(REG_INT_ENABLE, OTHER_EVENTS);
+    rises = irq_rises;
+    bist_polled("irq_disabled_done", status);
+    check_word("irq_disabled_status", status, BIST_DONE | BIST_FAIL);
+    expect_reg("irq_disabled_result", REG_BIST_RESULT, result);
+    check_no_rise("irq_disabled_no_irq", rises);
+    spi_write(REG_STATUS, BIST_DONE);
+    expect_reg("irq_disabled_fail_kept", REG_STATUS, BIST_FAIL);
+    check_irq("irq_disabled_irq_low", 1'b0);
+
+    // enable on the standing fail, write 1, disable
+    spi_write(REG_INT_ENABLE, BIST_FAIL);
+    check_irq("irq_enable_raises", 1'b1);
+    spi_write(REG_STATUS, BIST_DONE | BIST_FAIL);
+    check_irq("irq_write_one_keeps_irq", 1'b1);
+    expect_reg("irq_write_one_keeps_fail", REG_STATUS, BIST_FAIL);
+    spi_write(REG_INT_ENABLE, 32'h0);
+    check_irq("irq_disable_lowers", 1'b0);
+
+    // a start clears BIST_RESULT, and the failing end raises irq again
+    spi_write(REG_INT_ENABLE, BIST_FAIL);
+    check_irq("irq_reenable_raises", 1'b1);
+    spi_write(REG_COMMAND, START_BIST);
+    check_irq("irq_start_lowers", 1'b0);
+    expect_reg("irq_start_status", REG_STATUS, BIST_BUSY);
+    wait_irq("irq_fail_end_raises");
+    spi_read(REG_STATUS, status);
+    check_word("irq_fail_end_status", status, BIST_DONE | BIST_FAIL);
+    expect_reg("irq_fail_end_result", REG_BIST_RESULT, result);
+    spi_write(REG_STATUS, BIST_DONE);
+    check_irq("irq_done_cleared_irq_stays", 1'b1);
+
+    // soft reset clears BIST_RESULT and keeps the enable
+    spi_write(REG_CONTROL, SOFT_RESET);
+    check_irq("irq_soft_reset_lowers", 1'b0);
+    spi_write(REG_CONTROL, 32'h0);
+    expect_reg("irq_soft_reset_status", REG_STATUS, 32'h0);
+    expect_reg("irq_soft_reset_result", REG_BIST_RESULT, 32'h0);
+    expect_reg("irq_soft_reset_int_enable", REG_INT_ENABLE, BIST_FAIL);
+
+    // passing BIST once the fault is removed
+    remove(index);
+    rises = irq_rises;
+    bist_polled("irq_repaired_done", status);
+    check_word("irq_repaired_status", status, BIST_DONE);
+    expect_reg("irq_repaired_result", REG_BIST_RESULT, 32'h0);
+    check_no_rise("irq_repaired_no_irq", rises);
+    spi_write(REG_STATUS, BIST_DONE);
   endtask
 
   // ------------------------------------------------------------------
@@ -228,9 +355,13 @@ module bist_faults_tb;
       run_bist($sformatf("bist_%s", fault_name[index]), fault_result[index]);
       remove(index);
     end
+
+    // the list's last fault, and BIST_DONE back on irq for the last run
+    run_fail_interrupt(`FAULT_COUNT - 1);
+    spi_write(REG_INT_ENABLE, BIST_DONE);
     run_bist("bist_clean_last", -1);
 
-    if (failures == 0 && passes == `FAULT_COUNT + 3) begin
+    if (failures == 0 && passes == `FAULT_COUNT + 3 + IRQ_ITEMS) begin
       $display("BIST FAULTS PASS");
     end else begin
       $display("BIST FAULTS FAIL (%0d failed, %0d passed)", failures, passes);
