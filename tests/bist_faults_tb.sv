@@ -10,7 +10,7 @@ module bist_faults_tb;
   localparam real SPI_HALF    = 25.0;
   localparam int  BIST_LIMIT  = 30000;
   localparam int  FAULT_LIMIT = 16;
-  localparam int  IRQ_ITEMS   = 25;
+  localparam int  IRQ_ITEMS   = 30;
 
   // a STATUS read takes about 340 clk cycles, so 100 reads outlast BIST_LIMIT
   localparam int  POLL_LIMIT  = 100;
@@ -309,6 +309,19 @@ module bist_faults_tb;
     expect_reg("irq_soft_reset_status", REG_STATUS, 32'h0);
     expect_reg("irq_soft_reset_result", REG_BIST_RESULT, 32'h0);
     expect_reg("irq_soft_reset_int_enable", REG_INT_ENABLE, BIST_FAIL);
+
+    // the chip reset clears BIST_RESULT and the enable with the fault in
+    spi_write(REG_COMMAND, START_BIST);
+    wait_irq("irq_chip_reset_fail_raises");
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    check_irq("irq_chip_reset_lowers", 1'b0);
+    #(CLK_PERIOD / 4.0);
+    rst_n = 1'b1;
+    #(100.0);
+    expect_reg("irq_chip_reset_status", REG_STATUS, 32'h0);
+    expect_reg("irq_chip_reset_result", REG_BIST_RESULT, 32'h0);
+    expect_reg("irq_chip_reset_int_enable", REG_INT_ENABLE, 32'h0);
 
     // passing BIST once the fault is removed
     remove(index);
