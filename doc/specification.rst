@@ -886,29 +886,33 @@ the layout cell of the same name differ in value.
 ------------------------
 
 A change after release is made on Metal1 to Metal5 and their vias alone,
-from the released final database (``flow/eco_metal.tcl``, ``make
-eco-metal``). A change file names which spares take which function, the
-new nets, and each pin that moves to another net. The stage makes those
-connections, removes the wires of every touched net, routes them again
-incrementally, fills Metal1 to Metal5 again and writes the database, DEF,
-netlist and GDS. It stops if any cell is added, moved, resized or removed,
-if any supply shape changes, on any router marker or antenna violation
-(a diode would be a new cell), and if a shape outside Metal1 to Metal5
-differs from the released GDS. Its sign-off configuration,
-``signoff/burnet_acq_eco.toml``, holds the release as ``[frozen]``: ports,
-clock tree, placement, base layers, pins and outline kept, and TopVia1 to
-TopMetal2 unchanged.
+from the released final database (``flow/eco_metal.tcl``). A change file
+names which spares take which function, the new nets, each pin that moves
+to another net, and each pin that a move leaves without a net and that gets
+a net of its own (``parked``). The stage makes those connections and routes
+the touched nets alone. Every other net keeps its wires, which the stage
+compares before and after. It fills Metal1 to Metal5 again and writes the
+database, DEF, netlist and GDS. It stops if any cell is added, moved,
+resized or removed, if any supply shape or untouched wire changes, on any
+router marker or antenna violation (a diode would be a new cell), and if a
+shape outside Metal1 to Metal5 differs from the released GDS. It writes the
+count of changed shapes on each routing layer against the released GDS,
+which names the masks that a stepping needs.
 
-The rehearsed change (``eco/bist_fail_irq.patch``) turns VERSION to 0x02
-and makes BIST_FAIL an interrupt source, enabled by INT_ENABLE[12]. It
-takes one spare flop, a mux and a buffer from a group at least 300 um from
-the ID cells, and six gates from the group nearest the read and interrupt
-logic; ``eco/bist_fail_irq_resolve.tcl`` writes its change file from the
-released database (``make eco-change``). The spare flop's clock comes from
-the nearest leaf of an ungated clk region with room under the fanout
-limit, and its reset from the nearest branch of ``chip_rst_n``; that new
-clock sink is the one exception to the frozen clock tree. The patch stays
-beside the stage and is not merged into the RTL.
+Release 1.3 is such a stepping of release 1.2. Its function change turns
+VERSION to 0x02 and makes BIST_FAIL an interrupt source, enabled by
+INT_ENABLE[12] (the interface specification, section 4.4). It takes one
+spare flop, a mux and a buffer from a group at least 300 um from the ID
+cells, and six gates from the group nearest the read and interrupt logic.
+``eco/bist_fail_irq_resolve.tcl`` writes its change file from the base's
+final database (``make eco-change``), and the file must equal the committed
+``eco/bist_fail_irq.tcl``. The spare flop's clock comes from the nearest
+leaf of an ungated clk region with room under the fanout limit, and its
+reset from the nearest branch of ``chip_rst_n``. That new clock sink is the
+one exception to the frozen clock tree in ``signoff/burnet_acq.toml``, which
+holds the base's final database as ``[frozen]``: ports, clock tree,
+placement, base layers, pins, pin order and outline kept, and TopVia1 to
+TopMetal2 unchanged.
 
 12.8  RTL freeze
 ----------------
@@ -922,6 +926,14 @@ rows of 3.78 um. It is a rectangle that includes the kept corner. The die is
 Both are fixed in ``flow/config.tcl`` and ``flow/floorplan.tcl``. A later RTL
 change needs a reason from a report, a review finding or a failing test, named
 in its commit.
+
+Release 1.3 changes the RTL after freeze, and only as a metal-only stepping
+(section 12.7). ``rtl/`` holds release 1.3. The base is built from release
+1.2's RTL, which ``scripts/base_rtl.sh`` makes from ``rtl/`` with
+``base/rtl_1_2.patch`` and holds to the SHA-256 sums of
+``base/rtl_1_2.sha256``. The rebuilt base must then equal release 1.2's
+database, GDS and netlist byte for byte (``base/release_1_2.sha256``,
+``make base-check``).
 
 
 13  Power grid and IR drop
@@ -1082,7 +1094,13 @@ macro by its instance name and checks its cell. Table 19 gives the faults.
    noncoherent memory 0 (1P 256x32)  A_DOUT[12]   1         bit 8 (NONCOHERENT)
    ================================  ===========  ========  =====================
 
-The fault list is ``tests/cases/bist_faults.tsv``. The run fails on
+With the list's last fault still forced, the same run then checks the
+BIST_FAIL interrupt of release 1.3 in 30 more items: no ``irq`` with
+INT_ENABLE[12] clear, ``irq`` on enabling a standing fail, kept over a write
+of 1 to STATUS[12], lowered by clearing the enable, by START_BIST, by a soft
+reset and by the chip reset, raised again at a failing end, and absent after
+a passing BIST once the fault is removed. The fault list is
+``tests/cases/bist_faults.tsv``. The run fails on
 ``tests/cases/bist_faults_unreported.tsv``, whose first fault forces nothing
 and whose second names the wrong coherent memory.
 
@@ -1137,9 +1155,19 @@ inversion.
 
 The spare flops of section 12.5 are in no chain. They are listed in a second
 table, ``spare_flops.tsv``, written in the same step from the same database,
-with the instance, the cell, the origin and centre, the orientation and the
-placement status of each, so that a metal fix that takes one can be located
-as exactly as a chain flop.
+with the instance, the cell, the origin and centre, the orientation, the
+placement status, the use (free or used) and the output net of each, so that
+a metal fix that takes one can be located as exactly as a chain flop. A third
+table, ``spare_inventory.tsv``, counts the spares of each group by kind,
+used and left, and names the used ones.
+
+In release 1.3 one spare flop holds INT_ENABLE[12]. Its scan pins stay tied,
+so it is a non-scan flop that takes its functional next state at every shift
+clock. The chains cannot set or read it, and 13 pins around it (26 stuck-at
+faults) are reached only by a pattern generator that models the flop's load
+in the last shift cycle. The integration notes, section 7.6, give the
+details. The stepping's ``scan_chains.tsv`` must list the base's flops in the
+base's order and places (``make chains-compare``).
 
 
 16  Figures set by runs
