@@ -876,13 +876,22 @@ resizing. VERSION is 0x01, so the ID register reads 0x42410130.
 A change after release is made on Metal1 to Metal5 and their vias alone,
 from the released final database (``flow/eco_metal.tcl``, ``make
 eco-metal``). A change file names which spares take which function, the
-new nets, and each pin that moves to another net. The stage makes those
-connections, removes the wires of every touched net, routes them again
-incrementally, fills Metal1 to Metal5 again and writes the database, DEF,
-netlist and GDS. It stops if any cell is added, moved, resized or removed,
-if any supply shape changes, on any router marker or antenna violation
-(a diode would be a new cell), and if a shape outside Metal1 to Metal5
-differs from the released GDS. Its sign-off configuration,
+new nets, each pin that moves to another net, and each tie output that a
+move leaves open (``parked``), which then drives a net of its own with no
+load and no wire. The stage makes those connections and removes the wires
+of every touched net. It routes them in a scratch session of its own, read
+from the patched DEF, in which every other signal net is special with its
+wire as special wires, and writes the routed nets back into the database.
+A held net that a marker on a routed net names is released and routed
+with them in a further round, at most twice. The stage then fills Metal1
+to Metal5 again and writes the database, DEF, netlist and GDS. It stops if
+any cell is added, moved, resized or removed, if any supply shape or held
+wire changes, on any router marker on a routed net, on a marker between
+held wires that the same router check does not find on the base, on any
+antenna violation (a diode would be a new cell), and if a shape outside
+Metal1 to Metal5 differs from the released GDS. It lists the routed nets
+in ``eco_metal_routed_nets.txt`` and counts the shapes of each routing
+layer against the released GDS in ``eco_metal_masks.tsv``. Its sign-off configuration,
 ``signoff/burnet_acq_eco.toml``, holds the release as ``[frozen]``: ports,
 clock tree, placement, base layers, pins and outline kept, and TopVia1 to
 TopMetal2 unchanged.

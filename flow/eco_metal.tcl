@@ -3,6 +3,151 @@
 # ------------------------------------------------------------------
 
 source flow/config.tcl
+set stage_script [info script]
+
+# ------------------------------------------------------------------
+# Held-wire route
+# ------------------------------------------------------------------
+
+# Every wire of a net as special wires: the path reader gives segments
+# and vias, and the patches (RECT) that it skips are read from the raw
+# wire, whose RECT opcode (14) holds the corners relative to the last
+# point.
+proc hold_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set swire  [odb::dbSWire_create $net ROUTED]
+  set reader [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set step   [odb::dbWirePathShape]
+  set shapes  0
+  set patched 0
+  $reader begin $wire
+  while {[$reader getNextPath $path]} {
+    set before $shapes
+    while {[$reader getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {[$shape isVia]} {
+        set point [$step cget -point]
+        set via   [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point x] [$point y] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+    if {$shapes == $before} {
+      set patched 1
+    }
+  }
+
+  if {$patched} {
+    set corners {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+        set layer [$decoder getLayer]
+      } elseif {$opcode == $::odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+      } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+        lappend corners $layer {*}$point
+      }
+    }
+    set offsets {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+      if {([$wire getOpcode $i] & 0x1f) == 14} {
+        lappend offsets [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+          [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+      }
+    }
+    if {[llength $offsets] * 3 != [llength $corners]} {
+      utl::error FLW 181 "[$net getName]: [llength $offsets] patches in the wire, [expr {[llength $corners] / 3}] decoded"
+    }
+    foreach {layer x y} $corners offset $offsets {
+      lassign $offset x1 y1 x2 y2
+      odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] \
+        [expr {$x + $x2}] [expr {$y + $y2}] NONE
+      incr shapes
+    }
+  }
+  odb::dbWire_destroy $wire
+  return $shapes
+}
+
+# The main session starts this script again with ECO_HELD_DEF set. In
+# that scratch session, read from the patched DEF, every net outside the
+# list is made special with its wire as special wires, which the router
+# keeps as they are, and only the listed nets are routed. It reads the
+# DEF because the router is known to crash on nets made special in a
+# session read from an .odb.
+if {[info exists ::env(ECO_HELD_DEF)]} {
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+  read_def $::env(ECO_HELD_DEF)
+  set block [ord::get_db_block]
+  set out   $::env(ECO_HELD_OUT)
+
+  set routed [dict create]
+  set channel [open $::env(ECO_HELD_NETS)]
+  foreach name [split [read $channel] \n] {
+    if {$name ne ""} {
+      dict set routed $name 1
+    }
+  }
+  close $channel
+  # A held neighbour that the main session released still has its wire
+  # in the DEF, and is routed afresh like the touched nets.
+  dict for {name value} $routed {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      utl::error FLW 182 "$name is no signal net of $::env(ECO_HELD_DEF)"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  set held   0
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
+      continue
+    }
+    incr shapes [hold_wire $net]
+    $net setSpecial
+    incr held
+  }
+  utl::info FLW 183 "$held nets held with $shapes special shapes, [dict size $routed] nets to route"
+
+  # Same layers and capacities as the flow's routing stage
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment Metal2 0.40
+  set_global_routing_layer_adjustment Metal3 0.20
+  set_global_routing_layer_adjustment Metal4 0.10
+  set_global_routing_layer_adjustment Metal5 0.05
+
+  global_route -congestion_report_file ${out}_congestion.rpt
+  # More access points per pin let the router step around held wires
+  # over a pin (8 markers left on release 1.2 with the default, 4 with
+  # eight). A marker that a held wire causes stays from the third
+  # iteration on, so ten iterations suffice before the main session
+  # releases that wire.
+  file delete ${out}_drc.rpt
+  detailed_route -output_drc ${out}_drc.rpt -verbose 1 \
+    -min_access_points 8 -droute_end_iter 10
+  write_def ${out}.def
+  exit
+}
 
 set base_db  $build_dir/10_final.odb
 set eco_dir  build/eco_metal
@@ -21,13 +166,17 @@ file mkdir $eco_dir
 read_db $base_db
 set block [ord::get_db_block]
 
+# The unchanged base as DEF, for the router check that classifies
+# markers between held wires
+write_def $eco_dir/eco_metal_base.def
+
 # ------------------------------------------------------------------
 # Change file
 # ------------------------------------------------------------------
 
 # The change file is data: it is read in a safe interpreter, and only
 # these lists are taken from it.
-set keys   {roles new_nets moves connections reroute}
+set keys   {roles new_nets moves connections reroute parked}
 set reader [interp create -safe]
 set known  [$reader eval {info vars}]
 set channel [open $change_file]
@@ -46,7 +195,7 @@ foreach key $keys {
 }
 interp delete $reader
 
-foreach key {roles moves connections} {
+foreach key {roles moves connections parked} {
   if {[llength $change($key)] % 2} {
     utl::error FLW 152 "$key in $change_file is not a list of pairs"
   }
@@ -82,7 +231,7 @@ proc find_pin {text} {
   return $pin
 }
 
-proc find_net {name} {
+proc lookup_net {name} {
   set block [ord::get_db_block]
   foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
     set net [$block findNet $candidate]
@@ -90,7 +239,15 @@ proc find_net {name} {
       return $net
     }
   }
-  utl::error FLW 156 "no net $name"
+  return NULL
+}
+
+proc find_net {name} {
+  set net [lookup_net $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 156 "no net $name"
+  }
+  return $net
 }
 
 proc pin_name {iterm} {
@@ -157,6 +314,29 @@ proc grid_snapshot {} {
 
 set grid_before [grid_snapshot]
 
+# Every signal net's wire as its raw opcodes and data, which equal only
+# for the same shapes and vias in the same order
+proc wire_snapshot {} {
+  set wires [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    set text {}
+    if {$wire ne "NULL"} {
+      for {set i 0} {$i < [$wire length]} {incr i} {
+        lappend text [$wire getOpcode $i] [$wire getData $i]
+      }
+    }
+    dict set wires [$net getName] $text
+  }
+  return $wires
+}
+
+set wires_before [wire_snapshot]
+utl::info FLW 184 "[dict size $wires_before] signal nets' wires recorded"
+
 # ------------------------------------------------------------------
 # Spares and their roles
 # ------------------------------------------------------------------
@@ -195,19 +375,6 @@ foreach {name role} $change(roles) {
   utl::info FLW 162 "$name ([[$inst getMaster] getName]): $role"
   lappend role_insts $inst
 }
-
-# ------------------------------------------------------------------
-# Incremental routing opened
-# ------------------------------------------------------------------
-
-# Same layers and capacities as the flow's routing stage
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment Metal2 0.40
-set_global_routing_layer_adjustment Metal3 0.20
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.05
-
-global_route -start_incremental
 
 # ------------------------------------------------------------------
 # Edits
@@ -291,6 +458,29 @@ foreach net_name $change(reroute) {
   dict set touched_nets [$net getName] $net
 }
 
+# A tie output that a move left open drives a net of its own, since
+# sign-off counts a cell with no connected pin as removed. Such a parked
+# net has one driver, no load and no wire.
+set parked_nets {}
+foreach {pin_text net_name} $change(parked) {
+  set pin [find_pin $pin_text]
+  if {[lookup_net $net_name] ne "NULL"} {
+    utl::error FLW 185 "parked net $net_name exists already"
+  }
+  if {[$pin getNet] ne "NULL"} {
+    utl::error FLW 186 "$pin_text is on [[$pin getNet] getName], not open"
+  }
+  if {![$pin isOutputSignal]} {
+    utl::error FLW 187 "$pin_text is no output"
+  }
+  set net [odb::dbNet_create $block $net_name]
+  touch $pin
+  $pin connect $net
+  dict set touched_nets $net_name $net
+  lappend parked_nets $net_name
+  utl::info FLW 188 "$pin_text parked on $net_name"
+}
+
 # ------------------------------------------------------------------
 # Edits checked
 # ------------------------------------------------------------------
@@ -335,6 +525,12 @@ dict for {name net} $touched_nets {
     lappend emptied $name
     continue
   }
+  if {$name in $parked_nets} {
+    if {$drivers != 1 || $loads != 0} {
+      utl::error FLW 189 "parked net $name has $drivers drivers and $loads loads"
+    }
+    continue
+  }
   if {$drivers != 1 || ($name in $change(new_nets) && $loads == 0)} {
     utl::error FLW 171 "net $name has $drivers drivers and $loads loads"
   }
@@ -357,38 +553,341 @@ foreach net $held_nets {
 compare_cells $cells_before "after the edits"
 
 # ------------------------------------------------------------------
-# Routing
+# Held-wire route
 # ------------------------------------------------------------------
 
+# Touched nets lose their wires, and those with two pins or more are
+# routed afresh. Every other signal net keeps its wire.
+set routed_nets [dict create]
 dict for {name net} $touched_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  if {$name ni $parked_nets && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set routed_nets $name $net
+  }
 }
-utl::info FLW 173 "[dict size $touched_nets] nets to route again: [dict keys $touched_nets]"
 
-global_route -end_incremental -congestion_report_file $eco_dir/eco_metal_congestion.rpt
+write_def $eco_dir/eco_metal_patched.def
 
-set drc_report $eco_dir/eco_metal_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-
-# Each marker in the router's report starts with its violation type.
-if {![file exists $drc_report]} {
-  utl::error FLW 177 "the router wrote no $drc_report"
+# Scratch session of this script on a DEF, with the listed nets routed
+# and every other net held
+proc route_held {def_file net_list out} {
+  set ::env(ECO_HELD_DEF)  $def_file
+  set ::env(ECO_HELD_NETS) $net_list
+  set ::env(ECO_HELD_OUT)  $out
+  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit \
+    -log $out.log $::stage_script >@ stdout 2>@ stderr
+  unset ::env(ECO_HELD_DEF) ::env(ECO_HELD_NETS) ::env(ECO_HELD_OUT)
+  foreach file [list $out.def ${out}_drc.rpt] {
+    if {![file exists $file]} {
+      utl::error FLW 177 "the held-wire route wrote no $file"
+    }
+  }
 }
-set channel [open $drc_report]
-set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+
+# Each marker of the router's report as {type layer box sources}
+proc read_markers {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set starts {}
+  foreach item [regexp -all -inline -indices -line {^\s*violation type:.*$} $text] {
+    lappend starts [lindex $item 0]
+  }
+  if {[llength $starts] == 0} {
+    if {[string trim $text] ne ""} {
+      utl::error FLW 200 "$report holds no marker that can be read"
+    }
+    return {}
+  }
+  lappend starts [string length $text]
+  set markers {}
+  for {set i 0} {$i < [llength $starts] - 1} {incr i} {
+    set item [string range $text [lindex $starts $i] [expr {[lindex $starts [expr {$i + 1}]] - 1}]]
+    if {![regexp {violation type:\s*([^\n]*)} $item -> type] ||
+        ![regexp {srcs:\s*([^\n]*)} $item -> sources] ||
+        ![regexp {bbox = \(\s*(\S+),\s*(\S+)\s*\) - \(\s*(\S+),\s*(\S+)\s*\) on Layer (\S+)} $item -> x1 y1 x2 y2 layer]} {
+      utl::error FLW 201 "$report: marker not understood: [string trim $item]"
+    }
+    lappend markers [list [string trim $type] $layer [list $x1 $y1 $x2 $y2] [string trim $sources]]
+  }
+  return $markers
+}
+
+# Held wires can cover a pin that the change newly connects, which the
+# router cannot reach then. A held net that a marker on a routed net
+# names is released, loses its wire and is routed with the touched nets
+# in the next round, for at most three rounds.
+set routed_list $eco_dir/eco_metal_routed_nets.txt
+set released_nets {}
+for {set round 1} {1} {incr round} {
+  set channel [open $routed_list w]
+  foreach name [dict keys $routed_nets] {
+    puts $channel $name
+  }
+  close $channel
+  utl::info FLW 173 "round $round: [dict size $routed_nets] nets to route: [dict keys $routed_nets]"
+
+  set route_out $eco_dir/eco_metal_route_$round
+  route_held $eco_dir/eco_metal_patched.def $routed_list $route_out
+
+  set touched_markers {}
+  set held_markers    {}
+  set neighbours      [dict create]
+  foreach marker [read_markers ${route_out}_drc.rpt] {
+    set names {}
+    foreach source [lindex $marker 3] {
+      if {[regexp {^net:(.*)$} $source -> name]} {
+        lappend names $name
+      }
+    }
+    set on_routed 0
+    foreach name $names {
+      if {[dict exists $routed_nets $name]} {
+        set on_routed 1
+      }
+    }
+    if {!$on_routed} {
+      lappend held_markers $marker
+      continue
+    }
+    lappend touched_markers $marker
+    foreach name $names {
+      set net [$block findNet $name]
+      if {![dict exists $routed_nets $name] && $net ne "NULL" && ![$net isSpecial]} {
+        dict set neighbours $name $net
+      }
+    }
+  }
+  if {[llength $touched_markers] == 0 || $round == 3 || [dict size $neighbours] == 0} {
+    break
+  }
+  utl::warn FLW 209 "round $round: [llength $touched_markers] markers on routed nets, held neighbours released: [dict keys $neighbours]"
+  dict for {name net} $neighbours {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set routed_nets $name $net
+    lappend released_nets $name
+  }
+}
+
+# A marker between held wires only must also be found by the same
+# router check on the unchanged base, or the change added it. The router
+# stops without a net to route (DRT-0626), so that check routes the
+# routed nets that the base has.
+set base_markers {}
+if {[llength $held_markers] > 0} {
+  set base_list $eco_dir/eco_metal_base_nets.txt
+  set channel [open $base_list w]
+  foreach name [dict keys $routed_nets] {
+    if {[dict exists $wires_before $name]} {
+      puts $channel $name
+    }
+  }
+  close $channel
+  route_held $eco_dir/eco_metal_base.def $base_list $eco_dir/eco_metal_base_route
+  set base_markers [read_markers $eco_dir/eco_metal_base_route_drc.rpt]
+}
+
+set base_count [dict create]
+foreach marker $base_markers {
+  dict incr base_count [lrange $marker 0 2]
+}
+set added_markers {}
+set channel [open $eco_dir/eco_metal_markers.rpt w]
+puts $channel "class\ttype\tlayer\tbox\tsources"
+foreach marker $touched_markers {
+  puts $channel "routed net\t[join $marker \t]"
+}
+foreach marker $held_markers {
+  set key [lrange $marker 0 2]
+  if {[dict exists $base_count $key] && [dict get $base_count $key] > 0} {
+    dict incr base_count $key -1
+    puts $channel "held, in base\t[join $marker \t]"
+  } else {
+    lappend added_markers $marker
+    puts $channel "held, added\t[join $marker \t]"
+  }
+}
 close $channel
-if {$markers > 0} {
-  utl::error FLW 174 "$markers routing violations left, see $drc_report"
+utl::info FLW 202 "router markers: [llength $touched_markers] on routed nets, [llength $held_markers] between held wires ([llength $base_markers] on the unchanged base, [llength $added_markers] added)"
+if {[llength $touched_markers] > 0} {
+  utl::error FLW 174 "[llength $touched_markers] router markers on routed nets, see $eco_dir/eco_metal_markers.rpt"
+}
+if {[llength $added_markers] > 0} {
+  utl::error FLW 203 "[llength $added_markers] router markers between held wires that the base lacks, see $eco_dir/eco_metal_markers.rpt"
+}
+utl::info FLW 210 "[dict size $routed_nets] nets routed ([llength $released_nets] held neighbours released: $released_nets), listed in $routed_list"
+
+# ------------------------------------------------------------------
+# Routed wires spliced in
+# ------------------------------------------------------------------
+
+# The NETS statements of the named nets in a DEF, as text
+proc read_def_nets {def_file names} {
+  set statements [dict create]
+  foreach name $names {
+    dict set statements $name ""
+  }
+  set channel [open $def_file]
+  set in_nets 0
+  set current ""
+  while {[gets $channel line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [regexp {^NETS \d+} $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set current [expr {[dict exists $statements $name] ? $name : ""}]
+    }
+    if {$current ne ""} {
+      dict append statements $current " $line"
+    }
+  }
+  close $channel
+  return $statements
 }
 
-dict for {name net} $touched_nets {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+# The routing of one DEF net statement written into the net's new wire
+# as read_def would encode it
+proc encode_routing {net statement} {
+  set tech    [ord::get_db_tech]
+  set block   [ord::get_db_block]
+  set rule    [$net getNonDefaultRule]
+  set tokens  [regexp -all -inline {\S+} $statement]
+  set wire    [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set type  ""
+  set state none
+  set paths 0
+  set i 0
+  while {$i < [llength $tokens]} {
+    set token [lindex $tokens $i]
+    incr i
+    if {$type eq ""} {
+      if {$token eq "+" && [lindex $tokens $i] in {ROUTED FIXED COVER NOSHIELD}} {
+        set type  [lindex $tokens $i]
+        set state layer
+        incr i
+      }
+      continue
+    }
+    if {$token in {+ ;}} {
+      set type ""
+      continue
+    }
+    switch -- $token {
+      NEW {
+        set state layer
+      }
+      TAPER {
+        set taper 1
+      }
+      ( {
+        set values {}
+        while {[set token [lindex $tokens $i]] ne ")"} {
+          lappend values $token
+          incr i
+        }
+        incr i
+        lassign $values x y extension
+        if {$x eq "*"} {set x $last_x}
+        if {$y eq "*"} {set y $last_y}
+        if {$state eq "start"} {
+          if {$rule ne "NULL" && !$taper} {
+            $encoder newPath $layer $type [$rule getLayerRule $layer]
+          } else {
+            $encoder newPath $layer $type
+          }
+          incr paths
+          set state path
+        }
+        if {$extension eq ""} {
+          $encoder addPoint $x $y
+        } else {
+          $encoder addPoint $x $y $extension 0
+        }
+        set last_x $x
+        set last_y $y
+      }
+      RECT {
+        lassign [lrange $tokens [expr {$i + 1}] [expr {$i + 4}]] x1 y1 x2 y2
+        incr i 6
+        $encoder addRect $x1 $y1 $x2 $y2
+      }
+      default {
+        if {$state eq "layer"} {
+          set layer [$tech findLayer $token]
+          if {$layer eq "NULL"} {
+            utl::error FLW 204 "[$net getName]: no layer $token"
+          }
+          set taper 0
+          set state start
+        } elseif {[set via [$tech findVia $token]] ne "NULL"} {
+          $encoder addTechVia $via
+        } elseif {[set via [$block findVia $token]] ne "NULL"} {
+          $encoder addVia $via
+        } else {
+          utl::error FLW 205 "[$net getName]: $token in its routing is not understood"
+        }
+      }
+    }
+  }
+  $encoder end
+  return $paths
+}
+
+set statements [read_def_nets $route_out.def [dict keys $routed_nets]]
+dict for {name net} $routed_nets {
+  if {[$net getWire] ne "NULL"} {
+    utl::error FLW 206 "net $name has a wire before the splice"
+  }
+  if {[encode_routing $net [dict get $statements $name]] == 0} {
     utl::error FLW 175 "net $name has no wire after routing"
   }
+}
+
+# ------------------------------------------------------------------
+# Held wires checked
+# ------------------------------------------------------------------
+
+set wires_after [wire_snapshot]
+set changed {}
+set kept    0
+dict for {name text} $wires_before {
+  if {[dict exists $touched_nets $name] || $name in $released_nets} {
+    continue
+  }
+  if {![dict exists $wires_after $name] || [dict get $wires_after $name] ne $text} {
+    lappend changed $name
+  } else {
+    incr kept
+  }
+}
+dict for {name text} $wires_after {
+  if {![dict exists $wires_before $name] && ![dict exists $touched_nets $name]} {
+    lappend changed $name
+  }
+}
+foreach name $parked_nets {
+  if {[dict get $wires_after $name] ne ""} {
+    lappend changed $name
+  }
+}
+if {[llength $changed] > 0} {
+  utl::error FLW 207 "[llength $changed] nets outside the routed ones have other wires: [lrange $changed 0 19]"
+}
+utl::info FLW 208 "$kept held signal nets keep their wires exactly"
+
+foreach file [glob -nocomplain $eco_dir/eco_metal_*.def] {
+  file delete $file
 }
 
 # Diodes are cells, so an antenna violation cannot be repaired here.
@@ -461,6 +960,7 @@ exec klayout -zz \
   -rd in_file=$eco_dir/final_sealed.gds \
   -rd base_file=$base_gds \
   -rd out_file=$eco_dir/final.gds \
+  -rd masks_file=$eco_dir/eco_metal_masks.tsv \
   -r flow/eco_metal_fill.py >@ stdout 2>@ stderr
 
 file delete $eco_dir/final_streamed.gds $eco_dir/final_sealed.gds

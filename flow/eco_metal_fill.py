@@ -5,6 +5,7 @@
 import re
 import struct
 import sys
+import time
 from collections import Counter
 
 import pya
@@ -157,6 +158,65 @@ if differences:
     fail(f"{in_file} differs from {base_file} outside Metal1 to Metal5")
 print(f"{sum(now_placements.values())} placements and {sum(now_shapes.values())} shapes outside "
       f"Metal1 to Metal5 equal the released GDS")
+
+# ------------------------------------------------------------------
+# Routing masks against the released GDS
+# ------------------------------------------------------------------
+
+# Each routing layer of both GDS flattened. Polygons are matched by
+# exact geometry (Region.not_in, without merging) and texts by their
+# transformed strings. Every layer of these numbers that holds shapes
+# in either GDS gets a row, so a new datatype shows too.
+mask_layers = {8: "Metal1", 19: "Via1", 10: "Metal2", 29: "Via2", 30: "Metal3",
+               49: "Via3", 50: "Metal4", 66: "Via4", 67: "Metal5"}
+purposes = {0: "drawing", 1: "label", 2: "pin", 3: "net", 4: "boundary", 20: "mask",
+            22: "filler", 23: "nofill", 24: "slit", 25: "text", 26: "OPC", 28: "noqrc",
+            29: "res", 33: "iprobe", 34: "diffprb"}
+
+
+def flat_layer(own, own_top, layer, datatype):
+    index = own.find_layer(layer, datatype)
+    if index is None:
+        return pya.Region(), Counter()
+    region = pya.Region(own_top.begin_shapes_rec(index))
+    region.merged_semantics = False
+    texts = Counter(str(text) for text in pya.Texts(own_top.begin_shapes_rec(index)).each())
+    return region, texts
+
+
+start = time.time()
+pairs = set()
+for own in (base, layout):
+    for index in own.layer_indexes():
+        info = own.get_info(index)
+        if info.layer in mask_layers:
+            pairs.add((info.layer, info.datatype))
+order = list(mask_layers)
+rows = []
+for layer, datatype in sorted(pairs, key=lambda pair: (order.index(pair[0]), pair[1])):
+    was, was_texts = flat_layer(base, base_top, layer, datatype)
+    now, now_texts = flat_layer(layout, top, layer, datatype)
+    if was.is_empty() and now.is_empty() and not was_texts and not now_texts:
+        continue
+    removed = was.not_in(now).count() + sum((was_texts - now_texts).values())
+    added = now.not_in(was).count() + sum((now_texts - was_texts).values())
+    name = f"{mask_layers[layer]}.{purposes.get(datatype, datatype)}"
+    rows.append((name, f"{layer}/{datatype}", was.count() + sum(was_texts.values()),
+                 now.count() + sum(now_texts.values()), removed, added))
+if not rows:
+    fail(f"no Metal1 to Metal5 or Via1 to Via4 shapes in {base_file} or {in_file}")
+
+header = ("layer", "gds", "release", "now", "removed", "added")
+with open(masks_file, "w") as stream:
+    stream.write("\t".join(header) + "\n")
+    for row in rows:
+        stream.write("\t".join(str(value) for value in row) + "\n")
+print("routing masks against the released GDS:")
+print(f"  {header[0]:<16} {header[1]:>6} {header[2]:>10} {header[3]:>10} {header[4]:>9} {header[5]:>9}")
+for row in rows:
+    print(f"  {row[0]:<16} {row[1]:>6} {row[2]:>10} {row[3]:>10} {row[4]:>9} {row[5]:>9}")
+print(f"{sum(row[4] + row[5] != 0 for row in rows)} of {len(rows)} routing layers changed, "
+      f"compared in {time.time() - start:.0f} s, written to {masks_file}")
 
 # ------------------------------------------------------------------
 # Output

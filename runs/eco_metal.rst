@@ -194,12 +194,119 @@ bad input: the resolver on a release 1.1 database (``0 VERSION tie cells
 found, not 16``), and the clock report on the unchanged base (``0 spare
 flops on a clock, not 1``).
 
-4. Not run
+4. Held wires on release 1.2
+----------------------------
+
+The stage now routes only the nets that the change touches. It writes the
+patched design as DEF and starts itself a second time on it. In that
+scratch session every other signal net is made special, with its wire as
+special wires, and the router routes the listed nets around them. Their
+wiring is then written from the scratch session's DEF into the database
+read from the base, so the written ``10_final.odb`` stays the release's
+database with the change applied. Every signal net's wire is recorded
+before the edits as its raw opcodes and data, and compared after the
+splice. The change file takes a new key, ``parked``: each tie output that
+a move leaves open gets a net of its own, with one driver, no load and no
+wire, so that sign-off does not count the tie as removed.
+
+The run used a copy of ``eco/bist_fail_irq.tcl`` with the two VERSION
+ties parked (``u_bit0/L_HI`` on ``eco_version_0_parked`` and
+``u_bit1/L_LO`` on ``eco_version_1_parked``), at four threads. In the
+first round the router left four Metal2 spacing markers on routed nets,
+each against a held wire beside a newly connected pin::
+
+   [WARNING FLW-0209] round 1: 4 markers on routed nets, held neighbours released: _32798_ spare_grid_3_2_tie_0_net net18713
+
+With the router's default of three access points a pin, the same round
+left eight markers, four of them shorts, which stayed from the third
+iteration to the 64th (17.7 minutes). The scratch session therefore asks
+for eight access points and stops after ten iterations, and the main
+session releases each held net that a marker on a routed net names. The
+second round, with those three nets released, ended clean::
+
+   [INFO FLW-0202] router markers: 0 on routed nets, 0 between held wires (0 on the unchanged base, 0 added)
+   [INFO FLW-0210] 26 nets routed (3 held neighbours released: _32798_ spare_grid_3_2_tie_0_net net18713), listed in build/eco_metal/eco_metal_routed_nets.txt
+   [INFO FLW-0208] 49769 held signal nets keep their wires exactly
+
+Table 6 compares the run with the rehearsal of section 3.
+
+.. table:: Table 6  Whole-block route against held wires on release 1.2
+
+   ================================  ===================  ===================
+   Item                              Rehearsal            Held wires
+   ================================  ===================  ===================
+   Stage time at four threads        14.3 min             13.6 min
+   Time to the written database      not recorded         5.3 min
+   Nets routed                       25 touched (43 by    23 touched and 3
+                                     sign-off's count)    released neighbours
+   Other nets with changed wires     not checked          0 of 49,769
+   Router markers at the end         0                    0
+   Antenna violations                0                    0
+   Cells, supply shapes              unchanged            unchanged
+   ================================  ===================  ===================
+
+Besides the 26 routed nets, the two parked nets are new and two touched
+nets lost their wires because one pin was left on each
+(``_32697_``, whose load ``_46206_/C`` moved, and
+``spare_grid_3_2_tie_3_net``). The DEF written by the stage equals the
+release's ``final.def`` in every section (components, pins, special nets,
+regions, groups, vias, non-default rules, blockages) and in every net
+except those 30. The 26 routed nets' statements equal the scratch
+session's byte for byte. In the two databases every existing net keeps
+its signal type, special flag, dont_touch flag, wire type and
+non-default rule, and every instance its dont_touch flag, group, region
+and placement status.
+
+The fill script now counts each routing layer of the new GDS against the
+released one, flattened, with polygons matched by exact geometry and
+texts by string, and writes ``eco_metal_masks.tsv``. It took 184 s of the
+stage on the 117 MB GDS. Table 7 gives the layers that changed. Pin, text
+and ``res`` layers of Metal1 to Metal5 had no change, and Metal1 fill had
+none either.
+
+.. table:: Table 7  Routing layers that changed against the released GDS
+
+   ================  =======  =========  =========  =======  =====
+   Layer             GDS      Release    Now        Removed  Added
+   ================  =======  =========  =========  =======  =====
+   Metal1.drawing    8/0      8,029,995  8,030,002  11       18
+   Via1.drawing      19/0     3,152,672  3,152,679  11       18
+   Metal2.drawing    10/0     4,258,495  4,258,597  191      293
+   Metal2.filler     10/22    353,354    353,314    116      76
+   Via2.drawing      29/0     1,847,027  1,847,072  59       104
+   Metal3.drawing    30/0     1,772,493  1,772,683  117      307
+   Metal3.filler     30/22    257,276    257,255    40       19
+   Via3.drawing      49/0     1,013,831  1,013,886  2        57
+   Metal4.drawing    50/0     183,532    183,683    6        157
+   Metal4.filler     50/22    451,557    451,189    2,041    1,673
+   Via4.drawing      66/0     464,725    464,766    2        43
+   Metal5.drawing    67/0     72,275     72,343     5        73
+   Metal5.filler     67/22    496,908    496,893    381      366
+   ================  =======  =========  =========  =======  =====
+
+Each new check was seen to stop on a bad input. A parked net named like
+an existing net stopped with FLW-0185, and a parked pin that still had a
+net with FLW-0186. On a copy of the stage whose router call copies
+prepared outputs, a report with markers on routed nets stopped with
+FLW-0174 after the second round, a marker between two held nets that the
+base check lacked stopped with FLW-0203, and a held wire removed after
+the splice stopped with FLW-0207 naming that net. The fill script exited
+with status 1 on a base GDS without the design's cell, on a missing input
+GDS (a Python exception), and on two GDS without any routing shape.
+KLayout 0.30.8 exits with status 1 after an uncaught Python exception in
+``klayout -zz -r``, so the script is not wrapped.
+
+5. Not run
 ----------
 
-- The held-wire route: untouched nets are not made special, so the
-  whole-block detailed route may move other nets' wires. Sign-off counted
-  43 nets rerouted, and the change touches 25.
+- Sign-off of the held-wire run. The frozen, routing, DRC and LVS checks
+  have not seen its database and GDS.
+- The base check of markers between held wires ran as a scratch session
+  on its own and ran to its end, but no ECO run has yet had such a marker,
+  so the comparison itself was seen only on prepared reports.
+- The router stops without a net to route (DRT-0626), so the base check
+  routes the routed nets that the base has, and a change that only adds
+  nets cannot take it.
 - The rehearsal's sign-off groups function and project were not run (the
   testbench is the release's; the directed test stands for the change).
 - ``flow/fill_gds.py`` exits with status 0 on its own errors inside

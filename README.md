@@ -130,7 +130,8 @@ ID register still reads 0x42410130.
   cells: placement and clock tree trials* and *Route-17*.
 - Metal-only ECO stage (section 12.7, `make eco-metal`). It takes a released
   final database and a change file. It rewires the spares, routes the
-  touched nets again on Metal1 to Metal5 and fills those layers again. It
+  touched nets again on Metal1 to Metal5 while every other wire is held,
+  and fills those layers again. It
   writes the GDS with every other layer of the released one, and adds,
   moves or removes no cell. Its sign-off configuration
   `signoff/burnet_acq_eco.toml` holds the release as `[frozen]`, with
@@ -278,11 +279,10 @@ the kit's SRAM Liberty. Power and IR drop are at the typical corner. Release
   `make macro-access` finds 4.913 mW more, which release 1.2 adds.
 - The macro access setting of the sample memories is spread evenly over
   four instances, although memory 0 draws all of it (0.406 mW).
-- The metal-only ECO stage removes the wires of the touched nets and runs
-  the detailed router on the whole block, which may also rewire nets
-  that the change does not touch (sign-off counted 43 nets rerouted in the
-  rehearsal, where the change touches 25). Wires are not held. The held-wire route, in which untouched
-  nets are made special in a scratch session from the DEF, was not built.
+- The metal-only ECO stage holds every wire that the change does not
+  touch, except those of held neighbours that the router must move to
+  reach a newly connected pin (three on release 1.2, record *Metal-only
+  ECO stage*). Sign-off of a change routed this way has not been run.
 - `flow/fill_gds.py` exits with status 0 on its own errors inside KLayout,
   so a failed fill shows only in the GDS checks after it. The ECO stage's
   fill script exits with 1.
