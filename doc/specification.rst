@@ -886,18 +886,24 @@ the layout cell of the same name differ in value.
 ------------------------
 
 A change after release is made on Metal1 to Metal5 and their vias alone,
-from the released final database (``flow/eco_metal.tcl``). A change file
-names which spares take which function, the new nets, each pin that moves
-to another net, and each pin that a move leaves without a net and that gets
-a net of its own (``parked``). The stage makes those connections and routes
-the touched nets alone. Every other net keeps its wires, which the stage
-compares before and after. It fills Metal1 to Metal5 again and writes the
-database, DEF, netlist and GDS. It stops if any cell is added, moved,
-resized or removed, if any supply shape or untouched wire changes, on any
-router marker or antenna violation (a diode would be a new cell), and if a
-shape outside Metal1 to Metal5 differs from the released GDS. It writes the
-count of changed shapes on each routing layer against the released GDS,
-which names the masks that a stepping needs.
+from the released final database (``flow/eco_metal.tcl``, ``make
+stepping``). A change file names which spares take which function, the
+new nets, each pin that moves to another net, and each tie output that a
+move leaves open (``parked``), which then drives a net of its own with no
+load and no wire. The stage makes those connections and removes the wires
+of every touched net. It routes them in a scratch session of its own, read
+from the patched DEF, in which every other signal net is special with its
+wire as special wires, and writes the routed nets back into the database.
+A held net that a marker on a routed net names is released and routed
+with them in a further round, at most twice. The stage then fills Metal1
+to Metal5 again and writes the database, DEF, netlist and GDS. It stops if
+any cell is added, moved, resized or removed, if any supply shape or held
+wire changes, on any router marker on a routed net, on a marker between
+held wires that the same router check does not find on the base, on any
+antenna violation (a diode would be a new cell), and if a shape outside
+Metal1 to Metal5 differs from the released GDS. It lists the routed nets
+in ``eco_metal_routed_nets.txt`` and counts the shapes of each routing
+layer against the released GDS in ``eco_metal_masks.tsv``.
 
 Release 1.3 is such a stepping of release 1.2. Its function change turns
 VERSION to 0x02 and makes BIST_FAIL an interrupt source, enabled by
