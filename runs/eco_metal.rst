@@ -299,15 +299,12 @@ KLayout 0.30.8 exits with status 1 after an uncaught Python exception in
 5. Not run
 ----------
 
-- Sign-off of the held-wire run. The frozen, routing, DRC and LVS checks
-  have not seen its database and GDS.
 - The base check of markers between held wires ran as a scratch session
   on its own and ran to its end, but no ECO run has yet had such a marker,
   so the comparison itself was seen only on prepared reports.
 - The router stops without a net to route (DRT-0626), so the base check
   routes the routed nets that the base has, and a change that only adds
   nets cannot take it.
-- The rehearsal's sign-off groups function and project were not run (the
-  testbench is the release's; the directed test stands for the change).
-- ``flow/fill_gds.py`` exits with status 0 on its own errors inside
-  KLayout; the ECO fill script exits with 1.
+
+Sign-off of the held-wire stage's output is in the record *Release 1.3*,
+where the stepping step-1 equals held-2 byte for byte.

@@ -53,6 +53,10 @@ spares-3     spares-2, 20% filter room            legal   -0.106    -1.272      
 spares-4     spares-3, second repair round        legal   +0.321    0.000       unread  unread    unrouted  1,620,954
 route-17     c208eee, spares and VERSION ties     routed  +0.141    0           +0.057  0         0         1,668,482
 route-18     8bc2075, fresh clone, release 1.2    routed  +0.141    0           +0.057  0         0         1,668,482
+route-18b    v1.2, fresh clone, rebuilt           routed  +0.141    0           +0.057  0         0         1,668,482
+held-1       route-18, held-wire stage, strict    routed  unread    unread      unread  unread    8         1,668,482
+held-2       route-18, held-wire stage            routed  +0.144    0           +0.057  0         0         1,668,482
+step-1       960f892 on 861fc2d base, rel. 1.3    routed  +0.144    0           +0.057  0         0         1,668,482
 ===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
 
 Rows place-rc1 onwards use wire estimates that follow extraction
@@ -107,3 +111,8 @@ The spare cell runs spares-1 to spares-4 and the tree trials cts-14 to
 cts-20 of release 1.2 are described in Spare cells: placement and clock
 tree trials, route-17 in Route-17, route-18 in Release 1.2: route-18,
 and the metal-only ECO runs on them in Metal-only ECO stage.
+Route-18b, held-1, held-2 and step-1, release 1.3, are described in
+Release 1.3: metal-only stepping of route-18, and held-1 and held-2 also
+in Metal-only ECO stage, section 4. Route-18b's timing is route-18's,
+since its database is the same byte for byte, and held-2's is step-1's
+for the same reason.

@@ -310,44 +310,50 @@ distribution (make, Python 3 and NumPy) and runs, in order:
   refuse
 - the macro access count of the workload, which must give the committed
   `signoff/macro_access.toml`, and its eight refused bad inputs
-- the ECO patch applied to a copy with its directed test and synthesis,
-  and the directed test on the frozen RTL, which must fail
+- release 1.2's RTL made from `rtl/` and checked by its sums, the same
+  script on a spoiled `rtl/`, which it must refuse, and the fill on a GDS
+  without a seal ring, which it must refuse
 - the timing model sort on its hand-written case, and its check, which
   must refuse the unsorted model
 - the port arc comparison on its hand-written cases, one passing and two
   failing
-- the four-state simulation of the RTL and of the synthesized netlist
-- the flow through detailed placement, `signoff run --early` on the placed
-  database and the floorplan check
+- the four-state simulation of the RTL and of the synthesized netlists of
+  release 1.3's and release 1.2's RTL
+- the base's flow through detailed placement, `signoff run --early` on the
+  placed database and the floorplan check
 
 It took about nine minutes before the macro access count was added, which
 takes about three and a half more.
 
 | Command | Result |
 |---|---|
-| `make synth` | `build/burnet_acq/1_synth.v` and the cell counts |
+| `make base-rtl` | release 1.2's RTL in `build/base/`, made from `rtl/` with `base/rtl_1_2.patch` and held to `base/rtl_1_2.sha256` |
+| `make synth` | `build/burnet_acq/1_synth.v`, the base's netlist from release 1.2's RTL, and the cell counts |
 | `make dpl` | floorplan, scan replacement, power grid, placement, repair and `5_dpl_timing.txt` |
 | `make check-floorplan` | utilization, kept corner, pad sides, macro orientation and layers |
-| `make final` | scan chains, clock tree, routing, the macro edges stage, the functional, setup, shift and clock fanout ECO stages, fill, seal ring, `final.gds` and then `scan_chains.tsv` from the same database |
-| `make chain-order` | `scan_chains.tsv` again from the final database: each flop's chain position from `scan_out`, RTL register and bit, clock, inversion and location |
+| `make final` | the base: scan chains, clock tree, routing, the macro edges stage, the functional, setup, shift and clock fanout ECO stages, fill, seal ring, `final.gds` and then `scan_chains.tsv` from the same database |
+| `make base-check` | the base's database, GDS and netlist held to release 1.2's SHA-256 sums (`base/release_1_2.sha256`) |
+| `make step-synth` | `build/stepping/1_synth.v`, the netlist of release 1.3's RTL for equivalence and gate simulation |
+| `make eco-change` | the change file written again from the base's final database (each synthesized net checked by its neighbours, the spare groups, clock leaf and reset branch chosen) and held to `eco/bist_fail_irq.tcl` |
+| `make stepping` | the metal-only stage on the base into `build/stepping/`: spares rewired, touched nets routed with every other wire held, Metal1 to Metal5 filled again, the routed nets and the changed shapes per layer listed, then `scan_chains.tsv`, `spare_flops.tsv` and `spare_inventory.tsv` from the same database |
+| `make chains-compare` | the stepping's chains against the base's: the same flops in the same order and places |
+| `make chain-order`, `make step-chains` | the chain hand-off again from the base's or the stepping's final database: each flop's chain position from `scan_out`, RTL register and bit, clock, inversion and location |
 | `make scan-shift`, `make scan-shift-swapped` | the shift simulation of `final.v` against `scan_chains.tsv`, and the same run on a copy with two positions swapped, which must fail |
-| `make views` | hand-off views in `build/burnet_acq/views/`: GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, SDC of each mode |
+| `make views` | hand-off views in `build/stepping/views/`: GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, SDC of each mode |
 | `make views-check` | reads every view back in fresh sessions and holds each Liberty model's port arcs to the chip's own timing (`runs/views.rst`) |
 | `make views-faults` | each read-back on one spoiled view, which it must reject |
 | `make ir-map IR_RUN=DIR` | drop maps `runs/ir_vdd.png` and `runs/ir_vss.png` from the sign-off run in DIR (`runs/ir_virus.rst`) |
-| `make picture` | `final.png`, the routed chip (copied to `runs/routed_18.png` for release 1.2, `runs/routed.png` for 1.1) |
+| `make picture` | `build/stepping/final.png`, the routed chip (copied to `runs/routed_1_3.png` for release 1.3, `runs/routed_18.png` for 1.2) |
 | `make eco-func`, `make eco-setup`, `make eco`, `make eco-clock` | the ECO stages on the routed database: late clock regions balanced and functional setup and capacitance repaired by sizing, buffers beside slow drivers of paths that still fail, of nets over their slew limit and of macro inputs over 0.50 ns, shift hold by delay cells, then clock buffers over the fanout limit split, far clock pins given a copy of their leaf and shift-mode capacitance repaired |
-| `make bist-faults` | BIST with one stuck macro read bit at a time, on the RTL and on `final.v` |
+| `make bist-faults` | BIST with one stuck macro read bit at a time, then the BIST_FAIL interrupt with a fault standing, on the RTL and on the stepping's `final.v` |
+| `make fill-faults` | the fill on a GDS without a seal ring, which it must refuse |
 | `make shift-power` | scan shift power at 25 MHz against the virus power of the last whole sign-off run |
-| `make signoff` | the whole sign-off run (flags in `SIGNOFF_FLAGS`, for example `--record`), the IR statement and the own checks, with their verdicts |
+| `make signoff` | the base rebuilt and checked, the stepping made and its chains compared, then the whole sign-off run of the stepping (flags in `SIGNOFF_FLAGS`, for example `--record`), the IR statement, the own checks and the power breakdown, with their verdicts |
 | `make power-breakdown` | the virus power of the last whole sign-off run by group, unit, clock tree level and cell type, with held flops and macro enables (`runs/power_1_0.rst`, `runs/release_1_1.rst`) |
 | `make power-estimate POWER_STAGE=7_cts` | the virus power estimated on a flow database, with a sign-off run's activity and placement or global-route parasitics |
 | `make macro-access` | the workload with probes on every SRAM clock pin, the access power that sign-off's power check misses per macro kind, compared with the last whole run's power table (`MACRO_ACCESS_TABLE=--no-table` without one), and the committed settings held to it |
 | `make macro-access-faults` | the generator on eight bad inputs, each of which it must refuse |
-| `make eco-rtl`, `make eco-rtl-unpatched` | the ECO patch applied to a copy, its directed test and the copy's synthesis in `build/eco/` with the design file that the rehearsal's sign-off reads; the directed test on the frozen RTL, which must fail |
-| `make eco-change` | the rehearsal's change file `eco/bist_fail_irq.tcl` written from the final database: each synthesized net checked by its neighbours, the spare groups, clock leaf and reset branch chosen |
-| `make eco-metal ECO_CHANGE=FILE` | the metal-only stage on the final database into `build/eco_metal/` (default change `eco/bist_fail_irq.tcl`; `eco/version_only.tcl` turns VERSION alone) |
-| `make eco-signoff`, `make eco-spare-clock` | the rehearsal's sign-off (`--only logic,timing,layout,decks` with `[frozen]`), and the spare flop's clock leaf, arrival and worst paths on its parasitics |
+| `make eco-spare-clock` | the spare flop's clock leaf, arrival and worst paths on the last whole sign-off run's parasitics |
 | `make cases` | regenerates `tests/cases/` from `model/make_cases.py` |
 | `python3 model/acq_model.py --self-test` | the reference model's own checks |
 
