@@ -248,6 +248,7 @@ runs from ``scan_in[n]`` to ``scan_out[n]``. Position 0 is the flop that drives
 ``scan_out``, so shift cycle k presents chain position k. Table 5 gives the
 chain lengths of run route-16, read from its chain order file and confirmed by
 the scan shift check on its final netlist (record *Release 1.1: route-16*).
+Release 1.3 (run step-1) has the same flops in the same order and places.
 Route-14's are the same.
 
 .. table:: Table 5  Scan chains, route-16
@@ -335,7 +336,7 @@ the corner on the placed database of run route-16.
 =================
 
 Table 8 lists the hand-off views. ``make views`` writes them into
-``build/burnet_acq/views`` from the final routed database that also wrote the
+``build/stepping/views`` from the final routed database that also wrote the
 GDS, one corner a session, and ``make views-check`` reads each one back in a
 fresh session (record Hand-off views). The run column names the database
 that the released views come from.
@@ -345,19 +346,19 @@ that the released views come from.
    ==========================  ==============================  ======================  ===================
    View                        File in ``views/``              Target                  Run
    ==========================  ==============================  ======================  ===================
-   GDS with seal ring, fill    ``burnet_acq.gds``              ``make final``          route-16
-   Final netlist               ``burnet_acq.v``                ``make final``          route-16
-   Abstract (LEF)              ``burnet_acq.lef``              ``make views``          route-16
-   Liberty, slow corner        ``burnet_acq_slow.lib``         ``make views``          route-16
-   Liberty, typical corner     ``burnet_acq_typ.lib``          ``make views``          route-16
-   Liberty, fast corner        ``burnet_acq_fast.lib``         ``make views``          route-16
-   SPEF, slow corner           ``burnet_acq_slow.spef``        ``make views``          route-16
-   SPEF, typical corner        ``burnet_acq_typ.spef``         ``make views``          route-16
-   SPEF, fast corner           ``burnet_acq_fast.spef``        ``make views``          route-16
-   SDC, func mode              ``burnet_acq_func.sdc``         ``make views``          route-16
-   SDC, bist mode              ``burnet_acq_bist.sdc``         ``make views``          route-16
-   SDC, shift mode             ``burnet_acq_shift.sdc``        ``make views``          route-16
-   Scan chain order            ``../scan_chains.tsv``          ``make final``          route-16
+   GDS with seal ring, fill    ``burnet_acq.gds``              ``make stepping``       step-1
+   Final netlist               ``burnet_acq.v``                ``make stepping``       step-1
+   Abstract (LEF)              ``burnet_acq.lef``              ``make views``          step-1
+   Liberty, slow corner        ``burnet_acq_slow.lib``         ``make views``          step-1
+   Liberty, typical corner     ``burnet_acq_typ.lib``          ``make views``          step-1
+   Liberty, fast corner        ``burnet_acq_fast.lib``         ``make views``          step-1
+   SPEF, slow corner           ``burnet_acq_slow.spef``        ``make views``          step-1
+   SPEF, typical corner        ``burnet_acq_typ.spef``         ``make views``          step-1
+   SPEF, fast corner           ``burnet_acq_fast.spef``        ``make views``          step-1
+   SDC, func mode              ``burnet_acq_func.sdc``         ``make views``          step-1
+   SDC, bist mode              ``burnet_acq_bist.sdc``         ``make views``          step-1
+   SDC, shift mode             ``burnet_acq_shift.sdc``        ``make views``          step-1
+   Scan chain order            ``../scan_chains.tsv``          ``make stepping``       step-1
    ==========================  ==============================  ======================  ===================
 
 The SPEF files are extracted with the flow's rules, with the capacitance

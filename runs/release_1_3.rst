@@ -188,3 +188,119 @@ have no connected pin in release 1.2's database and so cannot be counted
 as present at the start. Nothing in frozen fails on it, so no pending row
 stands. The count is sign-off's reading of a pinless instance, and the
 record names the two cells.
+
+5. Sign-off
+-----------
+
+The whole run with ``--record`` in step-1's clone ended::
+
+   PASS  frozen       12 of 12 items passed, 215 s
+   PASS  drc          3 of 3 items passed, 3022 s
+   SIGNOFF PASS burnet_acq: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and every own check of ``make signoff`` passed (Table 5). Commit 592b093
+holds the ``runs/signoff.csv`` that it wrote. The release bars ran in the
+same clone at commit 592b093, whose flow inputs are those of 960f892, as
+``make signoff SIGNOFF_FLAGS="--release --out build/signoff/release"
+SIGNOFF_OUT=build/signoff/release THREADS=8``, so that the record run's
+files stayed for the drop maps while the bars ran. They ended::
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS burnet_acq: 31 passed; not applicable: rebuilt, levels, faults
+
+The IR statement of that target reads the default run folder, which is
+the record run's, on the same database. Step-trial, the same sign-off on
+held-2's files (equal to step-1's), had ended ``SIGNOFF PASS
+burnet_acq: 31 passed`` an hour before, with the same figures.
+
+Table 5 gives the figures of step-1 against route-18.
+
+.. table:: Table 5  Release 1.3 (step-1) against release 1.2 (route-18)
+
+   =====================================  ================================  ================================
+   Figure                                 Route-18                          Step-1
+   =====================================  ================================  ================================
+   Setup at slow, func and bist           +0.141 ns                         +0.144 ns
+   Setup at typical and fast, func        +2.854, +4.273 ns                 +2.852, +4.273 ns
+   Setup at slow, typical, fast, shift    +0.611, +3.755, +5.404 ns         +0.608, +3.753, +5.402 ns
+   Hold at slow, typical, fast            +0.193, +0.121, +0.057 ns         +0.193, +0.121, +0.057 ns
+   Insertion and skew, slow               3.357 / 0.340 ns                  3.361 / 0.343 ns
+   Insertion and skew, typical            2.246 / 0.282 ns                  2.249 / 0.285 ns
+   Insertion and skew, fast               1.604 / 0.257 ns                  1.606 / 0.259 ns
+   Registers on clk (clock tree check)    4,112                             4,113
+   Clock pin slew at typical              112.1 ps                          112.1 ps (4,375 pins)
+   Port skew at slow, shift and spi_sck   0.374, 0.496 ns                   0.373, 0.495 ns
+   Virus power                            83.397 mW                         83.409 mW
+   Clock, sequential, combinational       15.131, 28.388, 11.002 mW         15.137, 28.393, 11.002 mW
+   Macros (settings included)             28.863 (4.913) mW                 28.863 (4.913) mW
+   Drop VDD, VSS at the virus load        1.313%, 0.870%                    1.314%, 0.870%
+   Drop at 1.25 times                     1.642%, 1.087%                    1.642%, 1.087%
+   Shift power                            32.91 mW                          32.91 mW
+   Mutants, control                       86.7%, 95%                        86.7%, 95%
+   Coverage, lines and branches           98.6%, 97.5%                      98.6%, 97.5%
+   Scan shift                             23 items                          23 items
+   BIST faults, RTL and final netlist     7 items each                      37 items each
+   Four-state, three netlists             33 items each                     33 items each
+   DRC, LVS                               clean                             clean
+   =====================================  ================================  ================================
+
+The spare flop's clock joins ``clk_leaf_free_1_19``, which then has 8
+clock pins, the fanout limit. The worst clock pin slew at typical is still
+112.1 ps at another leaf. ``make macro-access`` on the new RTL gave the
+committed ``signoff/macro_access.toml`` again, and ``make power-breakdown``
+attributes 83.409 mW, sign-off's total, with the held flops at 16.154 mW.
+
+6. Testbench and fault bench
+----------------------------
+
+Against tag ``v1.2`` the top-level testbench changes three expected values,
+each forced by the function change, and adds checks. No check is dropped or
+loosened.
+
+- Changed: the ID check (0x4241_01xx to 0x4241_02xx), the ID reset value of
+  the register map test, and the INT_ENABLE field mask (0x0370 to 0x1370,
+  bit 12 now writable).
+- Added in ``test=spi_resets``: INT_ENABLE with BIST_FAIL alone reads back
+  0x00001000 with ``irq`` low; a write of 1 to STATUS[12] with no fail
+  leaves STATUS at 0 and ``irq`` low; all ones but bit 12 read back 0x370
+  and all ones 0x1370 with ``irq`` low; the chip reset clears bit 12 with
+  every other enable; with BOUND_ERROR and BUSY_ERROR set, BIST_FAIL alone
+  raises no ``irq``.
+- Added in ``test=bist``: a passing BIST with only INT_ENABLE[12] set gives
+  no ``irq`` rise and STATUS 0x40 with BIST_RESULT 0; a write of 1 to
+  BIST_DONE and BIST_FAIL then leaves STATUS at 0; INT_ENABLE keeps 0x1000
+  during and after a soft reset.
+
+The BIST fault bench (``scripts/bist_faults.sh``) keeps its 7 items and
+adds 30 with the list's last fault standing: no ``irq`` with the enable
+clear, ``irq`` on enabling a standing fail, kept over a write of 1 to
+STATUS[12], lowered by clearing the enable, by START_BIST, by a soft reset
+and by the chip reset, raised again at a failing end, and absent after a
+passing BIST once the fault is removed. A pin-level bench cannot make a
+memory fail, since sign-off's benches may not reach inside the design, so
+these checks live in the fault bench, which runs on the RTL and on the
+final netlist.
+
+On release 1.2's RTL the new checks fail, for example::
+
+   spi_resets: 44232.9 ns  ERROR  INT_ENABLE with BIST_FAIL alone, register 0x04: expected 0x00001000, got 0x00000000
+   FAIL  irq_enable_raises            irq 0, expected 1
+   FAIL  irq_fail_end_raises          irq 0 after 30000 clk cycles
+
+The checks that a release 1.2 chip passes by having no such interrupt
+(``irq`` absent, STATUS[12] clear) were seen to fail on scratch copies of
+the new RTL with the interrupt raised by the enable alone, with STATUS[12]
+inverted, and with INT_ENABLE[12] set at reset. No mutant of sign-off's
+draw lies in the new logic, and none of the five survivors is in the
+register file.
+
+7. Not run
+----------
+
+- Pattern generation and fault simulation for the non-scan INT_ENABLE[12]
+  flop. The 26 faults out of the chains' reach are counted from the
+  netlist.
+- The kit's extra DRC rules, at this size.
+- ``v1.0`` and ``v1.1`` were not rebuilt for this release.
+- The held-wire stage's check of markers between held wires against the
+  base has not met such a marker in a real run.

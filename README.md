@@ -10,11 +10,179 @@ stored snapshot for four satellites at a time with a 48-tap matched filter per
 satellite, while the front end sleeps. A host reads the four strongest
 code-phase peaks of each satellite over SPI. The chip is one flat level,
 `burnet_acq`, with a 52-pad ring, 12 SRAM macros and about 39,000 logic cells,
-and its core clock is 140 MHz at the slow corner.
+and its core clock is 140 MHz at the slow corner. The current release is
+1.3, a metal-only stepping of release 1.2.
 
-![Routed chip, run route-18 (release 1.2)](runs/routed_18.png)
+![Routed chip, run step-1 (release 1.3)](runs/routed_1_3.png)
 
-## Release 1.0
+## Release 1.3
+
+Release 1.3 is a metal-only stepping of release 1.2: the same cells,
+placement, clock tree cells and power grid, with new masks for Metal1 to
+Metal5 and Via1 to Via4 only. Its function change makes BIST_FAIL an
+interrupt source, enabled by the new bit INT_ENABLE[12], so that a host
+that starts the memory BIST and sleeps is woken by a failing macro, and
+turns VERSION to 0x02, so that ID reads 0x42410230. No other RTL changed,
+and the limits are release 1.2's. The interface specification, section
+4.4, gives the new bit on write, read, reset, BIST start and a host's
+clear, and the integration notes, sections 4.3, 7.6 and 8, the host's
+procedure, the scan cost and the notes for release 1.2 software. The
+reference model covers the acquisition data path and no register, so it
+did not change.
+
+The files that build each part are these:
+
+| Part | Built from |
+|---|---|
+| Base (release 1.2, `build/burnet_acq/`) | release 1.2's RTL, made by `scripts/base_rtl.sh` from `rtl/` with `base/rtl_1_2.patch` and held to `base/rtl_1_2.sha256`; `flow/` from synthesis to `finish.tcl`; `constraints/`. `make base-check` holds the result to `base/release_1_2.sha256` |
+| Stepping (release 1.3, `build/stepping/`) | the base's final database and GDS; the change file `eco/bist_fail_irq.tcl`, which `eco/bist_fail_irq_resolve.tcl` must write again from the base; `flow/eco_metal.tcl` and `flow/eco_metal_fill.py` |
+| Sign-off netlist of the stepping (`build/stepping/1_synth.v`) | `rtl/`, release 1.3's RTL, by `flow/synth.tcl` |
+
+An edit of `rtl/` that the base patch does not undo stops the base
+build, so the base cannot drift. Tags `v1.0`, `v1.1` and `v1.2` are
+unchanged. A fresh clone of `v1.2` rebuilt route-18 byte for byte (run
+route-18b); `v1.0` and `v1.1` were not rebuilt for this release.
+
+The run of the release is step-1, built by make at eight threads in a
+fresh clone with `build/` empty. `make base-check` built the base at
+commit 861fc2d in 1 h 47 min. It equals release 1.2's database, GDS and
+netlist byte for byte. With route-18b this makes two rebuilds of route-18
+from an empty `build/`, which release 1.2 had not run:
+
+| File | Release 1.2 (route-18) and the base of 1.3 |
+|---|---|
+| `build/burnet_acq/10_final.odb` | `a8fae54726bc12b92178e928fcbc3cc9886186544d0a6505999221446d95944d` |
+| `build/burnet_acq/final.gds` | `f50596bfdc6197462239884b4a66dbaf84ed2a15f6fd77a91e3c91678b542246` |
+| `build/burnet_acq/final.v` | `23fbca5526001d550183301d584d2b279a3f142196883b55274b0cd61cdada3b` |
+
+The clone was then brought to commit 960f892, which changes no input of
+a base stage, and `make signoff SIGNOFF_FLAGS=--record THREADS=8` wrote
+the change file again (equal to the committed one), ran the metal-only
+stage and signed off the stepping.
+
+- Held wires. The stage routed 26 nets: the 23 touched nets with two pins
+  or more, and 3 held neighbours (`_32798_`, `spare_grid_3_2_tie_0_net`,
+  `net18713`) that it released after 4 Metal2 spacing markers in its first
+  round beside newly connected pins. 49,769 other signal nets kept their
+  wires exactly. Sign-off counts 28 nets rerouted: those 26, and
+  `_32697_` and `spare_grid_3_2_tie_3_net`, which lost their wires
+  because a move left one pin on each. The rehearsal had rerouted 43.
+- Cell count. Frozen counts 0 cells removed, 0 resized and 0 moved, and
+  2 added. An instance with no connected pin is absent from sign-off's
+  count. The rehearsal left the displaced VERSION ties with nothing
+  connected (2 removed), so the change file now parks each on a net of its
+  own. The 2 added are the partners `spare_version_0` and
+  `spare_version_1`, which have no pin connected in release 1.2's
+  database. The record *Release 1.3* gives the evidence.
+- Masks. Against release 1.2's GDS, from the stage's comparison
+  (`eco_metal_masks.tsv`), shapes changed on these layers, fill included,
+  and on no other:
+
+  | Layer | Removed | Added |
+  |---|---|---|
+  | Metal1 | 11 | 18 |
+  | Via1 | 11 | 18 |
+  | Metal2 (fill) | 191 (116) | 293 (76) |
+  | Via2 | 59 | 104 |
+  | Metal3 (fill) | 117 (40) | 307 (19) |
+  | Via3 | 2 | 57 |
+  | Metal4 (fill) | 6 (2,041) | 157 (1,673) |
+  | Via4 | 2 | 43 |
+  | Metal5 (fill) | 5 (381) | 73 (366) |
+
+- Spares. The change uses 11 of the 504 spares and 8 partners: a flop, the
+  mux and the buffer of `spare_pass_sequencer_0`, both nand2, both
+  inverters, the a21oi and the o21ai of `spare_grid_3_2`, and the
+  partners of VERSION bits 0 and 1. 501 are left, 83 flops among them.
+  `spare_inventory.tsv` beside `spare_flops.tsv` counts them per group.
+- New register. INT_ENABLE[12] is held in `spare_pass_sequencer_0_flop_0`,
+  a non-scan flop whose scan pins stay tied. It takes its functional next
+  state at every shift clock, and 13 pins around it (26 stuck-at faults)
+  are out of the chains' reach (integration notes, section 7.6). The four
+  chains list the same 4,374 flops in the same order and places as
+  release 1.2 (`make chains-compare`).
+
+The whole sign-off run with `--record` ended
+
+    SIGNOFF PASS burnet_acq: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with frozen passing 12 of 12 items (ports, clock tree with the new flop
+as its one listed exception, placement, base layers, pins, pin order,
+outline, and TopVia1 to TopMetal2 unchanged). Every own check of the
+target passed: the base check, the chain comparison, the IR statement,
+the macro access count on the new RTL (equal to
+`signoff/macro_access.toml`), the four-state simulations, the clock tree
+with the new sink, the scan shift, BIST with faulty macros and the
+BIST_FAIL interrupt on the RTL and the final netlist, the shift power, the
+floorplan check, the hand-off views read back and the power breakdown.
+Commit 592b093 holds the `runs/signoff.csv` that it wrote. `make
+views-faults` rejected every spoiled view, and `make ir-map` drew
+`runs/ir_vdd.png` and `runs/ir_vss.png` from the same run. The release
+bars then ran in the same clone at commit 592b093 (flow inputs those of
+960f892) as `make signoff SIGNOFF_FLAGS="--release --out
+build/signoff/release" SIGNOFF_OUT=build/signoff/release THREADS=8`, and
+ended
+
+    SIGNOFF PASS burnet_acq: 31 passed; not applicable: rebuilt, levels, faults
+
+with the record check at 24 of 24 items, and every own check of the
+target passed again on the bars' run folder (the IR statement reads the
+record run's, on the same database). `signoff/pending` is empty.
+
+| File | Release 1.3 (step-1) |
+|---|---|
+| `build/stepping/10_final.odb` | `df77d260f6471c767c8549fada3059fa8206615006ec0c3c472d9f205d9db3dc` |
+| `build/stepping/final.gds` | `dff13c1f84678774f2103f7dca6a7fffec87fceffce4f171557589782b7e7c30` |
+| `build/stepping/final.v` | `6ce5492c365451c1bb0d64d74f507f71108a25468e350b884b6958a3e76a16fe` |
+
+The stepping's `scan_chains.tsv` names these sums in its header. The
+record *Release 1.3: metal-only stepping of route-18* gives the runs,
+failed ones too.
+
+## Targets and results
+
+The table gives each target of the specification for release 1.2
+(route-18: the whole sign-off run with `--record` in a fresh clone of
+commit 8bc2075) and release 1.3 (step-1: the whole run with `--record`
+in a fresh clone, base at 861fc2d and stepping at 960f892). Own checks
+ran on the same builds. Earlier releases' figures are in their records.
+
+| Target | Limit | Release 1.2, route-18 | Release 1.3, step-1 | Source |
+|---|---|---|---|---|
+| Logic cells (buffers and ties aside) | about 30,000, at most 60,000 | 38,404 | 38,415 (synthesis of the new RTL 38,464) | sign-off `size` |
+| One-pass cycles, 48 taps | at most 13,584 | 13,554 | 13,554 | testbench `test=workload`, sign-off |
+| Testbench | all pass | 17 of 17 items | 17 of 17 items, with the INT_ENABLE[12] checks | sign-off `bench` |
+| Mutants caught | 85% of all, 70% of control | 86.7% (26 of 30), 95% of control | 86.7% (26 of 30), 95% of control | sign-off `mutants` |
+| Coverage, lines and branches | 90% each | 98.6%, 97.5% | 98.6%, 97.5% | sign-off `coverage` |
+| Core and die at freeze | core at most 2,903,040 um2, die at most 6,124,820 um2 | core 2,400 x 1,209.6 um, die 3,140.16 x 1,950.48 um | the same | sign-off `goals` |
+| Frozen base | no change but the listed clock sink | not applicable | 12 of 12 items; 0 cells moved, resized or removed, 2 added (the VERSION partners, section above), 28 nets rerouted | sign-off `frozen` |
+| Matched filter density | at most 60% | 51.6% of 1,400 x 314 um | the same placement | check-floorplan |
+| Kept south-east corner | no cells or metal below TopMetal1 | met | met | check-floorplan, sign-off `frozen` |
+| Setup WNS at slow, func and bist | at least +0.10 ns at slow, 0 at the others | +0.141 ns (+2.854 typical, +4.273 fast) | +0.144 ns (+2.852 typical, +4.273 fast) | sign-off timing reports |
+| Setup WNS at slow, shift | at least +0.10 ns at slow, 0 at the others | +0.611 ns (+3.755, +5.404) | +0.608 ns (+3.753, +5.402) | sign-off timing reports |
+| Hold WNS, every mode | at least +0.05 ns at fast, 0 at the others | +0.193 slow, +0.121 typical, +0.057 fast | +0.193 slow, +0.121 typical, +0.057 fast | sign-off timing reports |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | 3.357 / 0.340 ns slow, 2.246 / 0.282 typical, 1.604 / 0.257 fast | 3.361 / 0.343 ns slow, 2.249 / 0.285 typical, 1.606 / 0.259 fast, 4,113 registers with the new flop | `scripts/clock_tree.tcl` on sign-off's SPEF |
+| Port register skew | 1.2 ns in shift, 1.5 ns for `spi_sck` | 0.374 ns, 0.496 ns at slow | 0.373 ns, 0.495 ns at slow | sign-off `clocks` |
+| Clock pin slew, typical | at most 150 ps | 112.1 ps | 112.1 ps over 4,375 clock pins | sign-off `clocks` |
+| Slew, capacitance and fanout | Liberty's limits | met | met | sign-off `electrical` |
+| Antenna | no net over the ratio | met | met | sign-off `antenna` |
+| Scan shift, four chains | balanced within one flop, placement-ordered, every position unloads its flop | 1,094, 1,094, 1,093, 1,093, pass | the same flops, order and places, pass | `scripts/scan_shift.sh`, `make chains-compare` |
+| Four-state after reset | no unknown control output | pass on RTL, synthesized and final netlists | pass on RTL, synthesized and final netlists | `scripts/four_state.sh` |
+| BIST with a stuck read bit | the faulty macro alone reported | pass on RTL and final netlist (7 items) | pass on RTL and final netlist (37 items, with the BIST_FAIL interrupt) | `scripts/bist_faults.sh` |
+| Gate-level testbench, equivalence, crossings | pass | pass | pass | sign-off |
+| Router markers | none | 0 | 0 | sign-off `routing` |
+| Power at the virus load | at most 85.0 mW (goal) | 83.40 mW (clock 15.13, registers 28.39, macros 28.86 with 4.91 of settings) | 83.41 mW (clock 15.14, registers 28.39, macros 28.86 with 4.91 of settings) | sign-off `power`, `make macro-access` |
+| Shift power at 25 MHz | below the virus power | 32.91 mW | 32.91 mW | `scripts/shift_power.sh` |
+| Static IR drop at the virus load | 2% per rail at 1.25 times | VDD 1.313%, VSS 0.870%; 1.642% and 1.087% at 1.25 times | VDD 1.314%, VSS 0.870%; 1.642% and 1.087% at 1.25 times | sign-off `ir`, `scripts/ir_statement.py` |
+| DRC, LVS | clean | clean (DRC 2,883 s) | clean (DRC 3,022 s) | sign-off |
+| Hand-off views | read back, models within 20 ps of the chip | pass (41 arcs a corner), every spoiled view rejected | pass (41 arcs a corner), every spoiled view rejected | `make views-check`, `make views-faults` |
+
+Placement figures rest on estimated parasitics, and every timing figure on
+the kit's SRAM Liberty. Power and IR drop are at the typical corner.
+
+## Earlier releases
+
+### Release 1.0
 
 Release 1.0 is the tag `v1.0`. Its layout is run route-14, built by make at
 eight threads from a fresh clone of commit b181e55 with `build/` empty, and
@@ -45,7 +213,7 @@ header repeats:
 | `build/burnet_acq/final.gds` | `ca9c169fcb724eb702a843c5a47624008d1b22ea57863ab481482d405d1198e4` |
 | `build/burnet_acq/final.v` | `95d70fde7ea9fc8ffe6a82a6394d3e7e434254109d2428a45720b9a08f0ff0a7` |
 
-## Release 1.1
+### Release 1.1
 
 Release 1.1 is run route-16, the tag `v1.1`. It lowers the virus power from
 93.57 to 78.98 mW (goal 85.0 mW in `signoff/burnet_acq.toml`) with a clock
@@ -87,7 +255,7 @@ failed ones too (route-15 failed sign-off on one macro pin's slew).
 
 Releases 1.0 and 1.1 stay buildable from their tags `v1.0` and `v1.1`.
 
-## Release 1.2
+### Release 1.2
 
 Release 1.2 is run route-18, the tag `v1.2`. It makes the base ready for
 metal-only fixes and puts every SRAM access into the virus load. The
@@ -128,15 +296,10 @@ ID register still reads 0x42410130.
   branch buffers of regions that arrive early are sized down. The tree has
   191 `sg13g2_buf_16` against 264 in release 1.1. The records are *Spare
   cells: placement and clock tree trials* and *Route-17*.
-- Metal-only ECO stage (section 12.7, `make eco-metal`). It takes a released
-  final database and a change file. It rewires the spares, routes the
-  touched nets again on Metal1 to Metal5 while every other wire is held,
-  and fills those layers again. It
-  writes the GDS with every other layer of the released one, and adds,
-  moves or removes no cell. Its sign-off configuration
-  `signoff/burnet_acq_eco.toml` holds the release as `[frozen]`, with
-  `base_layers` kept and TopVia1 to TopMetal2 unchanged. The rehearsal is
-  below.
+- Metal-only ECO stage (section 12.7). It was rehearsed on a copy of
+  route-18 with release 1.3's change, routed then by a whole-block detailed
+  route that rewired 43 nets (record *Metal-only ECO stage*, sections 2
+  and 3).
 - The hand-off timing models are written in one order (`runs/views.rst`,
   section 9).
 
@@ -173,119 +336,48 @@ The chain hand-off `scan_chains.tsv` of route-18 names these three sums
 in its header. It lists chains of 1,094, 1,094, 1,093 and 1,093 flops and
 no spare flop.
 
-### ECO rehearsal
 
-The rehearsal ran on a copy of route-18's `10_final.odb` and `final.gds`.
-Its change is VERSION 0x01 to 0x02, and BIST_FAIL as an interrupt source
-enabled by INT_ENABLE[12]: the RTL diff `eco/bist_fail_irq.patch` and the
-directed test `eco/bist_fail_irq_tb.sv`. The diff stays a patch and is not
-merged. `make eco-change` writes the change file `eco/bist_fail_irq.tcl`
-from the database. The new register, its next-state mux and a buffer for
-its output come from `spare_pass_sequencer_0`, 353.7 um from the nearest
-ID cell. Six gates on the read and interrupt paths come from
-`spare_grid_3_2`, the group nearest the logic they join. The spare flop's
-clock is `clk_leaf_free_1_19`, an existing leaf of an ungated clk region,
-which then had 8 clock pins. Its reset is a branch of `chip_rst_n`. The
-record *Metal-only ECO stage* gives the runs and the skew.
-
-The stage took 14.3 minutes at four threads, with no router marker, no
-antenna violation and every shape outside Metal1 to Metal5 equal to the
-released GDS. Sign-off of the rehearsal configuration
-(`make eco-signoff`: `signoff run signoff/burnet_acq_eco.toml --only
-logic,timing,layout,decks`) ended
-
-    SIGNOFF PARTIAL burnet_acq_eco (not signed off): 23 passed
-
-with no check failed; PARTIAL names the groups left out by `--only`.
-Frozen passed 12 of 12 items with no change to ports, clock tree cells,
-placement, base layers, pins or outline, and none on TopVia1 to TopMetal2.
-Its one exception is the spare flop as a new clock sink. Sign-off counted
-43 nets rerouted. Equivalence against the resynthesized patched RTL and
-the rtl check against the patched RTL passed. Setup at slow was +0.141 ns
-(func and bist) and +0.611 ns (shift), and hold at fast +0.058 ns in every
-mode. DRC (3 of 3, 2,944 s) and LVS (24 of 24) were clean, and power was
-83.41 mW with a drop of 1.314% on VDD. At typical the new leaf's clock pin
-slew was 127.6 ps (limit 150). The spare flop's clock arrived 0.085 ns
-(slow), 0.116 ns (typical) and 0.124 ns (fast) after that of INT_ENABLE[4].
-The directed test passed its 32 checks on the rehearsal's final netlist.
-
-## Targets and results
-
-The table gives each target of the specification for release 1.1
-(route-16: the whole sign-off run with `--record` at commit e2d78a8) and
-release 1.2 (route-18: the whole run with `--record` in a fresh clone of
-commit 8bc2075). Own checks ran on the same builds. Release 1.0's figures
-are in the record *Release 1.0: reproducible GDS and release bars*.
-
-| Target | Limit | Release 1.1, route-16 | Release 1.2, route-18 | Source |
-|---|---|---|---|---|
-| Logic cells (buffers and ties aside) | about 30,000, at most 60,000 | 38,463 | 38,404 | sign-off `size` |
-| One-pass cycles, 48 taps | at most 13,584 | 13,554 | 13,554 | testbench `test=workload`, sign-off |
-| Testbench | all pass | 17 of 17 items | 17 of 17 items | sign-off `bench` |
-| Mutants caught | 85% of all, 70% of control | 86.7% (26 of 30), 95% of control | 86.7% (26 of 30), 95% of control | sign-off `mutants` |
-| Coverage, lines and branches | 90% each | 98.6%, 97.5% | 98.6%, 97.5% | sign-off `coverage` |
-| Core and die at freeze | core at most 2,903,040 um2, die at most 6,124,820 um2 | core 2,400 x 1,209.6 um, die 3,140.16 x 1,950.48 um | the same | sign-off `goals` |
-| Matched filter density | at most 60% | 53.1% of 1,400 x 306 um | 51.6% of 1,400 x 314 um | check-floorplan |
-| Kept south-east corner | no cells or metal below TopMetal1 | met | met | check-floorplan |
-| Setup WNS at slow, func and bist | at least +0.10 ns at slow, 0 at the others | +0.178 ns (+2.778 typical, +4.270 fast) | +0.141 ns (+2.854 typical, +4.273 fast) | sign-off timing reports |
-| Setup WNS at slow, shift | at least +0.10 ns at slow, 0 at the others | +0.510 ns (+3.777, +5.466) | +0.611 ns (+3.755, +5.404) | sign-off timing reports |
-| Hold WNS, every mode | at least +0.05 ns at fast, 0 at the others | +0.205 slow, +0.119 typical, +0.067 fast | +0.193 slow, +0.121 typical, +0.057 fast | sign-off timing reports |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns at every corner | 3.385 / 0.347 ns slow, 2.171 / 0.226 typical, 1.493 / 0.169 fast | 3.357 / 0.340 ns slow, 2.246 / 0.282 typical, 1.604 / 0.257 fast | `scripts/clock_tree.tcl` on sign-off's SPEF |
-| Port register skew | 1.2 ns in shift, 1.5 ns for `spi_sck` | 0.292 ns, 0.482 ns at slow | 0.374 ns, 0.496 ns at slow | sign-off `clocks` |
-| Clock pin slew, typical | at most 150 ps | 112.4 ps | 112.1 ps | sign-off `clocks` |
-| Slew, capacitance and fanout | Liberty's limits | met | met | sign-off `electrical` |
-| Antenna | no net over the ratio | met | met | sign-off `antenna` |
-| Scan shift, four chains | balanced within one flop, placement-ordered, every position unloads its flop | 1,094, 1,094, 1,093, 1,093, pass | the same, pass, no spare flop in a chain | `scripts/scan_shift.sh` |
-| Four-state after reset | no unknown control output | pass on RTL, synthesized and final netlists | pass on all three | `scripts/four_state.sh` |
-| BIST with a stuck read bit | the faulty macro alone reported | pass on RTL and final netlist | pass on both | `scripts/bist_faults.sh` |
-| Gate-level testbench, equivalence, crossings | pass | pass | pass | sign-off |
-| Router markers | none | 0 | 0 | sign-off `routing` |
-| Power at the virus load | at most 85.0 mW (goal) | 78.98 mW, each macro access at its enables' duty product (clock 15.44, registers 28.30, macros 23.95) | 83.40 mW, every macro access counted (clock 15.13, registers 28.39, macros 28.86 with 4.91 of settings) | sign-off `power` |
-| Shift power at 25 MHz | below the virus power | 32.95 mW | 32.91 mW | `scripts/shift_power.sh` |
-| Static IR drop at the virus load | 2% per rail at 1.25 times | VDD 1.234%, VSS 0.806%; 1.543% and 1.008% at 1.25 times | VDD 1.313%, VSS 0.870%; 1.642% and 1.087% at 1.25 times, at the full count | sign-off `ir`, `scripts/ir_statement.py` |
-| DRC, LVS | clean | clean | clean (DRC 2,883 s) | sign-off |
-| Hand-off views | read back, models within 20 ps of the chip | pass (41 arcs a corner) | pass (41 arcs a corner), every spoiled view rejected | `make views-check`, `make views-faults` |
-
-Placement figures rest on estimated parasitics, and every timing figure on
-the kit's SRAM Liberty. Power and IR drop are at the typical corner. Release
-1.1's power and drop are at sign-off's own count of macro access, which
-`make macro-access` found 4.91 mW short on route-17r and route-18.
 
 ## Open items
 
-- Release 1.0's shift setup at the slow corner is met by 3 ps only, on
-  the `spi_miso` output, whose clock passes five delay buffers that its
-  tree stage adds to the SPI branch. Release 1.1 adds none and meets it by
-  +0.510 ns. Release 1.0 is not changed.
-- The clock network of release 1.2 has 191 `sg13g2_buf_16` (5.35 mW in
-  route-17r's breakdown, against 264 at 7.66 mW in release 1.1). Only the
-  branches of early regions are sized by their load. Gating the clocks of
-  held registers (3,011 flops at 16.15 mW in release 1.1, all of peak sort
-  and the noncoherent accumulators among them) and making cells on paths
-  with slack smaller were considered and not tried, so no RTL changed
-  (record *Clock tree for power*, section 3).
 - Hold at fast is met by +0.057 ns against the margin of +0.05 ns, in
-  every mode.
-- The ECO stages still split one clock buffer that a later stage took over
-  the fanout limit, and the setup ECO stage's guard keeps macro inputs
-  under 0.50 ns of slew at slow on the flow's extraction, not sign-off's.
-- The LVS short of route-3 was two Via1 cuts of different nets at the kit's
-  minimum spacing of 0.22 um, which the kit's Magic input rules merge into one
-  contact. Route-14's, route-16's and route-18's LVS is clean, and the
-  router can still place such a pair. A stricter cut spacing for the router
-  is proposed in the record *LVS short of route-3* and was not tried.
-- Releases 1.0 and 1.1 were signed off with each SRAM access counted at
-  the product of its enable duties. On the same workload the count of
-  `make macro-access` finds 4.913 mW more, which release 1.2 adds.
+  every mode, in releases 1.2 and 1.3.
+- The clock network has 191 `sg13g2_buf_16` (5.35 mW in route-17r's
+  breakdown). Only the branches of early regions are sized by their load.
+  Gating the clocks of held registers and making cells on paths with
+  slack smaller were considered and not tried (record *Clock tree for
+  power*, section 3).
+- The stepping's INT_ENABLE[12] flop is a non-scan flop. Pattern
+  generation must model it, and 26 stuck-at faults around it are out of
+  the chains' reach. No pattern generation or fault simulation was run.
+- The metal-only stage released 3 held neighbours to clear 4 router
+  markers beside newly connected pins, so 28 nets have new wires for 23
+  touched, 2 of which only lost theirs. A strict hold did not converge
+  (held-1).
+- The stage's check of markers between held wires against the base was
+  seen only on prepared reports, since no run has had such a marker, and
+  a change that only adds nets cannot take it (DRT-0626).
+- Sign-off's frozen check counts the two VERSION partners as added cells,
+  because they have no pin connected in release 1.2's database.
 - The macro access setting of the sample memories is spread evenly over
   four instances, although memory 0 draws all of it (0.406 mW).
-- The metal-only ECO stage holds every wire that the change does not
-  touch, except those of held neighbours that the router must move to
-  reach a newly connected pin (three on release 1.2, record *Metal-only
-  ECO stage*). Sign-off of a change routed this way has not been run.
-- `flow/fill_gds.py` exits with status 0 on its own errors inside KLayout,
-  so a failed fill shows only in the GDS checks after it. The ECO stage's
-  fill script exits with 1.
+- The ECO stages of the base still split one clock buffer that a later
+  stage took over the fanout limit, and the setup ECO stage's guard keeps
+  macro inputs under 0.50 ns of slew at slow on the flow's extraction,
+  not sign-off's.
+- The LVS short of route-3 was two Via1 cuts of different nets at the
+  kit's minimum spacing of 0.22 um, which the kit's Magic input rules
+  merge into one contact. LVS of route-14, route-16, route-18 and step-1
+  is clean, and the router can still place such a pair. A stricter cut
+  spacing for the router was not tried.
+- Release 1.0's shift setup at the slow corner is met by 3 ps only, on
+  the `spi_miso` output. Later releases meet it by +0.5 ns or more.
+  Release 1.0 is not changed.
+- Releases 1.0 and 1.1 were signed off with each SRAM access counted at
+  the product of its enable duties. The count of `make macro-access`
+  finds 4.913 mW more on the same workload, which releases 1.2 and 1.3
+  add.
+- The kit's extra DRC rules were not run at this size.
 
 ## Tools
 
