@@ -43,7 +43,7 @@ report-placed: $(BUILD)/5_dpl_timing.txt
 # A stamp holds the SHA-256 of a stage's inputs and is rewritten only
 # when one of them changes, so a stage reruns on new content and never
 # on a new date alone.
-$(BUILD)/1_synth.sha256:      flow/synth.tcl $(BASE_RTL)/design.json $(BASE_FILES)
+$(BUILD)/1_synth.sha256:      flow/synth.tcl design.json $(RTL)
 $(BUILD)/2_floorplan.sha256:  flow/floorplan.tcl flow/config.tcl $(BUILD)/1_synth.v
 $(BUILD)/3_scan.sha256:       flow/scan.tcl flow/config.tcl $(BUILD)/2_floorplan.odb
 $(BUILD)/4_pdn.sha256:        flow/pdn.tcl flow/config.tcl $(BUILD)/3_scan.odb
@@ -84,7 +84,7 @@ $(BASE_RTL)/design.json $(BASE_FILES) &: base/rtl_1_2.patch base/rtl_1_2.sha256 
 	scripts/base_rtl.sh $(BASE_RTL)
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sha256
-	DESIGN_FILE=$(BASE_RTL)/design.json yosys -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
+	yosys -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sha256
 	$(OPENROAD) -log $(BUILD)/2_floorplan.log flow/floorplan.tcl

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# func.sdc    Functional mode, core clock at 140 MHz
+# func.sdc    Functional mode, core clock at the grade's period
 # ------------------------------------------------------------------
 
 set constraints_dir [file dirname [info script]]
@@ -8,7 +8,9 @@ set constraints_dir [file dirname [info script]]
 # Clocks
 # ------------------------------------------------------------------
 
-create_clock -name clk     -period 7.1428    [get_ports clk]
+source $constraints_dir/core_period.sdc
+
+create_clock -name clk     -period $core_period [get_ports clk]
 create_clock -name fe_clk  -period 488.28125 [get_ports fe_clk]
 create_clock -name spi_sck -period 50.0      [get_ports spi_sck]
 

@@ -30,11 +30,11 @@ set_multicycle_path 1 -hold  -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 # synchronizers on clk, with their address and word held since the
 # toggle. One core period bounds the skew, and hold is not checked
 # across.
-set_max_delay 7.1428 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
 
 # The read word is held on clk and loaded only once its acknowledge
 # toggle has passed two spi_sck flops. One core period bounds the skew,
 # and hold is not checked across.
-set_max_delay 7.1428 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]

@@ -63,6 +63,13 @@ foreach master $sram_masters {
 }
 
 set sdc_files     [list constraints/func.sdc]
+
+# The flow closes the 150 MHz grade. With CORE_PERIOD unset the same
+# constraints give the 140 MHz product, which sign-off judges on the
+# same layout.
+if {![info exists ::env(CORE_PERIOD)]} {
+  set ::env(CORE_PERIOD) 6.6666
+}
 set modes         {func bist shift}
 
 # ------------------------------------------------------------------
