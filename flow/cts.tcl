@@ -427,20 +427,31 @@ dict for {memory pins} $memory_clock_pins {
     }
   }
 
+  # The read data leaves a macro 5.0 to 5.4 ns after its clock at the
+  # slow corner, so at 6.6666 ns its read register has no room for the
+  # spread between branches. The buffer hangs one tree level above the
+  # nearest leaf, which clocks the macro a buffer stage ahead of the
+  # registers. Its input pins had over 4 ns of setup to spare.
+  set source [[$nearest findITerm A] getNet]
+  set parent [$source getFirstOutput]
+  if {$parent ne "NULL" && [[[$parent getInst] getMaster] getName] in $clock_buffers} {
+    set source [[[$parent getInst] findITerm A] getNet]
+  }
+
   set name   clkbuf_memory_$memory_count
   incr memory_count
   set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
   set net    [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm X] connect $net
   foreach pin $pins {
     [lindex $pin 0] connect $net
   }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 31 [format "%s clocked beside %s, %.0f um away" \
-    [$memory getName] [$nearest getName] [expr {$distance / double($dbu)}]]
+  utl::info FLW 31 [format "%s clocked from %s above %s, %.0f um away" \
+    [$memory getName] [$source getName] [$nearest getName] [expr {$distance / double($dbu)}]]
 }
 global_connect
 
