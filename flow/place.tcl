@@ -183,8 +183,11 @@ set region_width  [expr {ceil(1400.0 / $site_width) * $site_width}]
 # At 12% room, repair to 20% slew and capacitance margins added 582
 # cells, and a delay line register found no site (DPL-0017, route-5).
 # With the spare groups and the VERSION ties of release 1.2, 16% room
-# failed again (DPL-0017, run spares-1) and 20% is given.
-set filter_growth 1.20
+# failed again (DPL-0017, run spares-1) and 20% was given. Repair for
+# the 150 MHz grade added 614 cells, and at 20% a tree register found
+# no site (DPL-0017, run g150-1) with the group at 52% of the region,
+# so 30% is given.
+set filter_growth 1.30
 set region_rows   [expr {int(ceil($filter_area * $filter_growth / $filter_density / $region_width / $row_height))}]
 set region_height [expr {$region_rows * $row_height}]
 if {$region_height > $band_high - $band_low} {
