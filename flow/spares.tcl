@@ -269,9 +269,19 @@ proc spare_place_units {block region_box} {
       set offset [expr {round(($index - ($count - 1) / 2.0) * 60.0 * $dbu)}]
       set x [expr {round($sum_x / $cells) + $offset}]
       set y [expr {round($sum_y / $cells)}]
-      set spot [spare_find_spot $block $rows $obstacles $x $y $reach $region_box]
+      # A unit whose cells gather inside the matched filter region can
+      # have no free spot outside it within reach, as mbist_ctrl had with
+      # the region sized for the 150 MHz grade (run g150-2), so the reach
+      # grows in steps of its own size up to four times.
+      set spot {}
+      for {set scale 1} {$scale <= 4 && $spot eq ""} {incr scale} {
+        set spot [spare_find_spot $block $rows $obstacles $x $y [expr {$scale * $reach}] $region_box]
+      }
       if {$spot eq ""} {
         utl::error FLW 61 "no spot for a spare group beside $unit"
+      }
+      if {$scale > 2} {
+        utl::info FLW 66 "spare group ${unit}_$index placed within [expr {($scale - 1) * $::spare_reach}] um of the unit"
       }
       lassign $spot spot_x spot_y
       foreach inst [spare_create_group $block $rows ${unit}_$index $spot_x $spot_y] {
