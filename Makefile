@@ -5,16 +5,13 @@
 DESIGN    := burnet_acq
 THREADS   := 8
 
-# Release 1.3 is a metal-only stepping of release 1.2. BUILD holds the
-# release 1.2 base, built from release 1.2's RTL (BASE_RTL), and STEP the
-# stepping that the metal-only stage makes from it.
+# The flow closes the 150 MHz grade (CORE_PERIOD 6.6666 ns in
+# flow/config.tcl). Sign-off judges the one layout in BUILD twice, as
+# the 140 MHz product and as the grade.
 BUILD     := build/$(DESIGN)
-BASE_RTL  := build/base
-STEP      := build/stepping
 
 OPENROAD  := openroad -no_init -no_splash -threads $(THREADS) -exit
 RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BASE_FILES := $(addprefix $(BASE_RTL)/,$(shell awk 'NF {print $$2}' base/rtl_1_2.sha256))
 SDC       := $(wildcard constraints/*.sdc)
 
 # a Python with KLayout's module, for the GDS read-back
@@ -69,19 +66,6 @@ FORCE:
 # ------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------
-
-# ------------------------------------------------------------------
-# Release 1.2 RTL
-# ------------------------------------------------------------------
-
-# rtl/ holds release 1.3. The base is synthesized from rtl/ with
-# base/rtl_1_2.patch applied, and every file must then equal release
-# 1.2's by its SHA-256 (base/rtl_1_2.sha256), so the base cannot drift.
-.PHONY: base-rtl
-base-rtl: $(BASE_RTL)/design.json
-
-$(BASE_RTL)/design.json $(BASE_FILES) &: base/rtl_1_2.patch base/rtl_1_2.sha256 scripts/base_rtl.sh design.json $(RTL)
-	scripts/base_rtl.sh $(BASE_RTL)
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sha256
 	yosys -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
@@ -185,11 +169,6 @@ $(BUILD)/final.gds: $(BUILD)/final.sha256
 	$(OPENROAD) -log $(BUILD)/10_final.log flow/finish.tcl
 	$(OPENROAD) -log $(BUILD)/scan_chains.log flow/chain_order.tcl
 
-# Base integrity: the rebuilt base must be release 1.2 byte for byte.
-.PHONY: base-check
-base-check: $(BUILD)/final.gds
-	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/base/release_1_2.sha256
-
 # A new chain_order.tcl writes the table again from the final database
 # without a new GDS. The GDS is order-only here because its own recipe
 # writes the table after it.
@@ -197,73 +176,33 @@ $(BUILD)/scan_chains.tsv: flow/chain_order.tcl | $(BUILD)/final.gds
 	$(OPENROAD) -log $(BUILD)/scan_chains.log flow/chain_order.tcl
 
 # ------------------------------------------------------------------
-# Release 1.3 stepping
+# Metal-only stepping
 # ------------------------------------------------------------------
 
-# The new RTL is synthesized for sign-off's equivalence and gate
-# simulation. The layout is the base's, changed on Metal1 to Metal5 only.
-.PHONY: step-synth eco-change stepping step-chains chains-compare picture
+# A stepping of this layout rewires spares and VERSION tie partners as
+# a change file (ECO_CHANGE) says, routes only the touched nets, and
+# keeps every shape outside Metal1 to Metal5 and their vias. The chain
+# hand-off and the spare inventory are written from the same database.
+.PHONY: stepping picture
 
-step-synth: $(STEP)/1_synth.v
+STEP       := build/stepping
+ECO_CHANGE :=
 
-$(STEP)/1_synth.sha256: flow/synth.tcl design.json $(RTL)
-
-$(STEP)/1_synth.v: $(STEP)/1_synth.sha256
-	BUILD_DIR=$(STEP) yosys -q -l $(STEP)/1_synth.log -c flow/synth.tcl
-
-# The change file is written again from the rebuilt base: its logic
-# nets are checked by their neighbours, and the spare flop's clock and
-# reset branches are chosen there (eco/bist_fail_irq_resolve.tcl). It
-# must equal the committed one, which the stage reads.
-ECO_CHANGE := eco/bist_fail_irq.tcl
-
-eco-change: $(STEP)/change.tcl
-
-$(STEP)/change.sha256: eco/bist_fail_irq_resolve.tcl flow/config.tcl $(BUILD)/final.gds
-
-$(STEP)/change.tcl: $(STEP)/change.sha256
-	ECO_CHANGE_OUT=$@ $(OPENROAD) -log $(STEP)/eco_change.log eco/bist_fail_irq_resolve.tcl
-	cmp $(ECO_CHANGE) $@
-
-# Spares and tie partners are rewired as the change file says, only
-# the touched nets are routed, and the GDS keeps every shape outside
-# Metal1 to Metal5 and their vias. The chain hand-off and the spare
-# inventory are written from the same database.
 stepping: $(STEP)/final.gds
 
 $(STEP)/final.sha256: flow/eco_metal.tcl flow/eco_metal_fill.py flow/stream_gds.py flow/config.tcl \
                       $(ECO_CHANGE) $(BUILD)/final.gds
 
-$(STEP)/final.gds: $(STEP)/final.sha256 | $(STEP)/change.tcl
+$(STEP)/final.gds: $(STEP)/final.sha256
+	test -n "$(ECO_CHANGE)"
 	ECO_CHANGE=$(ECO_CHANGE) ECO_DIR=$(STEP) ECO_BASE=$(BUILD)/10_final.odb ECO_BASE_GDS=$(BUILD)/final.gds \
 	  $(OPENROAD) -log $(STEP)/eco_metal.log flow/eco_metal.tcl
 	BUILD_DIR=$(STEP) $(OPENROAD) -log $(STEP)/scan_chains.log flow/chain_order.tcl
 
-step-chains: $(STEP)/scan_chains.tsv
-
-$(STEP)/scan_chains.tsv: flow/chain_order.tcl | $(STEP)/final.gds
-	BUILD_DIR=$(STEP) $(OPENROAD) -log $(STEP)/scan_chains.log flow/chain_order.tcl
-
-# The stepping's chains must list the base's flops in the base's order
-# and places; only the header, with the databases' sums, differs.
-chains-compare: $(STEP)/scan_chains.tsv $(BUILD)/scan_chains.tsv
-	grep -v '^#' $(BUILD)/scan_chains.tsv > $(STEP)/chains_base.tsv
-	grep -v '^#' $(STEP)/scan_chains.tsv > $(STEP)/chains_stepping.tsv
-	test -s $(STEP)/chains_base.tsv
-	cmp $(STEP)/chains_base.tsv $(STEP)/chains_stepping.tsv
-	echo "$$(($$(wc -l < $(STEP)/chains_stepping.tsv) - 1)) chain flops as in release 1.2"
-
 # The routed picture, which runs/routed_*.png copies
-picture: $(STEP)/final.gds
-	BUILD_DIR=$(STEP) QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui \
-	  -log $(STEP)/final_picture.log flow/route_picture.tcl
-
-# The spare flop's clock leaf, its arrival against the registers it
-# exchanges data with, and its worst paths, on the sign-off parasitics
-.PHONY: eco-spare-clock
-eco-spare-clock:
-	SPARE_CLOCK_DB=$(STEP)/10_final.odb SPARE_CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
-	  $(OPENROAD) eco/spare_clock.tcl
+picture: $(BUILD)/final.gds
+	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui \
+	  -log $(BUILD)/final_picture.log flow/route_picture.tcl
 
 # The fill must refuse a GDS without a seal ring, so this target passes
 # only when fill_gds.py fails on one.
@@ -284,12 +223,18 @@ fill-faults:
 
 # GDS and netlist are the final stage's own files. Parasitics, timing
 # model and abstract come from the database that wrote them, one corner
-# a session, and the constraints one mode a session.
+# a session, and the constraints one mode a session. The views hold the
+# 140 MHz product's constraints, and GRADE=150 writes the grade's set
+# to views_150.
 .PHONY: views views-check views-faults
 
-VIEWS        := $(STEP)/views
+GRADE        :=
+VIEW_SET     := views$(if $(GRADE),_$(GRADE))
+VIEW_PERIOD  := $(if $(GRADE),6.6666,7.1428)
+VIEWS        := $(BUILD)/$(VIEW_SET)
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func bist shift
+VIEW_ENV     := CORE_PERIOD=$(VIEW_PERIOD) VIEWS_DIR=$(VIEWS)
 
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
@@ -297,41 +242,41 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef
 
 views: $(VIEW_FILES)
 
-$(foreach corner,$(VIEW_CORNERS),$(STEP)/views_$(corner).sha256): flow/views.tcl flow/sort_timing_model.tcl flow/config.tcl $(SDC) $(STEP)/final.gds
-$(foreach mode,$(VIEW_MODES),$(STEP)/views_$(mode).sha256):     flow/views_sdc.tcl flow/config.tcl $(SDC) $(STEP)/final.gds
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(VIEW_SET)_$(corner).sha256): flow/views.tcl flow/sort_timing_model.tcl flow/config.tcl $(SDC) $(BUILD)/final.gds
+$(foreach mode,$(VIEW_MODES),$(BUILD)/$(VIEW_SET)_$(mode).sha256):     flow/views_sdc.tcl flow/config.tcl $(SDC) $(BUILD)/final.gds
 
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(STEP)/views_%.sha256
-	BUILD_DIR=$(STEP) VIEW_CORNER=$* $(OPENROAD) -log $(STEP)/views_$*.log flow/views.tcl
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/$(VIEW_SET)_%.sha256
+	$(VIEW_ENV) VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/$(VIEW_SET)_$*.log flow/views.tcl
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(STEP)/views_%.sha256
-	BUILD_DIR=$(STEP) VIEW_MODE=$* $(OPENROAD) -log $(STEP)/views_$*.log flow/views_sdc.tcl
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/$(VIEW_SET)_%.sha256
+	$(VIEW_ENV) VIEW_MODE=$* $(OPENROAD) -log $(BUILD)/$(VIEW_SET)_$*.log flow/views_sdc.tcl
 
 # the slow session also writes the abstract
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 	test -s $@
 
-$(VIEWS)/$(DESIGN).gds: $(STEP)/final.gds
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).v: $(STEP)/final.gds
+$(VIEWS)/$(DESIGN).v: $(BUILD)/final.gds
 	mkdir -p $(VIEWS)
-	cp $(STEP)/final.v $@
+	cp $(BUILD)/final.v $@
 
 # Every view is read back in sessions apart from the ones that wrote
 # it, and the timing models are held to the chip's own port timing at
 # their corner.
-VIEWS_CHECK := $(STEP)/views_check
+VIEWS_CHECK := $(BUILD)/$(VIEW_SET)_check
 
 views-check: views
 	mkdir -p $(VIEWS_CHECK)
 	status=0; \
-	BUILD_DIR=$(STEP) $(OPENROAD) -log $(VIEWS_CHECK)/read_views.log scripts/read_views.tcl || status=1; \
+	$(VIEW_ENV) $(OPENROAD) -log $(VIEWS_CHECK)/read_views.log scripts/read_views.tcl || status=1; \
 	$(PYTHON_EXE) scripts/check_gds.py $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(DESIGN) \
 	  > $(VIEWS_CHECK)/check_gds.txt || status=1; \
 	cat $(VIEWS_CHECK)/check_gds.txt; \
 	for corner in $(VIEW_CORNERS); do \
-	  BUILD_DIR=$(STEP) VIEW_CORNER=$$corner ARCS_FILE=$(VIEWS_CHECK)/arcs_$$corner.tsv \
+	  $(VIEW_ENV) VIEW_CORNER=$$corner ARCS_FILE=$(VIEWS_CHECK)/arcs_$$corner.tsv \
 	    $(OPENROAD) -log $(VIEWS_CHECK)/port_arcs_$$corner.log scripts/port_arcs.tcl || status=1; \
 	  python3 scripts/compare_arcs.py $(VIEWS)/$(DESIGN)_$$corner.lib $(VIEWS_CHECK)/arcs_$$corner.tsv \
 	    $(VIEWS)/$(DESIGN)_func.sdc > $(VIEWS_CHECK)/arcs_$$corner.txt || status=1; \
@@ -341,7 +286,7 @@ views-check: views
 
 # Each read-back on one spoiled view, which it must reject
 views-faults: views-check
-	scripts/view_faults.sh $(VIEWS) $(STEP)/views_faults $(VIEWS_CHECK)/arcs_fast.tsv
+	scripts/view_faults.sh $(VIEWS) $(BUILD)/$(VIEW_SET)_faults $(VIEWS_CHECK)/arcs_fast.tsv
 
 # ------------------------------------------------------------------
 # Own checks
@@ -349,41 +294,42 @@ views-faults: views-check
 
 .PHONY: four-state clock-tree scan-shift scan-shift-swapped bist-faults shift-power
 
-four-state: $(STEP)/1_synth.v $(STEP)/final.gds
+four-state: $(BUILD)/1_synth.v $(BUILD)/final.gds
 	scripts/four_state.sh
-	scripts/four_state.sh $(STEP)/1_synth.v
-	scripts/four_state.sh $(STEP)/final.v
+	scripts/four_state.sh $(BUILD)/1_synth.v
+	scripts/four_state.sh $(BUILD)/final.v
 
 # Clock insertion and skew on the parasitics of the last whole sign-off
 # run, at the slow, typical and fast corners
-clock-tree: $(STEP)/final.gds
-	CLOCK_TREE_DB=$(STEP)/10_final.odb CLOCK_TREE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+clock-tree: $(BUILD)/final.gds
+	CLOCK_TREE_DB=$(BUILD)/10_final.odb CLOCK_TREE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 	  $(OPENROAD) scripts/clock_tree.tcl
 
-scan-shift: $(STEP)/scan_chains.tsv
-	scripts/scan_shift.sh $(STEP)/final.v $(STEP)/scan_chains.tsv
+scan-shift: $(BUILD)/scan_chains.tsv
+	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.tsv
 
 # The shift run must reject a hand-off with two positions of chain 2
 # swapped, so this target passes only when scan_shift.sh fails on them.
-SWAPPED := $(STEP)/scan_chains_swapped.tsv
+SWAPPED := $(BUILD)/scan_chains_swapped.tsv
 
-scan-shift-swapped: $(STEP)/scan_chains.tsv
-	python3 tests/cases/swapped_chain_order.py $(STEP)/scan_chains.tsv 2 516 517 > $(SWAPPED)
-	CHECK_DIR=$(STEP)/checks_swapped scripts/scan_shift.sh $(STEP)/final.v $(SWAPPED) \
-	  > $(STEP)/scan_shift_swapped.log; status=$$?; \
-	cat $(STEP)/scan_shift_swapped.log; \
-	test $$status -ne 0 && grep -q '^FAIL  unload_2 .* first at position 516 ' $(STEP)/scan_shift_swapped.log
+scan-shift-swapped: $(BUILD)/scan_chains.tsv
+	python3 tests/cases/swapped_chain_order.py $(BUILD)/scan_chains.tsv 2 516 517 > $(SWAPPED)
+	CHECK_DIR=$(BUILD)/checks_swapped scripts/scan_shift.sh $(BUILD)/final.v $(SWAPPED) \
+	  > $(BUILD)/scan_shift_swapped.log; status=$$?; \
+	cat $(BUILD)/scan_shift_swapped.log; \
+	test $$status -ne 0 && grep -q '^FAIL  unload_2 .* first at position 516 ' $(BUILD)/scan_shift_swapped.log
 
-bist-faults: $(STEP)/final.gds
+bist-faults: $(BUILD)/final.gds
 	scripts/bist_faults.sh
-	scripts/bist_faults.sh $(STEP)/final.v
+	scripts/bist_faults.sh $(BUILD)/final.v
 
 # Shift power at the typical corner, on the parasitics and against the
 # virus power of a whole sign-off run (SIGNOFF_OUT).
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_150 := build/signoff/$(DESIGN)_150
 
-shift-power: $(STEP)/scan_chains.tsv
-	scripts/shift_power.sh $(STEP)/final.v $(STEP)/scan_chains.tsv $(STEP)/10_final.odb \
+shift-power: $(BUILD)/scan_chains.tsv
+	scripts/shift_power.sh $(BUILD)/final.v $(BUILD)/scan_chains.tsv $(BUILD)/10_final.odb \
 	  $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef $(SIGNOFF_OUT)/report.json
 
 # Virus power by group, unit and clock level from the files of a whole
@@ -411,6 +357,22 @@ power-breakdown-truncated:
 	cat $(BUILD)/power_truncated.log; \
 	test $$status -ne 0 && grep -q '^ERROR: .* line 1003: [0-9] fields, 6 expected' $(BUILD)/power_truncated.log
 
+# Setup endpoints at the slow corner in func and bist, sorted into path
+# classes at the grade's period, on the parasitics of a whole sign-off
+# run of the grade
+.PHONY: path-classes
+
+PATHS_OUT := $(BUILD)/path_classes
+
+path-classes: $(BUILD)/final.gds
+	mkdir -p $(PATHS_OUT)
+	for mode in func bist; do \
+	  CORE_PERIOD=6.6666 PATHS_DB=$(BUILD)/10_final.odb PATHS_SPEF=$(SIGNOFF_150)/parasitics/slow_1p08V_125C.spef \
+	    PATHS_MODE=$$mode PATHS_OUT=$(PATHS_OUT) $(OPENROAD) -log $(PATHS_OUT)/$$mode.log scripts/path_classes.tcl \
+	    || exit 1; \
+	  cat $(PATHS_OUT)/$${mode}_classes.txt; \
+	done
+
 # Virus power estimate on a flow database (POWER_STAGE), with the
 # activity of a whole sign-off run and placement or global-route
 # parasitics, to judge a change before routing
@@ -434,7 +396,7 @@ power-estimate:
 # which must equal the committed signoff/macro_access.toml. Before the
 # first whole sign-off run, MACRO_ACCESS_TABLE=--no-table leaves out
 # the comparison with its power table.
-.PHONY: macro-access macro-access-faults
+.PHONY: macro-access macro-access-150 macro-access-faults
 
 MACRO_ACCESS       := $(BUILD)/macro_access
 MACRO_ACCESS_TABLE := --table $(POWER_TABLE)
@@ -443,6 +405,15 @@ macro-access:
 	python3 scripts/macro_access.py $(MACRO_ACCESS_TABLE) --out $(MACRO_ACCESS) \
 	  --settings $(MACRO_ACCESS)/macro_access.toml
 	cmp signoff/macro_access.toml $(MACRO_ACCESS)/macro_access.toml
+
+# The grade's workload runs at 6.6666 ns and gives its own settings.
+MACRO_ACCESS_150       := $(BUILD)/macro_access_150
+MACRO_ACCESS_150_TABLE := --table $(SIGNOFF_150)/power/instances.tsv
+
+macro-access-150:
+	python3 scripts/macro_access.py --config signoff/burnet_acq_150.toml $(MACRO_ACCESS_150_TABLE) \
+	  --out $(MACRO_ACCESS_150) --settings $(MACRO_ACCESS_150)/macro_access_150.toml
+	cmp signoff/macro_access_150.toml $(MACRO_ACCESS_150)/macro_access_150.toml
 
 # Every bad input must be refused with its own message, so this target
 # passes only when each of these runs fails and writes no settings.
@@ -483,26 +454,31 @@ macro-access-faults:
 IR_RUN := build/signoff/$(DESIGN)
 
 ir-map:
-	python3 scripts/ir_map.py $(IR_RUN) $(STEP)/final.def runs
+	python3 scripts/ir_map.py $(IR_RUN) $(BUILD)/final.def runs
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-# The base is rebuilt and held to release 1.2, the stepping is made
-# from it, and then the command and the own checks all run on the
-# stepping. The target fails if any of them failed.
+# The command judges the layout as the 140 MHz product and as the
+# 150 MHz grade, in two runs side by side, and the own checks follow.
+# Checks of a figure that moves with the clock run for both. The
+# target fails if any of them failed.
 .PHONY: signoff
 
 SIGNOFF_FLAGS :=
 
-signoff: $(STEP)/final.gds $(STEP)/scan_chains.tsv $(STEP)/1_synth.v
+signoff: $(BUILD)/final.gds $(BUILD)/scan_chains.tsv $(BUILD)/1_synth.v
 	status=0; \
-	$(MAKE) base-check || status=1; \
-	$(MAKE) chains-compare || status=1; \
-	signoff run signoff/burnet_acq.toml $(SIGNOFF_FLAGS) || status=1; \
-	python3 scripts/ir_statement.py || status=1; \
+	signoff run signoff/burnet_acq.toml $(SIGNOFF_FLAGS) > build/signoff_$(DESIGN).log 2>&1 & product=$$!; \
+	signoff run signoff/burnet_acq_150.toml $(SIGNOFF_FLAGS) > build/signoff_$(DESIGN)_150.log 2>&1 & grade=$$!; \
+	wait $$product || status=1; \
+	wait $$grade || status=1; \
+	tail -n 3 build/signoff_$(DESIGN).log build/signoff_$(DESIGN)_150.log; \
+	python3 scripts/ir_statement.py $(SIGNOFF_OUT)/report.json || status=1; \
+	python3 scripts/ir_statement.py $(SIGNOFF_150)/report.json || status=1; \
 	$(MAKE) macro-access || status=1; \
+	$(MAKE) macro-access-150 || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) scan-shift || status=1; \
@@ -510,5 +486,7 @@ signoff: $(STEP)/final.gds $(STEP)/scan_chains.tsv $(STEP)/1_synth.v
 	$(MAKE) shift-power || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) views-check || status=1; \
+	$(MAKE) views-check GRADE=150 || status=1; \
 	$(MAKE) power-breakdown || status=1; \
+	$(MAKE) power-breakdown POWER_RUN=$(SIGNOFF_150) || status=1; \
 	exit $$status

@@ -427,16 +427,17 @@ dict for {memory pins} $memory_clock_pins {
     }
   }
 
-  # The read data leaves a macro 5.0 to 5.4 ns after its clock at the
+  # The read data leaves a macro up to 5.6 ns after its clock at the
   # slow corner, so at 6.6666 ns its read register has no room for the
   # spread between branches. The buffer hangs one tree level above the
-  # nearest leaf, which clocks the macro a buffer stage ahead of the
-  # registers. Its input pins had over 4 ns of setup to spare.
+  # nearest leaf, which clocks the macro a buffer stage earlier than
+  # that leaf's registers. Its input pins had over 4 ns of setup to spare.
   set source [[$nearest findITerm A] getNet]
   set parent [$source getFirstOutput]
-  if {$parent ne "NULL" && [[[$parent getInst] getMaster] getName] in $clock_buffers} {
-    set source [[[$parent getInst] findITerm A] getNet]
+  if {$parent eq "NULL" || [[[$parent getInst] getMaster] getName] ni $clock_buffers} {
+    utl::error FLW 57 "leaf [$nearest getName] of [$memory getName] hangs on no tree buffer"
   }
+  set source [[[$parent getInst] findITerm A] getNet]
 
   set name   clkbuf_memory_$memory_count
   incr memory_count

@@ -11,8 +11,7 @@ package require json
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 
-# DESIGN_FILE names another design file, such as release 1.2's for the
-# base of a metal-only stepping (scripts/base_rtl.sh).
+# DESIGN_FILE names another design file.
 set design_file $root/design.json
 if {[info exists ::env(DESIGN_FILE)]} {
   set design_file [file join $root $::env(DESIGN_FILE)]

@@ -13,6 +13,9 @@ if {$corner ni $view_corners} {
   utl::error FLW 60 "VIEW_CORNER must be one of $view_corners, not $corner"
 }
 set views_dir $build_dir/views
+if {[info exists ::env(VIEWS_DIR)]} {
+  set views_dir $::env(VIEWS_DIR)
+}
 file mkdir $views_dir
 
 foreach lib $liberty_files($corner) {
@@ -54,7 +57,7 @@ foreach sdc $sdc_files {
   read_sdc $sdc
 }
 
-set unsorted_model $build_dir/views_${corner}_unsorted.lib
+set unsorted_model ${views_dir}_${corner}_unsorted.lib
 write_timing_model -library_name ${design}_$corner $unsorted_model
 
 # The timing groups of each pin are sorted into one order, because the

@@ -12,6 +12,9 @@ if {$mode ni $modes} {
   utl::error FLW 61 "VIEW_MODE must be one of $modes, not $mode"
 }
 set views_dir $build_dir/views
+if {[info exists ::env(VIEWS_DIR)]} {
+  set views_dir $::env(VIEWS_DIR)
+}
 file mkdir $views_dir
 
 foreach lib $liberty_files(slow) {

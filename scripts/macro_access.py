@@ -71,16 +71,16 @@ def read_text(path, what):
 # Design and sign-off settings
 # ------------------------------------------------------------------
 
-def read_design():
+def read_design(path):
     try:
-        design = json.loads(read_text(ROOT / "design.json", "design"))
+        design = json.loads(read_text(path, "design"))
         files = [str(name) for name in design["files"]]
         bench = design["bench"]
         clock = design["clocks"][0]
         period = float(clock["period_ns"])
         kinds = [str(name) for name in design["macros"]]
     except (ValueError, KeyError, IndexError, TypeError) as problem:
-        fail(f"design.json is incomplete: {problem}")
+        fail(f"{path} is incomplete: {problem}")
     return design, files, bench, period, kinds
 
 
@@ -616,8 +616,8 @@ def main():
             print(line)
         report.extend(lines)
 
-    design, files, bench, period, kinds = read_design()
     config = read_config(ROOT / options.config)
+    design, files, bench, period, kinds = read_design(ROOT / config.get("design", "design.json"))
     power = config.get("power", {})
     corner = typical_corner(config)
     args = workload_args(power, bench, period)
