@@ -158,6 +158,50 @@ dict for {root arrivals} $region_arrivals {
 utl::info FLW 109 "$removed region delay buffers taken out"
 
 # ------------------------------------------------------------------
+# Registers far from their data
+# ------------------------------------------------------------------
+
+# Global placement leaves some adder tree registers beside the next
+# level and far from the adder that feeds them. In run g150-3 the
+# level-3 registers of three banks' trees stood 380 to 600 um from their
+# adders and missed setup by up to 1.10 ns on that wire, with 1.2 to
+# 2.9 ns to spare on their Q paths, which sizing cannot trade. A
+# register that misses the margin at D, stands over 100 um from the D
+# pin's driver and has over 1 ns to spare at Q moves beside that
+# driver, so the wire moves to the side with room. Legalization and
+# the routing of its nets follow in this round.
+set pulled 0
+foreach pin [get_pins -hierarchical */D] {
+  if {[get_property $pin slack_max] >= 0.1} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst  [$iterm getInst]
+  set net   [$iterm getNet]
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+  set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+  set room [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]]
+  if {$distance <= 100.0 || $room <= 1.0} {
+    continue
+  }
+  $inst setLocation $driver_x $driver_y
+  $inst setPlacementStatus PLACED
+  utl::info FLW 119 [format "%s: D %.3f ns, Q %.3f ns, %.0f um from %s, moved beside it" \
+    [$inst getName] [get_property $pin slack_max] $room $distance [[$driver getInst] getName]]
+  incr pulled
+}
+utl::info FLW 129 "$pulled registers moved beside their data"
+
+# ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 
