@@ -90,6 +90,12 @@ proc flop_y {inst} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# the functional clock of a flop's clock pin
+proc flop_clock {inst} {
+  set clock_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
+  return [lsort [lmap clock [get_property $clock_pin clocks] {get_name $clock}]]
+}
+
 set by_x  [lsort -command {apply {{a b} {expr {[flop_x $a] - [flop_x $b]}}}} $flops]
 set total [llength $by_x]
 set start 0
@@ -120,6 +126,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set cells [lreverse $cells]
     }
     lappend order {*}$cells
+  }
+
+  # spi_sck and fe_clk meet nowhere in the function, so no constraint
+  # bounds a path between them, and a chain that joins two of their flops
+  # makes one in func (run g150-3: spi_target phase[0] into the fe_clk
+  # reset synchronizer's scan input, 0.781 ns between edges). The next clk
+  # flop of the chain moves in between.
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set pair [list [flop_clock [lindex $order [expr {$index - 1}]]] [flop_clock [lindex $order $index]]]
+    if {$pair ni {{spi_sck fe_clk} {fe_clk spi_sck}}} {
+      continue
+    }
+    set next [expr {$index + 1}]
+    while {$next < [llength $order] && [flop_clock [lindex $order $next]] ne "clk"} {
+      incr next
+    }
+    if {$next == [llength $order]} {
+      utl::error FLW 24 "chain $chain: no clk flop to part [join $pair { and }] flops at position $index"
+    }
+    set order [linsert [lreplace $order $next $next] $index [lindex $order $next]]
+    utl::info FLW 23 "chain $chain position $index: [join $pair { and }] flops parted by a clk flop"
   }
 
   # The last flop before scan_out must not be a synchronizer's first
