@@ -451,27 +451,36 @@ macro-access-faults:
 # for example IR_RUN=build/so_ir after an --only power,ir run
 .PHONY: ir-map
 
-IR_RUN := build/signoff/$(DESIGN)
+IR_RUN      := build/signoff/$(DESIGN)
+IR_PICTURES := runs
 
 ir-map:
-	python3 scripts/ir_map.py $(IR_RUN) $(BUILD)/final.def runs
+	mkdir -p $(IR_PICTURES)
+	python3 scripts/ir_map.py $(IR_RUN) $(BUILD)/final.def $(IR_PICTURES)
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
 # The command judges the layout as the 140 MHz product and as the
-# 150 MHz grade, in two runs side by side, and the own checks follow.
-# Checks of a figure that moves with the clock run for both. The
-# target fails if any of them failed.
+# 150 MHz grade, in two runs side by side into SIGNOFF_OUT and
+# SIGNOFF_150. The own checks that read no sign-off output run while
+# they go, the others after them. Checks of a figure that moves with
+# the clock run for both. The target fails if any of them failed.
 .PHONY: signoff
 
 SIGNOFF_FLAGS :=
 
 signoff: $(BUILD)/final.gds $(BUILD)/scan_chains.tsv $(BUILD)/1_synth.v
 	status=0; \
-	signoff run signoff/burnet_acq.toml $(SIGNOFF_FLAGS) > build/signoff_$(DESIGN).log 2>&1 & product=$$!; \
-	signoff run signoff/burnet_acq_150.toml $(SIGNOFF_FLAGS) > build/signoff_$(DESIGN)_150.log 2>&1 & grade=$$!; \
+	signoff run signoff/burnet_acq.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff_$(DESIGN).log 2>&1 & product=$$!; \
+	signoff run signoff/burnet_acq_150.toml --out $(SIGNOFF_150) $(SIGNOFF_FLAGS) > build/signoff_$(DESIGN)_150.log 2>&1 & grade=$$!; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) bist-faults || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) views-check GRADE=150 || status=1; \
 	wait $$product || status=1; \
 	wait $$grade || status=1; \
 	tail -n 3 build/signoff_$(DESIGN).log build/signoff_$(DESIGN)_150.log; \
@@ -479,14 +488,8 @@ signoff: $(BUILD)/final.gds $(BUILD)/scan_chains.tsv $(BUILD)/1_synth.v
 	python3 scripts/ir_statement.py $(SIGNOFF_150)/report.json || status=1; \
 	$(MAKE) macro-access || status=1; \
 	$(MAKE) macro-access-150 || status=1; \
-	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-tree || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) bist-faults || status=1; \
 	$(MAKE) shift-power || status=1; \
-	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) views-check || status=1; \
-	$(MAKE) views-check GRADE=150 || status=1; \
 	$(MAKE) power-breakdown || status=1; \
 	$(MAKE) power-breakdown POWER_RUN=$(SIGNOFF_150) || status=1; \
 	exit $$status

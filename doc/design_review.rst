@@ -11,7 +11,9 @@ it step by step and reported only faults that they could show. A second review
 later covered the decisions that fixed the register map, the formats and the
 interfaces, and its three cases are rows S1 to S3. A third review covered
 release 1.3's metal-only change (the BIST_FAIL interrupt and VERSION 0x02),
-and its cases are rows T1 to T4. The plan was fixed as stated, and no
+and its cases are rows T1 to T4. A fourth review covered the implementation
+changes of release 2.0, the 150 MHz grade on one layout with the 140 MHz
+product, and its cases are rows G1 to G9. The plan was fixed as stated, and no
 requirement was eased. Table 1 lists every finding with its
 failing case, its severity, the fix and the test or run that covers it.
 
@@ -95,6 +97,44 @@ failing case, its severity, the fix and the test or run that covers it.
          and keeps ``irq`` high after a                    enables that it uses.
          failing BIST, and one that compares
          the whole ID refuses the part.
+   G1    The flow and the constraints defaulted  medium    The SDC has no default and stops when       early runs of both
+         to different periods, so a session                CORE_PERIOD is unset. Each configuration    configurations (max delays
+         that read the SDC without CORE_PERIOD             sets it in every mode, and the flow sets    7.1428 and 6.6666 ns),
+         timed 7.1428 ns unseen, 0.476 ns                  the grade's.                                period of each record run
+         looser than the grade.
+   G2    Legalization failed with the region     medium    None found for a local cause: 40 um bins    runs g150-1 and g150-3,
+         52% full, so the cause was local, and             at the failing register held 39% cells and  floorplan check in CI
+         30% growth takes core area for no                 the densest bin of the core 84%. At 30%
+         shown need.                                       the region legalized with a largest move
+                                                           of 137 um (run r20) inside the same
+                                                           outline.
+   G3    A macro whose nearest leaf hangs on no  medium    The clock tree stage stops (FLW-57) when a  clock tree stage log, grade
+         tree buffer stayed on the leaf's net              leaf has no tree buffer above it. All 12    setup at slow
+         with no message and kept its late                 macros moved up in run r20.
+         clock.
+   G4    The flow repairs func only, so paths    medium    None in the flow. On release 1.3 at 6.6666  path classes in bist, grade
+         used only in BIST (the March compare,             ns the worst bist path was the func one     setup_slack_bist goal
+         the controller to the macro BIST pins)            (-0.332 ns), and the bist classes equal
+         lose 0.476 ns unrepaired.                         func's. The grade's bist goal judges it.
+   G5    The crossing files read the period      low       None needed: shift.sdc sources only         shift timing in both record
+         variable, which shift.sdc would lack              pads.sdc and margins.sdc.                   runs
+         if it sourced them.
+   G6    One set of hand-off views at the        low       Views are written for each grade (views,    make views-check with and
+         flow's period would hand the product              views_150) with CORE_PERIOD set, and CI     without GRADE=150, CI log
+         the grade's constraints, and CI                   runs the bench and the early check for
+         checked one configuration early.                  both.
+   G7    The coherent memory's added access      low       None: the difference is 0.003 mW over four  make macro-access and
+         power scales by 1.0708, not 150/140,              memories. The noncoherent memories miss no  macro-access-150
+         since the workload window is set in               access power.
+         ns.
+   G8    A unit whose cells centre inside the    low       None in this release. The mbist_ctrl group  place stage log
+         region gets its spare group up to 240             is within 120 um of its centroid (FLW-66),
+         um away, perhaps near none of its                 and the controller reaches all 12 macros
+         cells.                                            from the middle band. Listed as open.
+   G9    The change's reason misstated figures:  low       The clock tree comment and the record give  record Release 2.0
+         the macro stays 0.14 to 0.29 ns behind            the figures as measured.
+         its read register, and clock-to-output
+         reaches 5.57 ns.
    ====  ======================================  ========  ==========================================  ===========================
 
 
@@ -115,3 +155,12 @@ against the nets that its generator checks and found the polarities and
 the interrupt's timing right. It also found sound the new flop's reset root
 (a soft reset keeps INT_ENABLE[12] like the other enables), its clock leaf
 of 8 loads at the fanout limit, and the two VERSION moves.
+
+For release 2.0 the review found sound the pass bound of 13,584 cycles at
+48 taps, which does not depend on the clock, and the power goal of 91.0 mW,
+slightly below 85.0 mW scaled by 7.1428/6.6666 (91.07 mW). It also found
+that every period-based constraint of the product is looser than the one
+the flow closed, that hold does not depend on the period, that the macro
+inputs keep over 3.75 ns of setup with the macros clocked earlier and gain
+hold, and that the tree buffers' walk up from a leaf never crosses a clock
+gate.

@@ -149,14 +149,15 @@ other, and every crossing between them is synchronized inside the chip.
    ===========  ==============================  ===================================  ==========================================
    Clock        Frequency                       Period                               Use
    ===========  ==============================  ===================================  ==========================================
-   ``clk``      140 MHz (func, bist),           7.1428 ns, 40 ns                     core, memories, BIST and every scan chain
-                25 MHz (shift)
+   ``clk``      140 MHz or 150 MHz (func,       7.1428 ns or 6.6666 ns, 40 ns        core, memories, BIST and every scan chain
+                bist), 25 MHz (shift)
    ``fe_clk``   2.048 MHz nominal               488.28125 ns, at least 57.1 ns       forwarded by the front end with its
                                                 (8 ``clk`` periods)                  samples
    ``spi_sck``  20 MHz at most                  at least 50 ns                       SPI mode 0, idles low between frames
    ===========  ==============================  ===================================  ==========================================
 
-``fe_clk`` may stop while no capture runs, because the front-end logic is held
+The ``clk`` frequency of func and bist is set by the part's speed grade
+(section 9). ``fe_clk`` may stop while no capture runs, because the front-end logic is held
 in reset while CONTROL.CAPTURE_ENABLE is 0. In test mode the ``fe_clk`` and
 ``spi_sck`` domains are clocked from ``clk`` through their clock muxes, so
 those two pads are not used there.
@@ -572,37 +573,20 @@ buffers, and position 516
 has its centre at (1731.120, 980.910) um, 21.1 um west and 26.5 um north of
 this flop's centre.
 
-7.6  Non-scan flop of release 1.3
----------------------------------
+7.6  INT_ENABLE[12] in release 1.3 and 2.0
+-----------------------------------------
 
-Release 1.3 holds INT_ENABLE[12] in the spare flop
-``spare_pass_sequencer_0_flop_0`` (``sg13g2_sdfrbpq_1``, origin (1102.560,
-907.200) um, ``MX``), which is in no chain. ``spare_flops.tsv`` lists it as
-used, with its output net ``eco_int_enable_12``. Its SCD and SCE pins stay on
-the group's tie cell, so shift mode does not load it from a chain. At every
-shift clock it takes its functional next state, which is its own output or
-``bus_wdata[12]`` as the INT_ENABLE write decode selects, and those inputs are
-chain flops. Its reset is the ``rst_n`` pad in test mode, as for every flop,
-so with ``rst_n`` held high through shift and capture it keeps running. Its
-value in the capture cycle is therefore set by the loaded state of the write
-decode and of ``bus_wdata[12]`` in the last shift cycle. Pattern generation
-knows it only if it simulates that cycle, and a tool that treats a non-scan
-flop as unknown takes it as X there. Its captured value is never unloaded.
+Release 1.3 held INT_ENABLE[12] in the spare flop
+``spare_pass_sequencer_0_flop_0``, which was in no chain and took its
+functional next state at every shift clock. Its 13 pins (26 stuck-at faults)
+were out of the chains' reach, and patterns for release 1.3 had to declare
+it as a non-scan flop.
 
-The chains therefore cannot reach the flop's own state, the faults on its D,
-CLK and RESET_B pins, the faults on the mux and buffer of its group, and the
-faults on the near group's inputs that need INT_ENABLE[12] at a known value to
-be seen (the enable input of the interrupt term and the enable input of the
-read term, and through the first the BIST_FAIL input of the interrupt term).
-Counted from the netlist, these are 13 pins, or 26 stuck-at faults, beside
-the 4,374 chain flops. No fault simulation was run. Faults on the other near
-group gates, which build BIST_FAIL and the STATUS[12] read, lie on paths from
-chain flops to chain flops and are reached as before.
-
-Patterns generated on release 1.2 must not be used on release 1.3. A capture
-that reads ID sees VERSION 0x02, bit 12 of the read data and the ``irq`` flop
-depend on the new logic, and the non-scan flop must be declared to pattern
-generation. New patterns are generated from release 1.3's final netlist.
+Release 2.0 is a new implementation of the same RTL, so INT_ENABLE[12] is a
+chain flop like every other register, and no non-scan flop remains. Its
+chains, positions and places are new, as for every flop, so patterns and
+chain tables of release 1.3 must not be used on release 2.0. New patterns
+are generated from release 2.0's final netlist and its ``scan_chains.tsv``.
 
 
 8  Release 1.3 for release 1.2 software
@@ -615,3 +599,23 @@ IDENT (ID[31:16], 0x4241), accept any VERSION from 0x01 on, and write only the
 enables that it uses. A release 1.2 driver that writes all ones to INT_ENABLE
 enables BIST_FAIL, and after a failing BIST ``irq`` then stays high until the
 driver clears bit 12 or starts BIST again.
+
+
+9  Speed grades
+===============
+
+Release 2.0 comes in two speed grades from one layout and one mask set: the
+140 MHz product and the 150 MHz grade. Both have the same pins, pads,
+function and registers, and both read ID 0x42410230, because the function
+and the host software are release 1.3's. A board or its software cannot
+tell the grades apart from the chip. The grade is given by the part's
+marking and order code, and a board design records the grade it needs
+with the part number in its bill of materials.
+
+A 150 MHz part runs at any ``clk`` up to 150 MHz, so it can replace a
+140 MHz part. A 140 MHz part must not be clocked above 140 MHz. Software
+that sets timeouts from the pass time uses 13,554 cycles at 48 taps (96.8 us
+at 140 MHz and 90.4 us at 150 MHz), and takes the clock from the board's own
+configuration. Scan shift runs at 25 MHz in both grades, and the memory
+BIST runs at the grade's ``clk``.
+

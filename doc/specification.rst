@@ -14,7 +14,9 @@ peaks of each satellite over SPI and computes the fix itself.
 The chip is one flat level, ``burnet_acq``, inside a ring of 52 pads. It
 contains 12 SRAM macros and about 39,000 standard cells. The core clock runs at
 140 MHz (7.1428 ns) at the slow corner (1.08 V, 125 C), and hold is also
-checked at the fast corner. There is no hardened partition, so every sign-off
+checked at the fast corner. From release 2.0 the same layout is also a
+150 MHz grade (6.6666 ns), which the flow closes and which is signed off
+beside the 140 MHz product (section 8.1). There is no hardened partition, so every sign-off
 figure and the whole IR-drop budget belong to this one level.
 
 The number of code taps per bank is the parameter ``TAPS`` in ``acq_pkg``, and
@@ -472,8 +474,9 @@ Table 8 lists the clocks. The SDC clock names are the port names.
    =======  ======================  ===============================  =====================
    Clock    Port                    Period                           Relation
    =======  ======================  ===============================  =====================
-   clk      ``clk``                 7.1428 ns (func, bist),          core
-                                    40 ns (shift)
+   clk      ``clk``                 7.1428 ns (func, bist), 6.6666   core
+                                    ns in the 150 MHz grade, 40 ns
+                                    (shift)
    fe_clk   ``fe_clk``              488.28125 ns                     asynchronous to clk
    spi_sck  ``spi_sck``             50 ns shortest, idles low        asynchronous to clk
    =======  ======================  ===============================  =====================
@@ -507,6 +510,33 @@ request, and otherwise loads 0. At ``spi_sck`` periods of 50 ns or more the
 acknowledge always arrives first. Crossings and the asynchronous ports
 (``rst_n``, ``irq``) are bounded by ``set_max_delay`` of one core period, and
 their hold checks are cut.
+
+8.1  Speed grades
+-----------------
+
+One layout serves two speed grades, which differ only in the core period
+of func and bist. The constraints take it from the variable CORE_PERIOD,
+which has no default: 7.1428 ns for the 140 MHz product and 6.6666 ns for
+the 150 MHz grade. The period bounds the crossings and the asynchronous
+ports as well, so each grade's bound is its own core period. The flow closes
+the grade, and every period-based constraint of the product is then looser
+than one that the layout meets. Shift stays at 40 ns in both. Table 9a
+gives the grades.
+
+.. table:: Table 9a  Speed grades
+
+   =======  ===========  =======================  ==========  ===============================
+   Grade    Core period  Sign-off configuration   Power goal  Pass at 48 taps
+   =======  ===========  =======================  ==========  ===============================
+   140 MHz  7.1428 ns    ``burnet_acq.toml``      85.0 mW     13,554 cycles, 96.8 us
+   150 MHz  6.6666 ns    ``burnet_acq_150.toml``  91.0 mW     13,553 cycles, 90.4 us
+   =======  ===========  =======================  ==========  ===============================
+
+The power goal of the grade is the energy per cycle of the product's goal.
+The pass keeps its schedule at either clock. The count starts at the
+rising ``spi_cs_n`` that ends the start command, whose phase against
+``clk`` differs between the two periods, and the testbench measured one
+cycle less at 6.6666 ns.
 
 
 9  Resets

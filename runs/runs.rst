@@ -57,6 +57,9 @@ route-18b    v1.2, fresh clone, rebuilt           routed  +0.141    0           
 held-1       route-18, held-wire stage, strict    routed  unread    unread      unread  unread    8         1,668,482
 held-2       route-18, held-wire stage            routed  +0.144    0           +0.057  0         0         1,668,482
 step-1       960f892 on 861fc2d base, rel. 1.3    routed  +0.144    0           +0.057  0         0         1,668,482
+g150-1       af73c3c, flow at 6.6666 ns           repair  +0.238    0.000       unread  0.099     unrouted  1,627,252
+g150-2       604dd1f, filter region 30% room      place   unread    unread      unread  unread    unrouted  unread
+g150-3       062c3d8, spare reach, to timing ECO  eco     -1.295    -7.066      -0.128  0         0         1,670,197
 ===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
 
 Rows place-rc1 onwards use wire estimates that follow extraction
@@ -116,3 +119,8 @@ Release 1.3: metal-only stepping of route-18, and held-1 and held-2 also
 in Metal-only ECO stage, section 4. Route-18b's timing is route-18's,
 since its database is the same byte for byte, and held-2's is step-1's
 for the same reason.
+Runs g150-1 to g150-3 and r20, release 2.0, are described in Release 2.0:
+the 150 MHz grade on new masks. Their timing is at 6.6666 ns. G150-3
+stopped in its timing ECO, and its row gives the flow's own extracted view
+after the first ECO round was routed.
+

@@ -5,6 +5,10 @@
 include = ["signoff/burnet_acq.limits.toml", "signoff/burnet_acq.chip.toml", "signoff/macro_access.toml"]
 design  = "design.json"
 
+# The two configurations run side by side in make signoff, so every
+# tool's time-out is doubled.
+patience = 2
+
 # The product and the 150 MHz grade share one layout, which the flow
 # closes at the grade's period.
 [files]

@@ -5,6 +5,10 @@
 include = ["signoff/burnet_acq.limits.toml", "signoff/burnet_acq.chip.toml", "signoff/macro_access_150.toml"]
 design  = "designs/burnet_acq_150.json"
 
+# The two configurations run side by side in make signoff, so every
+# tool's time-out is doubled.
+patience = 2
+
 # the product's layout, timed at 6.6666 ns
 [files]
 synth = "build/burnet_acq/1_synth.v"

@@ -1,0 +1,138 @@
+.. ------------------------------------------------------------------
+.. release_2_0.rst    Release 2.0: the 150 MHz grade on new masks
+.. ------------------------------------------------------------------
+
+Release 2.0: the 150 MHz grade on new masks
+===========================================
+
+Release 2.0 is a new implementation of release 1.3's function, with every
+mask new. The flow closes the core clock at 150 MHz (6.6666 ns) at the slow
+corner in func and bist, and the same database is signed off twice: as the
+150 MHz grade (``signoff/burnet_acq_150.toml``) and as the 140 MHz product
+at the specification's limits (``signoff/burnet_acq.toml``). The RTL and
+the testbench are release 1.3's, and INT_ENABLE[12] is now an ordinary scan
+flop. The release run is r20, a fresh clone of the release commit built by
+make at eight threads with ``build/`` empty.
+
+1. Path classes of release 1.3 at 6.6666 ns
+-------------------------------------------
+
+Before any change, release 1.3's database (step-1) was timed with clk at
+6.6666 ns in func and bist, on step-1's sign-off parasitics at the slow
+corner, with its uncertainty and 5% derates and the cell Liberty that
+sign-off reads (``scripts/path_classes.tcl``). Each endpoint under 0.10 ns
+of setup slack is put in the class of the first rule that its startpoint
+and endpoint match. Table 1 gives the classes in func. Bist has the same
+counts but for the code replica row, which is func's alone.
+
+.. table:: Table 1  Release 1.3 at 6.6666 ns, func, slow corner
+
+   ================  =======  ========  ==========  ===================================================
+   Class             Failing  Under     Worst (ns)  Worst path
+                              0.10 ns
+   ================  =======  ========  ==========  ===================================================
+   SRAM read         0        1         +0.043      coherent memory 3 ``B_DOUT[31]`` to ``a_rdata[31]``
+   BIST compare      1        1         -0.332      sample memory 1 read register to the collar's
+                                                    ``fail`` flop
+   Delay line        6        7         -0.261      ``g_mask.tail[0]`` to a level-3 register of bank
+                                                    2's Q tree
+   Accumulate        7        33        -0.078      noncoherent square to ``rows_carry[22]``, bank 3
+   Peak sort         138      215       -0.233      ``previous[16]`` to ``entry_phase[14]``, bank 0
+   Register access   26       41        -0.264      ``bus_addr[4]`` to the read mux (``bus_rdata[27]``)
+   Replay and NCO    2        3         -0.204      ``offset_select[0]`` to ``sample[3]``
+   Code replica      1        1         -0.071      ``filling`` to bank 3's clock gate enable
+   All               181      302       -0.332      worst negative slack sum -19.103 ns
+   ================  =======  ========  ==========  ===================================================
+
+No crossing, recovery or sequencer path came within 0.10 ns. The tool's
+lines for the three worst classes show their causes:
+
+::
+
+   rdata[49]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)  fanout 3, 0.154 pF   1.041  4.259
+   _48359_/Y (sg13g2_nor4_1)                 1 0.050 pF            1.312  6.411
+   _48365_/Y (sg13g2_nand4_1)                1 0.077 pF            1.736  8.147
+                                                    -0.332   slack (VIOLATED)
+
+   _60775_/Y (sg13g2_a221oi_1)               1 0.065 pF            1.281  6.587
+                                                    -0.233   slack (VIOLATED)
+
+   bus_addr[4]$_DFFE_PN0P_/Q                 fanout 3              0.631  3.765
+   fanout20670 .. fanout19041 (buf_1, buf_2)                       3.524  8.289
+                                                    -0.264   slack (VIOLATED)
+
+The BIST compare, the peak sort and the register read are single gates
+driving long wires at the smallest size, left so because they met 7.1428 ns.
+The delay line class is the matched filter's known fanout. The SRAM read
+path met with the macro clocked 0.39 ns after its read register, whose
+clock-to-output at slow is 5.57 ns with the derate. None of the classes
+needs a new register: sizing and placement at the new period reach each of
+them, and the clock change takes the one class that sizing cannot.
+
+2. Attempts
+-----------
+
+Table 2 lists every run of this release, failed ones too. Each started
+from an empty ``build/`` at eight threads.
+
+.. table:: Table 2  Runs of release 2.0
+
+   ========  ========================================  =====================================================
+   Run       Commit and change                         Result
+   ========  ========================================  =====================================================
+   g150-1    af73c3c: synthesis from ``rtl/``, the     placement repair +0.238 ns (flow view), then
+             flow at 6.6666 ns                         legalization failed (DPL-0017) on a tree register
+   g150-2    604dd1f: macro clocks one level up, the   global placement ended with no spot for the
+             filter region sized for 30% growth        mbist_ctrl spare group (FLW-0061)
+   g150-3    062c3d8: unit spare groups search up to   legalized (largest move 137 um), clock tree
+             four times their reach                    -0.36 ns, stopped in the timing ECO at -1.018 ns
+                                                       after its second round (flow view, section 3)
+   r20       9775039, cloned fresh, and 425a5a7        release run: equal to g150-3 byte for byte up to
+             before its timing ECO: registers moved    the clock tree database, then the ECO with the
+             beside their data                         registers moved (section 4)
+   ========  ========================================  =====================================================
+
+In g150-1 the group filled 52% of its region, and no 40 um bin around the
+failing register held more than 39% cells. The local cause was not found.
+The same flow with the region grown from 20% to 30% legalized, as the
+earlier runs place-rc3, route-5 and spares-1 had after each growth.
+
+3. Registers far from their data
+--------------------------------
+
+In g150-3 the timing ECO's sizing rounds went from -1.786 ns (flow view,
+before the ECO) to -1.295 ns once the first round was routed, where
+release 1.3 had reached -0.040 ns. The classes of that database, timed as
+in section 1 on its own extraction, show one cause:
+
+.. table:: Table 3  Run g150-3 after the first ECO round, func, slow corner
+
+   ================  =======  ========  ==========
+   Class             Failing  Under     Worst (ns)
+                              0.10 ns
+   ================  =======  ========  ==========
+   BIST compare      1        1         -0.199
+   Delay line        10       11        -1.098
+   Peak sort         0        4         +0.070
+   Register access   0        2         +0.086
+   Other             2        2         -0.113
+   All               13       20        -1.098
+   ================  =======  ========  ==========
+
+The peak sort, register access, SRAM read and replay classes of section 1
+were cleared by the new period's placement and sizing. The delay line
+class was the level-3 registers of three banks' trees. Global placement had
+put each beside the next level, 380 to 600 um from the adder that feeds
+it, and the last adder drove that wire at its smallest size::
+
+   _55624_/Y (sg13g2_xnor2_1)      1  0.116 pF  slew 1.526  delay 1.542  10.459
+   u_core.g_bank[0].u_tap_bank.u_tree_q.g_level[3].node[4][4]$_DFF_P_/D
+                                                       -1.873   slack (VIOLATED)
+
+Release 1.3's placement had 146 such tree registers with their D driver
+over 200 um away, and g150-3's 144, so the structure is the placer's and
+not new. The same registers had 1.2 to 2.9 ns to spare at Q. The timing
+ECO therefore moves a register beside its D pin's driver when it misses
+the margin at D, stands over 100 um away and has over 1 ns at Q, before
+its first sizing round. On g150-3's first-round database this picked 15
+registers (14 tree registers and ``u_replay.sample[2]``).
