@@ -193,8 +193,8 @@ foreach pin [get_pins -hierarchical */D] {
   if {$distance <= 100.0 || $room <= 1.0} {
     continue
   }
-  $inst setLocation $driver_x $driver_y
   $inst setPlacementStatus PLACED
+  $inst setLocation $driver_x $driver_y
   utl::info FLW 119 [format "%s: D %.3f ns, Q %.3f ns, %.0f um from %s, moved beside it" \
     [$inst getName] [get_property $pin slack_max] $room $distance [[$driver getInst] getName]]
   incr pulled
