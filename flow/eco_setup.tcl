@@ -13,6 +13,53 @@ foreach corner $corners {
 }
 eco_report "functional view before the setup buffers"
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set before [eco_begin]
+
+# ------------------------------------------------------------------
+# Registers still far from their data
+# ------------------------------------------------------------------
+
+# The functional stage moves registers beside their D drivers before
+# it sizes, but the neighbours of a moved register can miss afterwards.
+# In run r20 u_replay.sample[0] (517 um from its driver, -0.80 ns at D,
+# +1.32 ns at Q) and a level-3 register of bank 0's Q tree (585 um,
+# -0.41 ns, +1.01 ns) were left. Here a register that misses at D and
+# stands over 100 um from its driver moves when its Q paths have over
+# 0.8 ns to spare.
+set pulled 0
+foreach pin [get_pins -hierarchical */D] {
+  set slack [get_property $pin slack_max]
+  if {$slack >= 0.05} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst  [$iterm getInst]
+  set net   [$iterm getNet]
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+  set room [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]]
+  if {$distance <= 100.0 || $room <= 0.8} {
+    continue
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation $driver_x $driver_y
+  utl::info FLW 130 [format "%s: D %.3f ns, Q %.3f ns, %.0f um from %s, moved beside it" \
+    [$inst getName] $slack $room $distance [[$driver getInst] getName]]
+  incr pulled
+}
+utl::info FLW 131 "$pulled registers moved beside their data"
+
 # ------------------------------------------------------------------
 # Slow drivers on failing paths
 # ------------------------------------------------------------------
@@ -23,8 +70,6 @@ eco_report "functional view before the setup buffers"
 # sg13g2_nand3_1 and sg13g2_nand4_1 cells that have no larger size. A
 # gate or register on a path within 0.05 ns of failing whose output
 # switches slower than 0.5 ns gets a buffer beside it for its whole net.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set drivers [dict create]
 foreach path [find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 100 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
@@ -99,7 +144,6 @@ foreach master $sram_masters {
 }
 utl::info FLW 128 "$guarded macro pins over the guard of $macro_slew_guard ns"
 
-set before [eco_begin]
 set count 0
 dict for {name iterm} $drivers {
   lassign [[$iterm getInst] getLocation] x y
