@@ -98,7 +98,12 @@ foreach line [split [read $channel] \n] {
     continue
   }
   incr slew_pins
-  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  # The report writes names plain. Brackets of the instance path are
+  # escaped, and those of the pin are a bus bit (a macro's A_ADDR[3]).
+  set pin [get_pins -quiet "[string map {[ \\[ ] \\]} [file dirname $name]]/[file tail $name]"]
+  if {$pin eq ""} {
+    utl::error FLW 132 "slew report pin $name not found"
+  }
   set net [get_nets -of_objects $pin]
   if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
     continue
