@@ -108,7 +108,7 @@ cases:
 # Scan chains, clock tree, routing and layout
 # ------------------------------------------------------------------
 
-.PHONY: chains cts route edges eco-func eco-setup eco eco-clock final chain-order
+.PHONY: chains cts route edges eco-func eco-setup eco-skew eco eco-clock final chain-order
 
 chains:      $(BUILD)/6_chains.odb
 cts:         $(BUILD)/7_cts.odb
@@ -116,6 +116,7 @@ route:       $(BUILD)/9_route.odb
 edges:       $(BUILD)/9_edges.odb
 eco-func:    $(BUILD)/9_eco_func.odb
 eco-setup:   $(BUILD)/9_eco_setup.odb
+eco-skew:    $(BUILD)/9_eco_skew.odb
 eco:         $(BUILD)/9_eco.odb
 eco-clock:   $(BUILD)/9_eco_clock.odb
 final:       $(BUILD)/final.gds
@@ -127,7 +128,8 @@ $(BUILD)/9_route.sha256:  flow/route.tcl flow/repair_lib.tcl flow/pad_nets.tcl f
 $(BUILD)/9_edges.sha256:  flow/macro_edges.tcl flow/config.tcl $(BUILD)/9_route.odb
 $(BUILD)/9_eco_func.sha256: flow/eco_func.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_edges.odb
 $(BUILD)/9_eco_setup.sha256: flow/eco_setup.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_func.odb
-$(BUILD)/9_eco.sha256:    flow/eco_shift.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_setup.odb
+$(BUILD)/9_eco_skew.sha256: flow/eco_skew.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_setup.odb
+$(BUILD)/9_eco.sha256:    flow/eco_shift.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_skew.odb
 $(BUILD)/9_eco_clock.sha256: flow/eco_clock.tcl flow/clock_lib.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco.odb
 $(BUILD)/final.sha256:    flow/finish.tcl flow/stream_gds.py flow/fill_gds.py flow/config.tcl $(BUILD)/9_eco_clock.odb
 
@@ -154,6 +156,11 @@ $(BUILD)/9_eco_func.odb: $(BUILD)/9_eco_func.sha256
 
 $(BUILD)/9_eco_setup.odb: $(BUILD)/9_eco_setup.sha256
 	$(OPENROAD) -log $(BUILD)/9_eco_setup.log flow/eco_setup.tcl
+
+# Registers still short of setup at D get a later clock where their Q
+# paths, their hold and the tree's spread allow it.
+$(BUILD)/9_eco_skew.odb: $(BUILD)/9_eco_skew.sha256
+	$(OPENROAD) -log $(BUILD)/9_eco_skew.log flow/eco_skew.tcl
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.sha256
 	$(OPENROAD) -log $(BUILD)/9_eco_shift.log flow/eco_shift.tcl

@@ -20,17 +20,17 @@
 #   alone, if the pin keeps 1.5 ns of setup slack in the functional view
 #   (9_eco_func_slack.tsv) and 2 ns in shift.
 #
-# 9_eco_setup.odb -> 9_eco.odb
+# 9_eco_skew.odb -> 9_eco.odb
 
 source flow/config.tcl
 source flow/pad_nets.tcl
 source flow/eco_lib.tcl
 set_thread_count $thread_count
 
-eco_load $build_dir/9_eco_setup.odb [list constraints/shift.sdc]
+eco_load $build_dir/9_eco_skew.odb [list constraints/shift.sdc]
 set block [ord::get_db_block]
 
-eco_extract $build_dir/9_eco_setup.odb 9_eco_shift_before
+eco_extract $build_dir/9_eco_skew.odb 9_eco_shift_before
 eco_report "shift view before the ECO"
 
 set delay_cell   sg13g2_dlygate4sd3_1
