@@ -127,8 +127,8 @@ $(BUILD)/7_cts.sha256:    flow/cts.tcl flow/clock_lib.tcl flow/repair_lib.tcl fl
 $(BUILD)/9_route.sha256:  flow/route.tcl flow/repair_lib.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/7_cts.odb
 $(BUILD)/9_edges.sha256:  flow/macro_edges.tcl flow/config.tcl $(BUILD)/9_route.odb
 $(BUILD)/9_eco_func.sha256: flow/eco_func.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_edges.odb
-$(BUILD)/9_eco_setup.sha256: flow/eco_setup.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_func.odb
-$(BUILD)/9_eco_skew.sha256: flow/eco_skew.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_setup.odb
+$(BUILD)/9_eco_setup.sha256: flow/eco_setup.tcl flow/filter_group.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_func.odb
+$(BUILD)/9_eco_skew.sha256: flow/eco_skew.tcl flow/filter_group.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_setup.odb
 $(BUILD)/9_eco.sha256:    flow/eco_shift.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_skew.odb
 $(BUILD)/9_eco_clock.sha256: flow/eco_clock.tcl flow/clock_lib.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco.odb
 $(BUILD)/final.sha256:    flow/finish.tcl flow/stream_gds.py flow/fill_gds.py flow/config.tcl $(BUILD)/9_eco_clock.odb

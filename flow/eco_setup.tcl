@@ -5,6 +5,7 @@
 source flow/config.tcl
 source flow/pad_nets.tcl
 source flow/eco_lib.tcl
+source flow/filter_group.tcl
 set_thread_count $thread_count
 
 eco_load $build_dir/9_eco_func.odb $sdc_files
@@ -16,6 +17,7 @@ eco_report "functional view before the setup buffers"
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set before [eco_begin]
+return_filter_buffers
 
 # ------------------------------------------------------------------
 # Registers still far from their data
@@ -160,6 +162,7 @@ dict for {name iterm} $drivers {
   incr count
 }
 utl::info FLW 111 "$count setup buffers"
+join_filter_group
 eco_finish $before 9_eco_setup
 
 report_design_area

@@ -5,6 +5,7 @@
 source flow/config.tcl
 source flow/pad_nets.tcl
 source flow/eco_lib.tcl
+source flow/filter_group.tcl
 
 set_thread_count $thread_count
 
@@ -103,6 +104,7 @@ utl::info FLW 136 "$count clock delay buffers for [dict size $delayed] registers
 repair_timing -hold -hold_margin 0.05
 eco_report "functional view after the clock delays, before routing"
 
+join_filter_group
 eco_finish $before 9_eco_skew
 
 report_design_area
