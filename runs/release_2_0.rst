@@ -136,3 +136,50 @@ ECO therefore moves a register beside its D pin's driver when it misses
 the margin at D, stands over 100 um away and has over 1 ns at Q, before
 its first sizing round. On g150-3's first-round database this picked 15
 registers (14 tree registers and ``u_replay.sample[2]``).
+
+4. Timing ECO on r20
+--------------------
+
+R20 took the database of its clone up to the legal placement, then
+stitched the chains again with the clock rule of section 5 and ran the
+remaining stages. Its timing ECO moved 26 registers beside their data
+before the first sizing round (the rule of section 3). After the functional
+stage three endpoints still failed at sign-off's view, and the setup stage,
+which buffers slow drivers of failing paths, moved three more registers
+that still missed with room at Q.
+
+The sizing rounds still lost in each routed round what they had gained
+before routing (-0.429 ns before routing, -0.651 ns routed, flow view). The
+cause was the matched filter region. The legalizer clears an exclusive
+region of every cell outside its group, and the ECO stages' new buffers
+joined no group, so a buffer put beside a filter gate was pushed past the
+region's edge. On the setup stage's database the worst path's three setup
+buffers and one rebuffer cell stood 150 to 190 um from the gates they
+serve::
+
+   1946.4    963.9 eco_setup_buffer_426055     (region from y = 975.2 um)
+   1909.9   1334.3 eco_setup_buffer_626057     (region to y = 1315.4 um)
+   1953.1    956.3 rebuffer25616
+   1949.3   1118.9 _55511_                     (the gates of the path)
+
+The setup and clock delay stages now return such buffers to the centre of
+their pins and add every new cell inside the region to its group before
+legalization (``flow/filter_group.tcl``). The placement stage had done the
+same for its own repair cells since release 1.0.
+
+5. Scan chains between spi_sck and fe_clk
+-----------------------------------------
+
+G150-3's flow view showed a func path from ``u_spi_target.phase[0]``
+(spi_sck) into the scan input of the fe_clk reset synchronizer, timed with
+0.781 ns between the two clocks' edges::
+
+   u_core.u_spi_target.phase[0]$_DFF_PN1_/Q                 0.432  8302.748
+   u_core.u_clock_reset.u_fe_reset_sync.sync_stage2$_DFF_PN0_/SCD
+                                                            -0.336   slack (VIOLATED)
+
+The two domains meet nowhere in the function, so no constraint bounds a
+path between them, and the chains, stitched by place, had joined two of
+their flops. The stitching now parts such a pair with the next clk flop of
+the chain. In r20 one pair was parted (chain 1, position 154), and the four
+chains kept 1,094, 1,094, 1,094 and 1,093 flops.
