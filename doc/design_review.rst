@@ -13,7 +13,10 @@ interfaces, and its three cases are rows S1 to S3. A third review covered
 release 1.3's metal-only change (the BIST_FAIL interrupt and VERSION 0x02),
 and its cases are rows T1 to T4. A fourth review covered the implementation
 changes of release 2.0, the 150 MHz grade on one layout with the 140 MHz
-product, and its cases are rows G1 to G9. The plan was fixed as stated, and no
+product, and its cases are rows G1 to G9. A fifth review of the later flow
+changes (chain parting, registers moved to their data, the clock delay
+stage and the region group rule) found eight cases, G10 to G17, listed in
+section 3 with their state. The plan was fixed as stated, and no
 requirement was eased. Table 1 lists every finding with its
 failing case, its severity, the fix and the test or run that covers it.
 
@@ -164,3 +167,31 @@ the flow closed, that hold does not depend on the period, that the macro
 inputs keep over 3.75 ns of setup with the macros clocked earlier and gain
 hold, and that the tree buffers' walk up from a leaf never crosses a clock
 gate.
+
+
+3  Open findings of release 2.0
+===============================
+
+The fifth review's cases are open until the sign-off of release 2.0 runs.
+Table 2 lists them with the check that will decide each.
+
+.. table:: Table 2  Open review findings
+
+   ====  ==================================================  ========  ====================================
+   ID    Failing case                                        Severity  Covered by
+   ====  ==================================================  ========  ====================================
+   G10   The ECO triggers aim below the 0.10 ns setup goal,  high      both configurations' setup goals
+         and the flow's last view was +0.090 ns.
+   G11   Leaf copies are made above 0.22 ns at slow, which   medium    sign-off clock pin slew at typical
+         may leave a pin over 150 ps at typical.
+   G12   The later stages' leaf copies, hold buffers and     medium    sign-off placement and antenna,
+         diodes do not join the filter group.                          legalizer displacement in the logs
+   G13   Hold repair runs to exactly 0.05 ns before later    medium    hold at fast in both configurations
+         reroutes.
+   G14   The clock delay cap is computed at slow only.       medium    clock tree check at every corner
+   G15   The chain rule may leave a new pair after a move.   low       chain hand-off, setup in func
+   G16   Moved scan flops keep their chain positions, which  low       scan shift simulation, chain table
+         lengthens their scan wires.
+   G17   The group rule adds cells by place, not by net.     low       floorplan check of the region
+   ====  ==================================================  ========  ====================================
+

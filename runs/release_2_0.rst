@@ -183,3 +183,40 @@ path between them, and the chains, stitched by place, had joined two of
 their flops. The stitching now parts such a pair with the next clk flop of
 the chain. In r20 one pair was parted (chain 1, position 154), and the four
 chains kept 1,094, 1,094, 1,094 and 1,093 flops.
+
+6. State of r20
+---------------
+
+With the cells kept inside the region, the setup stage took the flow's
+view from -0.860 to +0.075 ns, and sign-off's view of that database
+(section 1's method, on the flow's extraction) had no endpoint under
+0.10 ns, worst +0.174 ns. The clock delay stage found no register short
+at D and inserted no buffer, and its sizing round left +0.090 ns (flow
+view). The clock stage gave 15 leaf copies to clock pins over 0.22 ns of
+slew, most of them on the moved registers' leaves. R20's final stage wrote
+the GDS and the chain hand-off (1,094, 1,094, 1,094 and 1,093 flops, 4,375
+in all, INT_ENABLE[12] among them; 84 spare flops, no spare used):
+
+.. table:: Table 4  Files of r20
+
+   ===============================  ====================================================================
+   File                             SHA-256
+   ===============================  ====================================================================
+   ``build/burnet_acq/10_final.odb``  ``22a468f21e5b4d20165ff0ca62b90bb076d4010330d46ddfb0e2744106834e75``
+   ``build/burnet_acq/final.gds``     ``5e12defcdb31573518d887c1925d9d20c314728df67eb56f472d92d12ceda6b0``
+   ``build/burnet_acq/final.v``       ``74a9d4c41cf9127c5b4f52a09510842197f27225fef672a546ae7efcc711966b``
+   ===============================  ====================================================================
+
+R20 was cloned at 9775039 and brought to 5000a03 stage by stage as the
+causes above were found. Each stage ran from the commit whose change it
+needed, and the stages before it had inputs equal to that commit's, so a
+fresh clone of 5000a03 builds the same files at eight threads. Timed as in
+section 1 on the flow's own extraction of the final database (an estimate
+until sign-off extracts it), func and bist have no failing endpoint and one
+under 0.10 ns: ``u_replay.sample[3]`` to ``u_carrier_nco.wiped_i[3]`` at
++0.074 ns, in the replay and NCO class. Sizing reaches it, so it is the
+next ECO item if sign-off reads it below 0.10 ns. No whole sign-off run
+has been made on r20. Sign-off of both configurations, the
+own checks, the hand-off views of both grades, the extra DRC rules on the
+2.0 GDS and the release bars are still to run, and no figure of power,
+drop, hold or clock tree for release 2.0 exists yet.

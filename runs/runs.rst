@@ -60,6 +60,7 @@ step-1       960f892 on 861fc2d base, rel. 1.3    routed  +0.144    0           
 g150-1       af73c3c, flow at 6.6666 ns           repair  +0.238    0.000       unread  0.099     unrouted  1,627,252
 g150-2       604dd1f, filter region 30% room      place   unread    unread      unread  unread    unrouted  unread
 g150-3       062c3d8, spare reach, to timing ECO  eco     -1.295    -7.066      -0.128  0         0         1,670,197
+r20          5000a03, flow's extracted view      routed  +0.090    0           unread  0         unread    1,676,437
 ===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
 
 Rows place-rc1 onwards use wire estimates that follow extraction

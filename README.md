@@ -10,12 +10,45 @@ stored snapshot for four satellites at a time with a 48-tap matched filter per
 satellite, while the front end sleeps. A host reads the four strongest
 code-phase peaks of each satellite over SPI. The chip is one flat level,
 `burnet_acq`, with a 52-pad ring, 12 SRAM macros and about 39,000 logic cells,
-and its core clock is 140 MHz at the slow corner. The current release is
-1.3, a metal-only stepping of release 1.2.
+and its core clock is 140 MHz at the slow corner. The signed-off release
+is 1.3, a metal-only stepping of release 1.2, built from commit fe61d94
+(tag `v1.3`). `main` builds release 2.0, a 150 MHz grade on new masks with
+release 1.3's function, which is not signed off yet (section below).
 
 ![Routed chip, run step-1 (release 1.3)](runs/routed_1_3.png)
 
+## Release 2.0, not yet signed off
+
+`main` builds release 2.0: a new implementation of release 1.3's RTL whose
+flow closes the core clock at 6.6666 ns, signed off on one database as the
+140 MHz product (`signoff/burnet_acq.toml`) and as the 150 MHz grade
+(`signoff/burnet_acq_150.toml`, design description
+`designs/burnet_acq_150.json`, macro access at 150 MHz in
+`signoff/macro_access_150.toml`). The constraints take the period from
+CORE_PERIOD, which has no default. The flow changes are the macro clocks one
+tree level up, the filter region sized for 30% growth, spare groups with a
+longer reach, chains that part spi_sck and fe_clk flops, registers moved
+beside their data in the timing ECO, a clock delay stage (`make eco-skew`),
+and ECO cells kept inside the matched filter region. The record *Release
+2.0: the 150 MHz grade on new masks* gives the path classes of release 1.3
+at 6.6666 ns, each attempt (g150-1 to g150-3 and r20) and each cause.
+
+Run r20 built the database to the GDS and the chain hand-off
+(`10_final.odb` `22a468f2...`, `final.gds` `5e12defc...`, `final.v`
+`74a9d4c4...`). On the flow's own extraction, timed with sign-off's cell
+Liberty, func and bist at 6.6666 ns have no failing endpoint and one under
+0.10 ns (+0.074 ns, an estimate). No whole sign-off run, own check, view
+set, extra DRC run or release bar has run on release 2.0, and the
+review's cases G10 to G17 are open until they do. Until then release 1.3
+is the signed-off release, and its figures below are the current ones.
+A clone of `main` carries no tags: release 1.3 is commit fe61d94, 1.2
+c5f1169, 1.1 6679fcb and 1.0 7f72910, and each builds with `make signoff`
+from its own checkout.
+
 ## Release 1.3
+
+The files and targets that this section names are those of commit
+fe61d94. `main` no longer holds `base/`, `eco/` or `scripts/base_rtl.sh`.
 
 Release 1.3 is a metal-only stepping of release 1.2: the same cells,
 placement, clock tree cells and power grid, with new masks for Metal1 to
@@ -377,7 +410,13 @@ no spare flop.
   the product of its enable duties. The count of `make macro-access`
   finds 4.913 mW more on the same workload, which releases 1.2 and 1.3
   add.
-- The kit's extra DRC rules were not run at this size.
+- Release 2.0 is not signed off: see its section above. Its flow closes
+  at 6.6666 ns by the flow's view (+0.090 ns), and sign-off of both
+  configurations, the own checks and the release bars are still to run.
+- The kit's extra DRC rules (the maximal deck) run in every whole sign-off
+  run without `--release`. They ran in step-1's record run with no marker,
+  and again on step-1's GDS with `extra_rules = true` (2,799 s, no
+  marker). The release bars leave them out.
 
 ## Tools
 
@@ -393,7 +432,7 @@ The test command is `bash .ci/run`. It installs what it uses from the
 distribution (make, Python 3 and NumPy) and runs, in order:
 
 - `signoff run --only` on the lock, the design, the testbench, coverage and
-  the mutants
+  the mutants, and on the lock, design and testbench of the 150 MHz grade
 - the reference model's self-test, and a check that the committed cases are
   what the model writes (on `/usr/bin/python3`)
 - the IR statement on its three test reports, one passing and two failing
@@ -401,51 +440,46 @@ distribution (make, Python 3 and NumPy) and runs, in order:
 - the shift power check on a report without a power check, which it must
   refuse
 - the macro access count of the workload, which must give the committed
-  `signoff/macro_access.toml`, and its eight refused bad inputs
-- release 1.2's RTL made from `rtl/` and checked by its sums, the same
-  script on a spoiled `rtl/`, which it must refuse, and the fill on a GDS
-  without a seal ring, which it must refuse
+  `signoff/macro_access.toml`, the same at 6.6666 ns for
+  `signoff/macro_access_150.toml`, and its eight refused bad inputs
+- the fill on a GDS without a seal ring, which it must refuse
 - the timing model sort on its hand-written case, and its check, which
   must refuse the unsorted model
 - the port arc comparison on its hand-written cases, one passing and two
   failing
-- the four-state simulation of the RTL and of the synthesized netlists of
-  release 1.3's and release 1.2's RTL
-- the base's flow through detailed placement, `signoff run --early` on the
-  placed database and the floorplan check
+- the four-state simulation of the RTL and of its synthesized netlist
+- the flow through detailed placement, `signoff run --early` of both
+  configurations on the placed database and the floorplan check
 
-It took about nine minutes before the macro access count was added, which
-takes about three and a half more.
+It took 17 minutes at four threads at commit ea57d64.
 
 | Command | Result |
 |---|---|
-| `make base-rtl` | release 1.2's RTL in `build/base/`, made from `rtl/` with `base/rtl_1_2.patch` and held to `base/rtl_1_2.sha256` |
-| `make synth` | `build/burnet_acq/1_synth.v`, the base's netlist from release 1.2's RTL, and the cell counts |
+| `make synth` | `build/burnet_acq/1_synth.v` from `rtl/`, and the cell counts |
 | `make dpl` | floorplan, scan replacement, power grid, placement, repair and `5_dpl_timing.txt` |
 | `make check-floorplan` | utilization, kept corner, pad sides, macro orientation and layers |
-| `make final` | the base: scan chains, clock tree, routing, the macro edges stage, the functional, setup, shift and clock fanout ECO stages, fill, seal ring, `final.gds` and then `scan_chains.tsv` from the same database |
-| `make base-check` | the base's database, GDS and netlist held to release 1.2's SHA-256 sums (`base/release_1_2.sha256`) |
-| `make step-synth` | `build/stepping/1_synth.v`, the netlist of release 1.3's RTL for equivalence and gate simulation |
-| `make eco-change` | the change file written again from the base's final database (each synthesized net checked by its neighbours, the spare groups, clock leaf and reset branch chosen) and held to `eco/bist_fail_irq.tcl` |
-| `make stepping` | the metal-only stage on the base into `build/stepping/`: spares rewired, touched nets routed with every other wire held, Metal1 to Metal5 filled again, the routed nets and the changed shapes per layer listed, then `scan_chains.tsv`, `spare_flops.tsv` and `spare_inventory.tsv` from the same database |
-| `make chains-compare` | the stepping's chains against the base's: the same flops in the same order and places |
-| `make chain-order`, `make step-chains` | the chain hand-off again from the base's or the stepping's final database: each flop's chain position from `scan_out`, RTL register and bit, clock, inversion and location |
+| `make final` | scan chains, clock tree, routing, the macro edges stage, the functional, setup, shift and clock fanout ECO stages, fill, seal ring, `final.gds` and then `scan_chains.tsv` from the same database |
 | `make scan-shift`, `make scan-shift-swapped` | the shift simulation of `final.v` against `scan_chains.tsv`, and the same run on a copy with two positions swapped, which must fail |
-| `make views` | hand-off views in `build/stepping/views/`: GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, SDC of each mode |
+| `make views` | hand-off views with the product's constraints in `build/burnet_acq/views/`: GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, SDC of each mode |
 | `make views-check` | reads every view back in fresh sessions and holds each Liberty model's port arcs to the chip's own timing (`runs/views.rst`) |
 | `make views-faults` | each read-back on one spoiled view, which it must reject |
 | `make ir-map IR_RUN=DIR` | drop maps `runs/ir_vdd.png` and `runs/ir_vss.png` from the sign-off run in DIR (`runs/ir_virus.rst`) |
-| `make picture` | `build/stepping/final.png`, the routed chip (copied to `runs/routed_1_3.png` for release 1.3, `runs/routed_18.png` for 1.2) |
+| `make picture` | `build/burnet_acq/final.png`, the routed chip (copied to `runs/routed_1_3.png` for release 1.3, `runs/routed_18.png` for 1.2) |
 | `make eco-func`, `make eco-setup`, `make eco`, `make eco-clock` | the ECO stages on the routed database: late clock regions balanced and functional setup and capacitance repaired by sizing, buffers beside slow drivers of paths that still fail, of nets over their slew limit and of macro inputs over 0.50 ns, shift hold by delay cells, then clock buffers over the fanout limit split, far clock pins given a copy of their leaf and shift-mode capacitance repaired |
 | `make bist-faults` | BIST with one stuck macro read bit at a time, then the BIST_FAIL interrupt with a fault standing, on the RTL and on the stepping's `final.v` |
 | `make fill-faults` | the fill on a GDS without a seal ring, which it must refuse |
 | `make shift-power` | scan shift power at 25 MHz against the virus power of the last whole sign-off run |
-| `make signoff` | the base rebuilt and checked, the stepping made and its chains compared, then the whole sign-off run of the stepping (flags in `SIGNOFF_FLAGS`, for example `--record`), the IR statement, the own checks and the power breakdown, with their verdicts |
+| `make signoff` | both whole sign-off runs side by side (product into `SIGNOFF_OUT`, grade into `SIGNOFF_150`, flags in `SIGNOFF_FLAGS`, for example `--record`), the own checks, the views of both grades read back, then the IR statements, macro access counts and power breakdowns of both, with their verdicts |
+| `make views GRADE=150`, `make views-check GRADE=150` | the hand-off views with the grade's constraints in `build/burnet_acq/views_150/` |
+| `make macro-access-150` | the macro access count of the workload at 6.6666 ns, held to `signoff/macro_access_150.toml` |
+| `make path-classes` | setup endpoints at the slow corner in func and bist at 6.6666 ns, sorted into path classes, on the grade's sign-off parasitics |
+| `make eco-skew` | the clock delay stage between the setup and shift ECO stages |
+| `make stepping ECO_CHANGE=FILE` | the metal-only stage on this layout into `build/stepping/` with a change file, for example the rehearsal `tests/cases/version_step.tcl` (not yet run on release 2.0) |
+| `make chain-order` | the chain hand-off again from the final database |
 | `make power-breakdown` | the virus power of the last whole sign-off run by group, unit, clock tree level and cell type, with held flops and macro enables (`runs/power_1_0.rst`, `runs/release_1_1.rst`) |
 | `make power-estimate POWER_STAGE=7_cts` | the virus power estimated on a flow database, with a sign-off run's activity and placement or global-route parasitics |
 | `make macro-access` | the workload with probes on every SRAM clock pin, the access power that sign-off's power check misses per macro kind, compared with the last whole run's power table (`MACRO_ACCESS_TABLE=--no-table` without one), and the committed settings held to it |
 | `make macro-access-faults` | the generator on eight bad inputs, each of which it must refuse |
-| `make eco-spare-clock` | the spare flop's clock leaf, arrival and worst paths on the last whole sign-off run's parasitics |
 | `make cases` | regenerates `tests/cases/` from `model/make_cases.py` |
 | `python3 model/acq_model.py --self-test` | the reference model's own checks |
 
