@@ -119,6 +119,7 @@ eco-setup:   $(BUILD)/9_eco_setup.odb
 eco-skew:    $(BUILD)/9_eco_skew.odb
 eco:         $(BUILD)/9_eco.odb
 eco-clock:   $(BUILD)/9_eco_clock.odb
+eco-final:   $(BUILD)/9_eco_final.odb
 final:       $(BUILD)/final.gds
 chain-order: $(BUILD)/scan_chains.tsv
 
@@ -130,8 +131,9 @@ $(BUILD)/9_eco_func.sha256: flow/eco_func.tcl flow/eco_lib.tcl flow/eco_extract.
 $(BUILD)/9_eco_setup.sha256: flow/eco_setup.tcl flow/filter_group.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_func.odb
 $(BUILD)/9_eco_skew.sha256: flow/eco_skew.tcl flow/filter_group.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_setup.odb
 $(BUILD)/9_eco.sha256:    flow/eco_shift.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_skew.odb
-$(BUILD)/9_eco_clock.sha256: flow/eco_clock.tcl flow/clock_lib.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco.odb
-$(BUILD)/final.sha256:    flow/finish.tcl flow/stream_gds.py flow/fill_gds.py flow/config.tcl $(BUILD)/9_eco_clock.odb
+$(BUILD)/9_eco_clock.sha256: flow/eco_clock.tcl flow/clock_lib.tcl flow/filter_group.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco.odb
+$(BUILD)/9_eco_final.sha256: flow/eco_final.tcl flow/filter_group.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_clock.odb
+$(BUILD)/final.sha256:    flow/finish.tcl flow/stream_gds.py flow/fill_gds.py flow/config.tcl $(BUILD)/9_eco_final.odb
 
 $(BUILD)/6_chains.odb: $(BUILD)/6_chains.sha256
 	$(OPENROAD) -log $(BUILD)/6_chains.log flow/scan_chains.tcl
@@ -168,6 +170,11 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_eco.sha256
 # Clock buffers over the fanout limit get copies that share their loads.
 $(BUILD)/9_eco_clock.odb: $(BUILD)/9_eco_clock.sha256
 	$(OPENROAD) -log $(BUILD)/9_eco_clock.log flow/eco_clock.tcl
+
+# Functional setup and hold once more on the clock stage's extraction,
+# with a margin above the goal, since the clock copies move arrivals.
+$(BUILD)/9_eco_final.odb: $(BUILD)/9_eco_final.sha256
+	$(OPENROAD) -log $(BUILD)/9_eco_final.log flow/eco_final.tcl
 
 # The chain hand-off is written by the recipe that writes the GDS, from
 # the same database, once the GDS exists so that its SHA-256 can be
