@@ -355,9 +355,10 @@ POWER_TABLE    := $(POWER_RUN)/power/instances.tsv
 POWER_ACTIVITY := $(POWER_RUN)/activity/activity.tcl
 POWER_SPEF     := $(POWER_RUN)/parasitics/typ_1p20V_25C.spef
 POWER_REPORT   := $(POWER_RUN)/report.json
+POWER_MACROS   := signoff/macro_access.toml
 
 power-breakdown:
-	python3 scripts/power_breakdown.py $(POWER_TABLE) $(POWER_ACTIVITY) $(POWER_SPEF) $(POWER_REPORT)
+	POWER_MACROS=$(POWER_MACROS) python3 scripts/power_breakdown.py $(POWER_TABLE) $(POWER_ACTIVITY) $(POWER_SPEF) $(POWER_REPORT)
 
 # The breakdown must reject a power table cut off inside row 1001, so
 # this target passes only when power_breakdown.py fails on it.
@@ -505,5 +506,5 @@ signoff: $(BUILD)/final.gds $(BUILD)/scan_chains.tsv $(BUILD)/1_synth.v
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) shift-power || status=1; \
 	$(MAKE) power-breakdown || status=1; \
-	$(MAKE) power-breakdown POWER_RUN=$(SIGNOFF_150) || status=1; \
+	$(MAKE) power-breakdown POWER_RUN=$(SIGNOFF_150) POWER_MACROS=signoff/macro_access_150.toml || status=1; \
 	exit $$status

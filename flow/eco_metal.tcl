@@ -638,7 +638,11 @@ for {set round 1} {1} {incr round} {
   set neighbours      [dict create]
   foreach marker [read_markers ${route_out}_drc.rpt] {
     set names {}
-    foreach source [lindex $marker 3] {
+    # The sources are split on spaces and not read as a list, which
+    # would drop the backslashes of escaped bus names (run ct-4's
+    # rehearsal classed a short on id_version_value\[0\] as between held
+    # wires).
+    foreach source [split [lindex $marker 3] " "] {
       if {[regexp {^net:(.*)$} $source -> name]} {
         lappend names $name
       }

@@ -6,6 +6,7 @@
 
 import json
 import re
+import os
 import sys
 import tomllib
 from collections import Counter, defaultdict
@@ -187,7 +188,9 @@ def read_spef(path):
     return nets
 
 
-MACRO_SETTINGS = Path(__file__).resolve().parent.parent / "signoff" / "macro_access.toml"
+# The grade's run counts its macro access at its own clock
+MACRO_SETTINGS = Path(os.environ.get(
+    "POWER_MACROS", Path(__file__).resolve().parent.parent / "signoff" / "macro_access.toml"))
 
 
 def read_macro_settings():
