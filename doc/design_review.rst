@@ -15,8 +15,9 @@ and its cases are rows T1 to T4. A fourth review covered the implementation
 changes of release 2.0, the 150 MHz grade on one layout with the 140 MHz
 product, and its cases are rows G1 to G9. A fifth review of the later flow
 changes (chain parting, registers moved to their data, the clock delay
-stage and the region group rule) found eight cases, G10 to G17, listed in
-section 3 with their state. The plan was fixed as stated, and no
+stage and the region group rule) found eight cases, G10 to G17, and a
+sixth review of the clock stage's clusters and the final ECO stage found
+seven, G18 to G24. Section 3 lists both with their state. The plan was fixed as stated, and no
 requirement was eased. Table 1 lists every finding with its
 failing case, its severity, the fix and the test or run that covers it.
 
@@ -169,29 +170,64 @@ hold, and that the tree buffers' walk up from a leaf never crosses a clock
 gate.
 
 
-3  Open findings of release 2.0
-===============================
+3  Findings of the later reviews of release 2.0
+==============================================
 
-The fifth review's cases are open until the sign-off of release 2.0 runs.
-Table 2 lists them with the check that will decide each.
+The fifth review's cases G10 to G17 and a sixth review of the clock stage's
+clusters and relays and of the final ECO stage (G18 to G24) were decided by
+the record runs of both configurations on run ct-4 and by the own checks
+on the same files. Table 2 gives each case with its state. Both record runs
+ended SIGNOFF PASS, but the clock tree check failed at the slow corner,
+which is the case of G23, so G14 and G23 stay open with it.
 
-.. table:: Table 2  Open review findings
+.. table:: Table 2  Later findings of release 2.0
 
-   ====  ==================================================  ========  ====================================
-   ID    Failing case                                        Severity  Covered by
-   ====  ==================================================  ========  ====================================
-   G10   The ECO triggers aim below the 0.10 ns setup goal,  high      both configurations' setup goals
-         and the flow's last view was +0.090 ns.
-   G11   Leaf copies are made above 0.22 ns at slow, which   medium    sign-off clock pin slew at typical
-         may leave a pin over 150 ps at typical.
-   G12   The later stages' leaf copies, hold buffers and     medium    sign-off placement and antenna,
-         diodes do not join the filter group.                          legalizer displacement in the logs
-   G13   Hold repair runs to exactly 0.05 ns before later    medium    hold at fast in both configurations
-         reroutes.
-   G14   The clock delay cap is computed at slow only.       medium    clock tree check at every corner
-   G15   The chain rule may leave a new pair after a move.   low       chain hand-off, setup in func
-   G16   Moved scan flops keep their chain positions, which  low       scan shift simulation, chain table
-         lengthens their scan wires.
-   G17   The group rule adds cells by place, not by net.     low       floorplan check of the region
-   ====  ==================================================  ========  ====================================
+   ====  ======================================  ========  ==========================================  ===========================
+   ID    Failing case                            Severity  Fix or state                                Covered by
+   ====  ======================================  ========  ==========================================  ===========================
+   G10   The ECO triggers aim below the 0.10 ns  high      Met. The final ECO stage repairs func       setup goals of both record
+         setup goal, and the flow's last view              setup with a margin of 0.15 ns after the    runs: +0.248 ns grade,
+         was +0.090 ns.                                    clock stage. Sign-off of r20 had read       +0.724 ns product (ct-4)
+                                                           +0.084 ns.
+   G11   Leaf copies are made above 0.22 ns at   medium    Seen in r20 (92 pins, 440 ps). The clock    sign-off clocks: 131.4 ps
+         slow, which may leave a pin over 150              stage parts slow pins into clusters, with   at most (ct-4)
+         ps at typical.                                    far clusters behind a relay.
+   G12   The later stages' leaf copies, hold     medium    Seen in r20 (a copy 23 um below the         sign-off placement and
+         buffers and diodes do not join the                region). The clock and final stages add     antenna pass (ct-4)
+         filter group.                                     their cells to the group. The shift stage
+                                                           does not, and its hold cells are left as
+                                                           they are.
+   G13   Hold repair runs to exactly 0.05 ns     medium    Seen in r20 (+0.036 ns). Hold is repaired   hold at fast: +0.065 ns in
+         before later reroutes.                            again on the routed extraction, to 0.06 ns  shift, the worst mode
+                                                           in shift and 0.08 ns in func.               (ct-4)
+   G14   The clock delay cap is computed at      medium    Open. The clock delay stage inserted no     clock tree check at every
+         slow only.                                        buffer in r20 or ct-4, so no case arose.    corner: slow 3.613 ns and
+                                                                                                       0.909 ns, over the limits
+   G15   The chain rule may leave a new pair     low       None needed in this run. One pair was       sign-off crossings, scan
+         after a move.                                     parted and crossings pass.                  shift check (ct-4)
+   G16   Moved scan flops keep their chain       low       Open. Shift setup keeps +0.915 ns at 40     scan shift check, shift
+         positions, which lengthens their scan             ns.                                         setup (ct-4)
+         wires.
+   G17   The group rule adds cells by place,     low       Open. Which units' cells joined the group   floorplan check of the
+         not by net.                                       was not counted.                            region (ct-4)
+   G18   The clock stage repairs hold in shift   high      The final stage times func after it and     func setup at slow: +0.248
+         mode alone, so it may pad func paths              repairs setup with a 0.15 ns margin. The    ns grade (ct-4)
+         with no setup guard.                              clock stage itself is unchanged.
+   G19   No shift-mode hold repair follows the   high      Open in the flow. The worst hold of ct-4    shift hold at fast: +0.065
+         final stage, whose sizing shortens                is in shift.                                ns (ct-4)
+         scan links.
+   G20   The final hold rounds run with no       medium    Open in the flow. Sign-off judges the       func and bist setup: +0.248
+         setup margin and may take an endpoint             goal.                                       ns grade (ct-4)
+         to 0.
+   G21   A diode over 100 um from a leaf goes    medium    Open. One diode moved in ct-4.              sign-off clock pin slew
+         to the nearest far copy, even beside a                                                        (ct-4)
+         pin kept on the leaf.
+   G22   A compact overloaded leaf gets one      medium    Open. No leaf in ct-4 had slow pins         clock stage log (FLW-125)
+         copy of itself with the same load.                without a far cluster.
+   G23   Far registers gain one or two clock     medium    Open in the flow. Sign-off and the clock    clock tree check: slow
+         stages that the flow does not measure             tree check judge it.                        3.613 ns and 0.909 ns, over
+         against insertion and skew.                                                                   the limits
+   G24   Bist-mode setup is not timed after the  medium    Open in the flow. Sign-off judges bist at   bist setup at slow: +0.248
+         clock stage.                                      both periods.                               ns grade (ct-4)
+   ====  ======================================  ========  ==========================================  ===========================
 

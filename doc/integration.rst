@@ -247,21 +247,23 @@ chains. The exception is the flop that holds INT_ENABLE[12] in release 1.3,
 a non-scan flop (section 7.6). Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``. Position 0 is the flop that drives
 ``scan_out``, so shift cycle k presents chain position k. Table 5 gives the
-chain lengths of run route-16, read from its chain order file and confirmed by
-the scan shift check on its final netlist (record *Release 1.1: route-16*).
-Release 1.3 (run step-1) has the same flops in the same order and places.
-Route-14's are the same.
+chain lengths of release 2.0 (run ct-4) and of releases 1.0 to 1.3 (runs
+route-14, route-16 and step-1, which share flops, order and places), read
+from their chain order files and confirmed by the scan shift check on each
+final netlist. Release 2.0 holds one flop more, INT_ENABLE[12] (register
+``u_reg_file.int_enable[5]``, chain 1, position 159), and its chains are
+balanced again by place.
 
-.. table:: Table 5  Scan chains, route-16
+.. table:: Table 5  Scan chains
 
-   =====  =================  ==================  =====
-   Chain  Input              Output              Flops
-   =====  =================  ==================  =====
-   0      ``scan_in[0]``     ``scan_out[0]``     1,094
-   1      ``scan_in[1]``     ``scan_out[1]``     1,094
-   2      ``scan_in[2]``     ``scan_out[2]``     1,093
-   3      ``scan_in[3]``     ``scan_out[3]``     1,093
-   =====  =================  ==================  =====
+   =====  =================  ==================  ===========  ============
+   Chain  Input              Output              Flops, 2.0   Flops, 1.3
+   =====  =================  ==================  ===========  ============
+   0      ``scan_in[0]``     ``scan_out[0]``     1,094        1,094
+   1      ``scan_in[1]``     ``scan_out[1]``     1,094        1,094
+   2      ``scan_in[2]``     ``scan_out[2]``     1,094        1,093
+   3      ``scan_in[3]``     ``scan_out[3]``     1,093        1,093
+   =====  =================  ==================  ===========  ============
 
 A full load takes 1,094 shifts, which is 43.76 us at 25 MHz. Shift and capture
 are both timed at 25 MHz, so ``scan_en`` may fall for a capture cycle without
@@ -374,7 +376,8 @@ time the chip flat (record Hand-off views).
 ===================================
 
 Burnet-ACQ has four scan chains, from ``scan_in[i]`` to ``scan_out[i]``, that
-together hold all 4,374 scan flops. There is no compression between the pads
+together hold all 4,375 scan flops of release 2.0 (4,374 in releases 1.0 to
+1.3). There is no compression between the pads
 and the chains, so a bit that fails at the tester belongs to exactly one flop.
 The chain hand-off ``scan_chains.tsv`` names that flop for every chain and
 shift cycle, with its RTL register, its clock and its place on the die. The
@@ -395,9 +398,10 @@ presented at ``scan_out`` before the first unload shift, and position k
 appears after k shift clocks. The position therefore equals the unload shift
 cycle counted from 0. A tester that counts unload cycles from 1, as the
 mapping in *ATE fail log to defect location via scan chains*, section 3.3,
-does, subtracts one. Chains 0 and 1 hold 1,094 flops and chains 2 and 3 hold
-1,093 on route-16. A load of 1,094 shifts serves all four, and cycle 1,093 of
-chains 2 and 3 then carries a bit of the next load rather than a flop.
+does, subtracts one. Chains 0 to 2 hold 1,094 flops and chain 3 holds 1,093
+in release 2.0 (chains 2 and 3 hold 1,093 in releases 1.0 to 1.3). A load of
+1,094 shifts serves all four, and cycle 1,093 of a shorter chain then
+carries a bit of the next load rather than a flop.
 
 7.2  File format
 ----------------

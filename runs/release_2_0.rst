@@ -214,9 +214,205 @@ fresh clone of 5000a03 builds the same files at eight threads. Timed as in
 section 1 on the flow's own extraction of the final database (an estimate
 until sign-off extracts it), func and bist have no failing endpoint and one
 under 0.10 ns: ``u_replay.sample[3]`` to ``u_carrier_nco.wiped_i[3]`` at
-+0.074 ns, in the replay and NCO class. Sizing reaches it, so it is the
-next ECO item if sign-off reads it below 0.10 ns. No whole sign-off run
-has been made on r20. Sign-off of both configurations, the
-own checks, the hand-off views of both grades, the extra DRC rules on the
-2.0 GDS and the release bars are still to run, and no figure of power,
-drop, hold or clock tree for release 2.0 exists yet.
++0.074 ns, in the replay and NCO class. No whole sign-off run
+had been made on r20 at that point. Section 7 gives its sign-off.
+
+7. Sign-off of r20
+------------------
+
+A fresh clone of 25909c5 at eight threads (run f20) built the same three
+files as r20, byte for byte. Both configurations then ran whole, without
+``--record``, on r20's files. Every group passed but three: clocks,
+goals and record (the record holds release 1.3's figures). The extra DRC
+rules of the kit ran inside both runs (``drc``, 3 of 3 items) and found
+no marker. Table 5 gives the figures that failed or bind.
+
+.. table:: Table 5  Sign-off of r20
+
+   ============================  ============  ============  ==============
+   Figure                        Product       Grade         Goal or limit
+   ============================  ============  ============  ==============
+   Setup at slow, func and bist  +0.560 ns     +0.084 ns     +0.10 ns
+   Setup at slow, shift          +0.820 ns     +0.820 ns     +0.10 ns
+   Hold at fast, every mode      +0.036 ns     +0.036 ns     +0.05 ns
+   Clock pin slew at typical     440.5 ps      440.5 ps      150 ps
+   Pins over the slew limit      92 of 4,375   92 of 4,375   none
+   Power at the virus load       83.72 mW      89.70 mW      85.0, 91.0 mW
+   ============================  ============  ============  ==============
+
+Every failing clock pin was behind one of the clock stage's 15 leaf
+copies. The timing ECO had moved registers up to 615 um from their leaf,
+and the clock stage gave all slow pins of a leaf one copy at their common
+centre, so a copy drove pins up to 460 um apart::
+
+   clkbuf_leaf_bank0_2_14_slew (sg13g2_buf_2)  sinks 8, over 8
+      ...g_level[3].node[4][2]$_DFF_P_/CLK  0.386 ns at (1858, 1134)
+      ...g_level[3].node[4][3]$_DFF_P_/CLK  0.381 ns at (1398, 1134)
+
+That copy also stood 23 um below the matched filter region, since the
+clock stage added no cell to its group. The worst hold path was a moved
+register on such a copy, whose late clock met the scan path from its new
+neighbour::
+
+   clkbuf_leaf_bank0_2_14_slew/X  slew 0.211  1.4115
+   u_core.g_bank[0].u_tap_bank.u_tree_i.g_level[3].node[4][6]$_DFF_P_/CLK
+                                  slew 0.239  1.4726
+                                              0.0361   slack (MET)
+
+The grade's worst setup path ran from ``u_replay.sample[3]``, another
+moved register, whose copy's 0.57 ns clock slew put its launch 0.63 ns
+after the capture clock of ``u_carrier_nco.wiped_i[3]``.
+
+8. Clock stage and final stage
+------------------------------
+
+The clock stage now parts a leaf's slow pins into clusters of at most
+eight within 60 um, and the final ECO stage (``flow/eco_final.tcl``, new)
+repairs functional setup and hold after it. Each trial in Table 6 ran on
+r20's routed database from the clock stage on, and was judged by sign-off
+of the grade, groups ``clocks`` and ``slack`` alone. The first form was
+stopped before its routing, once its log showed copies on a leaf's output
+net for pins beside the leaf.
+
+.. table:: Table 6  Trials of the clock and final stages, grade at 6.6666 ns
+
+   =====  ===============================================  =========  =======  ===================
+   Trial  Change                                           Setup      Hold     Clock pins over
+                                                                                150 ps at typical
+   =====  ===============================================  =========  =======  ===================
+   r20    one copy for all slow pins of a leaf             +0.084     +0.036   92, up to 440 ps
+   ct-1   a copy on the leaf's input net for each          -0.051     +0.020   6, up to 320 ps
+          cluster, near pins kept on the leaf
+   ct-2   far clusters behind a relay beside the leaf,     -0.076     +0.039   0
+          diodes follow, hold repair on the extraction
+   ct-3   final stage: setup to 0.15 ns, hold to 0.06 ns   +0.231     +0.011   0
+   ct-4   final stage with a second hold round, 0.08 ns,   +0.248     +0.065   0
+          on the routed extraction
+   =====  ===============================================  =========  =======  ===================
+
+In ct-1 the far registers were clocked about 0.1 ns earlier than on r20's
+long wires, and the moved ``u_replay.position[12]`` missed at D. A diode
+left 640 um out on a leaf kept its long wire, and the six registers left
+on it read 320 ps. In ct-2 the relay, a copy of the leaf beside it on
+the leaf's input net, drives the long wires to one copy at each far
+cluster, so those registers keep about the clock that the setup stages
+timed. The clock stage made 20 copies and 15 relays, kept 81 near pins on
+their leaves and moved one diode. But ``u_replay.sample[3]``, kept on its
+leaf, now met its D path at 1.92 ns of slew through an ``sg13g2_o21ai_1``
+driving 128 fF, with no setup stage left to repair it::
+
+   _50564_/Y (sg13g2_o21ai_1)   1  128.094  1.9223  1.5415  8.6411
+   u_core.u_replay.sample[3]$_DFF_P_/D                   -0.0760   slack (VIOLATED)
+
+The final stage times func on the clock stage's extraction, buffers
+drivers slower than 0.5 ns on paths within 0.15 ns (11 in ct-4), sizes
+with the same margin (28 cells up) and repairs hold to 0.06 ns. Its margin
+lies above the goal because the earlier stages' triggers (0.05 and
+0.10 ns) had left r20 at +0.084 ns. In ct-3 the sizing made
+``u_capture_writer.wr_data[55]`` an ``sg13g2_sdfrbpq_2``, whose faster Q
+met sample memory 2's A_DIN[55] hold (0.372 ns of hold time at fast) by
+0.011 ns after routing, although the repair had seen 0.06 ns on the
+placement estimate of that net. The second hold round on the routed
+extraction added 100 delay buffers and closed ct-4 at +0.065 ns.
+
+9. Record runs on ct-4
+----------------------
+
+Both configurations ran whole with ``--record`` on ct-4's files (commit
+970f910, eight threads), with every own check of ``make signoff``. A
+fresh clone of 970f910 with ``build/`` empty (run f21) built the same
+three files byte for byte (Table 9). Both
+ended SIGNOFF PASS, 29 groups each, the extra DRC rules included. Table 7
+gives the timing by mode and corner, worst setup and worst hold in ns.
+
+.. table:: Table 7  Timing of ct-4
+
+   ======  ========  ===============  ===============  =====
+   Mode    Corner    Setup, product   Setup, grade     Hold
+   ======  ========  ===============  ===============  =====
+   func    slow      +0.724           +0.248           0.242
+   func    typical   +3.124           +2.647           0.157
+   func    fast      +4.387           +3.911           0.082
+   bist    slow      +0.724           +0.248           0.242
+   shift   slow      +0.915           +0.915           0.242
+   shift   fast      +5.582           +5.582           0.065
+   ======  ========  ===============  ===============  =====
+
+Bist equals func at every corner. The worst hold at fast is set by the
+tester's input timing of ``scan_in[1]`` into the first flop of chain 1 in
+shift mode, which meets it by the port's input delay against 1.29 ns of
+clock latency::
+
+   Startpoint: scan_in[1] (input port clocked by clk)
+   Endpoint: u_core.u_sample_store.g_sample[2].u_ram.rdata[19]$_DFFE_PP_
+     clkbuf_leaf_free_0_15/X (sg13g2_buf_2)                   1.2834
+                              -0.0992    1.2363   library hold time
+                                          0.0650   slack (MET)
+
+The path classes of 2.0 at 6.6666 ns (section 1's method on the grade's
+sign-off parasitics) have no failing endpoint and none under 0.10 ns. The
+worst of each class, func at slow:
+
+.. table:: Table 8  Path classes of ct-4, func, slow corner
+
+   ================  =====================  ==========
+   Class             Endpoints under 0.5 ns  Worst (ns)
+   ================  =====================  ==========
+   Recovery          16                     +0.248
+   Register access   41                     +0.260
+   BIST compare      3                      +0.275
+   Peak sort         173                    +0.276
+   SRAM read         114                    +0.315
+   Accumulate        28                     +0.369
+   Delay line        1                      +0.468
+   Replay and NCO    1                      +0.478
+   Code replica      2                      +0.464
+   Sequencer         1                      +0.476
+   Other             1                      +0.456
+   ================  =====================  ==========
+
+Power at the virus load is 83.765 mW for the product and 89.750 mW for the
+grade (clock network 15.050 and 16.125, registers 28.426 and 30.457,
+macros 28.877 and 30.940 mW). Static drop is 1.303% on VDD and 0.857% on
+VSS at the product's load (1.628% and 1.072% at 1.25 times), and 1.396%
+and 0.919% at the grade's (1.745% and 1.148%). Shift power is 33.20 mW.
+The clock pin slew at typical is 131.4 ps at most, and the port skew
+0.589 ns. Mutants were caught at 86.7% (95% of control), and coverage is
+98.6% of lines and 97.5% of branches.
+
+The clock tree check failed at the slow corner::
+
+   FAIL  insertion_slow       3.613 ns (limit 3.5) at u_core.u_replay.sample[2]$_DFF_P_/CLK
+   FAIL  skew_slow            0.909 ns (limit 0.6), from 2.704 to 3.613 ns
+   PASS  insertion_typ        2.281 ns (limit 3.5) at u_core.u_replay.sample[2]$_DFF_P_/CLK
+   PASS  skew_typ             0.539 ns (limit 0.6), from 1.742 to 2.281 ns
+   PASS  insertion_fast       1.532 ns (limit 3.5) at u_core.u_replay.sample[2]$_DFF_P_/CLK
+   PASS  skew_fast            0.333 ns (limit 0.6), from 1.199 to 1.532 ns
+
+``u_replay.sample[2]`` is a moved register behind a relay and a far copy,
+one stage more than its leaf (review case G23). Sign-off's own clock
+check judges only the pin slew and the port skew, so both runs passed.
+Release 2.0 is therefore not released on ct-4. The next trial, ct-5,
+hangs each far copy on the leaf's input net, so that far registers keep
+the leaf's stage count, and leaves setup to the final stage.
+
+The files of ct-4:
+
+.. table:: Table 9  Files of ct-4
+
+   ===============================  ====================================================================
+   File                             SHA-256
+   ===============================  ====================================================================
+   ``build/burnet_acq/10_final.odb``  ``77c4c97b95368458b199fe26ee1de2d388c3a18332db70df7085b4591e12c79a``
+   ``build/burnet_acq/final.gds``     ``0aaf5e60e88f5527fa04e1e25d68c2092e2c17cf72b60b5b3ea9ddadb1052c13``
+   ``build/burnet_acq/final.v``       ``e634b63d2a37032a35dff843d8966aa4536ace5433e61fcaf12709cfb54114cd``
+   ===============================  ====================================================================
+
+The rehearsal stepping (``make stepping
+ECO_CHANGE=tests/cases/version_step.tcl``) on ct-4 first stopped on the
+metal-only stage's own check (FLW-0203): it read the router's markers as
+a Tcl list, which dropped the backslashes of ``id_version_value\[0\]``, so
+a short between that routed net and its held neighbour was classed as one
+between held wires. With the sources split on spaces, the stage released
+the neighbour in its second round and ended with no marker (2 nets
+routed, 1 spare used). Sign-off was not run on the rehearsal's GDS.

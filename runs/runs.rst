@@ -61,6 +61,12 @@ g150-1       af73c3c, flow at 6.6666 ns           repair  +0.238    0.000       
 g150-2       604dd1f, filter region 30% room      place   unread    unread      unread  unread    unrouted  unread
 g150-3       062c3d8, spare reach, to timing ECO  eco     -1.295    -7.066      -0.128  0         0         1,670,197
 r20          5000a03, flow's extracted view      routed  +0.090    0           unread  0         unread    1,676,437
+f20          25909c5, fresh clone, r20's files    routed  +0.084    0           +0.036  0         0         1,676,437
+ct-1         r20, clock pin clusters              routed  -0.051    unread      +0.020  unread    unread    unread
+ct-2         ct-1, relays and clock hold repair   routed  -0.076    unread      +0.039  unread    unread    unread
+ct-3         ct-2 and the final ECO stage         routed  +0.231    0           +0.011  unread    unread    unread
+ct-4         970f910, final stage hold twice      routed  +0.248    0           +0.065  unread    0         1,679,534
+f21          970f910, fresh clone, ct-4's files   routed  +0.248    0           +0.065  unread    0         1,679,534
 ===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
 
 Rows place-rc1 onwards use wire estimates that follow extraction
@@ -120,8 +126,10 @@ Release 1.3: metal-only stepping of route-18, and held-1 and held-2 also
 in Metal-only ECO stage, section 4. Route-18b's timing is route-18's,
 since its database is the same byte for byte, and held-2's is step-1's
 for the same reason.
-Runs g150-1 to g150-3 and r20, release 2.0, are described in Release 2.0:
+Runs g150-1 to g150-3, r20, f20 and ct-1 to ct-4, release 2.0, are described in Release 2.0:
 the 150 MHz grade on new masks. Their timing is at 6.6666 ns. G150-3
 stopped in its timing ECO, and its row gives the flow's own extracted view
-after the first ECO round was routed.
+after the first ECO round was routed. Rows f20 and ct-1 to ct-4 give
+sign-off's timing of the grade (worst of every mode, hold at fast), and
+ct-1 to ct-4 ran on r20's database from the clock stage on.
 

@@ -13,11 +13,12 @@ code-phase peaks of each satellite over SPI. The chip is one flat level,
 and its core clock is 140 MHz at the slow corner. The signed-off release
 is 1.3, a metal-only stepping of release 1.2, built from commit fe61d94
 (tag `v1.3`). `main` builds release 2.0, a 150 MHz grade on new masks with
-release 1.3's function, which is not signed off yet (section below).
+release 1.3's function, which passes both sign-off runs but is not yet
+released (section below).
 
 ![Routed chip, run step-1 (release 1.3)](runs/routed_1_3.png)
 
-## Release 2.0, not yet signed off
+## Release 2.0, not yet released
 
 `main` builds release 2.0: a new implementation of release 1.3's RTL whose
 flow closes the core clock at 6.6666 ns, signed off on one database as the
@@ -25,25 +26,55 @@ flow closes the core clock at 6.6666 ns, signed off on one database as the
 (`signoff/burnet_acq_150.toml`, design description
 `designs/burnet_acq_150.json`, macro access at 150 MHz in
 `signoff/macro_access_150.toml`). The constraints take the period from
-CORE_PERIOD, which has no default. The flow changes are the macro clocks one
-tree level up, the filter region sized for 30% growth, spare groups with a
-longer reach, chains that part spi_sck and fe_clk flops, registers moved
-beside their data in the timing ECO, a clock delay stage (`make eco-skew`),
-and ECO cells kept inside the matched filter region. The record *Release
-2.0: the 150 MHz grade on new masks* gives the path classes of release 1.3
-at 6.6666 ns, each attempt (g150-1 to g150-3 and r20) and each cause.
+CORE_PERIOD, which has no default. The record *Release 2.0: the 150 MHz
+grade on new masks* gives the path classes of release 1.3 at 6.6666 ns,
+every attempt (g150-1 to g150-3, r20, f20, ct-1 to ct-4) and each cause.
 
-Run r20 built the database to the GDS and the chain hand-off
-(`10_final.odb` `22a468f2...`, `final.gds` `5e12defc...`, `final.v`
-`74a9d4c4...`). On the flow's own extraction, timed with sign-off's cell
-Liberty, func and bist at 6.6666 ns have no failing endpoint and one under
-0.10 ns (+0.074 ns, an estimate). No whole sign-off run, own check, view
-set, extra DRC run or release bar has run on release 2.0, and the
-review's cases G10 to G17 are open until they do. Until then release 1.3
-is the signed-off release, and its figures below are the current ones.
-A clone of `main` carries no tags: release 1.3 is commit fe61d94, 1.2
-c5f1169, 1.1 6679fcb and 1.0 7f72910, and each builds with `make signoff`
-from its own checkout.
+Run ct-4 (commit 970f910) passes both record runs: SIGNOFF PASS for the
+product and for the grade, with the kit's extra DRC rules. The own
+clock tree check fails at the slow corner, since one moved register
+(`u_replay.sample[2]`) sits one clock stage deeper than its leaf: insertion
+3.613 ns against 3.5 ns and skew 0.909 ns against 0.6 ns. Release 2.0 is
+therefore not released, no release bar has run and no `v2.0` tag exists.
+Release 1.3 stays the signed-off release. Every other target is met:
+
+| Target | Limit | Release 1.3, step-1 | 2.0 at 140 MHz, ct-4 | 2.0 at 150 MHz, ct-4 |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | pass | pass, 29 groups | pass, 29 groups |
+| Setup at slow, func and bist | at least +0.10 ns | +0.144 ns | +0.724 ns | +0.248 ns |
+| Setup at slow, shift (40 ns) | at least +0.10 ns | +0.608 ns | +0.915 ns | +0.915 ns |
+| Setup at typical and fast | at least 0 | +2.852, +4.273 ns | +3.124, +4.387 ns | +2.647, +3.911 ns |
+| Hold at fast, every mode | at least +0.05 ns | +0.057 ns | +0.065 ns | +0.065 ns |
+| Crossings, asynchronous inputs | one core period | 7.1428 ns | 7.1428 ns | 6.6666 ns |
+| Power at the virus load | 85.0 mW, 91.0 mW for the grade | 83.41 mW | 83.765 mW | 89.750 mW |
+| Static drop at 1.25 times, VDD and VSS | at most 2% | 1.642%, 1.087% | 1.628%, 1.072% | 1.745%, 1.148% |
+| Clock insertion and skew at slow | 3.5 ns, 0.6 ns | 3.361, 0.343 ns | 3.613, 0.909 ns (fail) | the same database (fail) |
+| Insertion and skew, typical and fast | 3.5 ns, 0.6 ns | 2.249, 0.285; 1.606, 0.259 ns | 2.281, 0.539; 1.532, 0.333 ns | the same |
+| Clock pin slew at typical | at most 150 ps | 112.1 ps | 131.4 ps | 131.4 ps |
+| One-pass cycles, 48 taps | at most 13,584 | 13,554 | 13,554 | 13,553 |
+| Mutants, coverage | 85% (70% control), 90% | 86.7% (95%), 98.6% and 97.5% | the same figures | the same figures |
+| Scan chains | four, balanced, placement-ordered | 1,094, 1,094, 1,093, 1,093 | 1,094, 1,094, 1,094, 1,093 (INT_ENABLE[12] in chain 1) | the same |
+| Shift power at 25 MHz | below the virus power | 32.91 mW | 33.20 mW | 33.20 mW |
+| Four-state, scan shift, BIST faults, floorplan, views | pass | pass | pass (views of both grades read back) | pass |
+
+Setup and hold come from the record runs' reports, the drop from
+`scripts/ir_statement.py`, insertion and skew from `make clock-tree`, and
+the rest from the record runs and the own checks of `make signoff` on the
+same files. The files of ct-4 are `10_final.odb` `77c4c97b...`,
+`final.gds` `0aaf5e60...` and `final.v` `e634b63d...`. They come from
+r20's database brought to 970f910 stage by stage, and a fresh clone of
+970f910 with `build/` empty (run f21, eight threads) built the same three
+files byte for byte. A fresh clone of 25909c5 (run f20) had built r20's.
+
+| Release | Commit | Run | GDS SHA-256 | How it is built |
+|---|---|---|---|---|
+| 1.0 | 7f72910 | route-14 | `ca9c169f...` | `make signoff` in a checkout of 7f72910 |
+| 1.1 | 6679fcb | route-16 | `93a62654...` | the same at 6679fcb |
+| 1.2 | c5f1169 | route-18 | `f50596bf...` | the same at c5f1169 |
+| 1.3 | fe61d94 | step-1 | `dff13c1f...` (stepping GDS) | the same at fe61d94, with its base and change files |
+| 2.0 | not released | ct-4 at 970f910 | `0aaf5e60...` | `make signoff` on `main` |
+
+A clone of `main` carries no tags, so the table gives the commits.
 
 ## Release 1.3
 
@@ -410,13 +441,21 @@ no spare flop.
   the product of its enable duties. The count of `make macro-access`
   finds 4.913 mW more on the same workload, which releases 1.2 and 1.3
   add.
-- Release 2.0 is not signed off: see its section above. Its flow closes
-  at 6.6666 ns by the flow's view (+0.090 ns), and sign-off of both
-  configurations, the own checks and the release bars are still to run.
+- Release 2.0 is not released. Run ct-4 passes both record runs, but
+  the clock tree check fails at the slow corner (3.613 ns insertion and
+  0.909 ns skew at `u_replay.sample[2]`, review case G23). Trial ct-5
+  (far copies on the leaf's input net) is the next step, then the record
+  runs again, the release bars of both configurations, `make
+  views-faults`, the drop maps, CI on the release commit and the `v2.0`
+  tag.
+- Review cases G12, G14, G16, G17 and G19 to G24 are open in the flow
+  (design review, section 3). The shift ECO stage's hold cells still join
+  no group, and no shift-mode hold repair follows the final ECO stage.
+- The rehearsal stepping on ct-4 passed the metal-only stage after its
+  marker reading was fixed. Sign-off was not run on its GDS.
 - The kit's extra DRC rules (the maximal deck) run in every whole sign-off
-  run without `--release`. They ran in step-1's record run with no marker,
-  and again on step-1's GDS with `extra_rules = true` (2,799 s, no
-  marker). The release bars leave them out.
+  run without `--release`. They found no marker on step-1's GDS, on r20's
+  and on ct-4's (both record runs). The release bars leave them out.
 
 ## Tools
 
@@ -458,7 +497,7 @@ It took 17 minutes at four threads at commit ea57d64.
 | `make synth` | `build/burnet_acq/1_synth.v` from `rtl/`, and the cell counts |
 | `make dpl` | floorplan, scan replacement, power grid, placement, repair and `5_dpl_timing.txt` |
 | `make check-floorplan` | utilization, kept corner, pad sides, macro orientation and layers |
-| `make final` | scan chains, clock tree, routing, the macro edges stage, the functional, setup, shift and clock fanout ECO stages, fill, seal ring, `final.gds` and then `scan_chains.tsv` from the same database |
+| `make final` | scan chains, clock tree, routing, the macro edges stage, the functional, setup, clock delay, shift, clock and final ECO stages, fill, seal ring, `final.gds` and then `scan_chains.tsv` from the same database |
 | `make scan-shift`, `make scan-shift-swapped` | the shift simulation of `final.v` against `scan_chains.tsv`, and the same run on a copy with two positions swapped, which must fail |
 | `make views` | hand-off views with the product's constraints in `build/burnet_acq/views/`: GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, SDC of each mode |
 | `make views-check` | reads every view back in fresh sessions and holds each Liberty model's port arcs to the chip's own timing (`runs/views.rst`) |
@@ -474,7 +513,8 @@ It took 17 minutes at four threads at commit ea57d64.
 | `make macro-access-150` | the macro access count of the workload at 6.6666 ns, held to `signoff/macro_access_150.toml` |
 | `make path-classes` | setup endpoints at the slow corner in func and bist at 6.6666 ns, sorted into path classes, on the grade's sign-off parasitics |
 | `make eco-skew` | the clock delay stage between the setup and shift ECO stages |
-| `make stepping ECO_CHANGE=FILE` | the metal-only stage on this layout into `build/stepping/` with a change file, for example the rehearsal `tests/cases/version_step.tcl` (not yet run on release 2.0) |
+| `make eco-final` | functional setup with a 0.15 ns margin and hold in two rounds after the clock stage |
+| `make stepping ECO_CHANGE=FILE` | the metal-only stage on this layout into `build/stepping/` with a change file, for example the rehearsal `tests/cases/version_step.tcl` (run on ct-4, section Release 2.0) |
 | `make chain-order` | the chain hand-off again from the final database |
 | `make power-breakdown` | the virus power of the last whole sign-off run by group, unit, clock tree level and cell type, with held flops and macro enables (`runs/power_1_0.rst`, `runs/release_1_1.rst`) |
 | `make power-estimate POWER_STAGE=7_cts` | the virus power estimated on a flow database, with a sign-off run's activity and placement or global-route parasitics |
