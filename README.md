@@ -18,6 +18,8 @@ released (section below).
 
 ![Routed chip, run step-1 (release 1.3)](runs/routed_1_3.png)
 
+![Routed chip, run ct-4 (release 2.0 candidate)](runs/routed_2_0.png)
+
 ## Release 2.0, not yet released
 
 `main` builds release 2.0: a new implementation of release 1.3's RTL whose
