@@ -492,7 +492,7 @@ distribution (make, Python 3 and NumPy) and runs, in order:
 - the flow through detailed placement, `signoff run --early` of both
   configurations on the placed database and the floorplan check
 
-It took 17 minutes at four threads at commit ea57d64.
+It passed at commit dc2df6d in 24 minutes at four threads, on a machine that ran two flow runs beside it. The later commits change only documents.
 
 | Command | Result |
 |---|---|
