@@ -416,3 +416,33 @@ a short between that routed net and its held neighbour was classed as one
 between held wires. With the sources split on spaces, the stage released
 the neighbour in its second round and ended with no marker (2 nets
 routed, 1 spare used). Sign-off was not run on the rehearsal's GDS.
+
+10. Trial ct-5 and the clock skew at slow
+-----------------------------------------
+
+Trial ct-5 hung each far copy on its leaf's input net, without a relay,
+and left setup to the final stage (20 copies, one on a leaf's output net
+because the input net was full). It ran on ct-4's database from the clock
+stage on. Its clock stage change is not committed, since the skew below
+does not depend on it.
+Sign-off of the grade, groups ``clocks`` and ``slack`` alone, passed with
+setup +0.163 ns and hold +0.063 ns, and the clock tree check on its
+parasitics gave::
+
+   PASS  insertion_slow       3.390 ns (limit 3.5) at u_core.u_replay.position[7]$_DFFE_PP_/CLK
+   FAIL  skew_slow            0.678 ns (limit 0.6), from 2.712 to 3.390 ns
+     earliest    2.712 ns  u_core.u_sample_store.g_sample[0].u_ram.u_macro/A_CLK
+     latest      3.370 ns  u_core.u_sample_store.g_sample[3].u_ram.rdata[20]$_DFFE_PP_/CLK
+
+The earliest pins are the sample memories' clocks, which 2.0 hangs one
+tree level above their nearest leaf (section 2) so that their read
+reaches its register sooner. The check counts the 32 macro clock pins
+with the 4,113 registers, as in every release. Release 1.3 spread from
+3.018 to 3.361 ns. In 2.0 the macros arrive about 0.3 ns earlier, and
+ordinary registers such as the sample memory read registers still arrive
+at 3.37 ns, so the skew at slow is over 0.6 ns whatever the clock stage
+does with the moved registers. R20 and ct-4 had the same earliest pin
+(2.704 ns). The cause is therefore the macro clock change of the clock
+tree stage, and its fix (a macro clock that is at most 0.6 ns ahead of the
+latest register) rebuilds from the clock tree stage on. It was not
+started in this session.

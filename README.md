@@ -446,10 +446,13 @@ no spare flop.
 - Release 2.0 is not released. Run ct-4 passes both record runs, but
   the clock tree check fails at the slow corner (3.613 ns insertion and
   0.909 ns skew at `u_replay.sample[2]`, review case G23). Trial ct-5
-  (far copies on the leaf's input net) is the next step, then the record
-  runs again, the release bars of both configurations, `make
-  views-faults`, the drop maps, CI on the release commit and the `v2.0`
-  tag.
+  (far copies on the leaf's input net) brought insertion to 3.390 ns,
+  but skew stays at 0.678 ns, because the sample memories' clocks, one
+  tree level up since 2.0, arrive at 2.712 ns (record *Release 2.0*,
+  section 10). The fix is in the clock tree stage and rebuilds from
+  there. After it come the record runs again, the release bars of both
+  configurations, `make views-faults`, the drop maps, CI on the release
+  commit and the `v2.0` tag.
 - Review cases G12, G14, G16, G17 and G19 to G24 are open in the flow
   (design review, section 3). The shift ECO stage's hold cells still join
   no group, and no shift-mode hold repair follows the final ECO stage.
