@@ -64,9 +64,8 @@ foreach master $sram_masters {
 
 set sdc_files     [list constraints/func.sdc]
 
-# The flow closes the 150 MHz grade. With CORE_PERIOD unset the same
-# constraints give the 140 MHz product, which sign-off judges on the
-# same layout.
+# The flow closes the 150 MHz grade at 6.6666 ns unless CORE_PERIOD is
+# set. Sign-off judges the same layout at 7.1428 ns as the product.
 if {![info exists ::env(CORE_PERIOD)]} {
   set ::env(CORE_PERIOD) 6.6666
 }

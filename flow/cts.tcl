@@ -460,8 +460,8 @@ global_connect
 # Gated and free branches
 # ------------------------------------------------------------------
 
-# Port budgets count from the mean arrival at the registers, so the
-# constraints are read again once the tree exists.
+# Once the tree exists the constraints propagate the clock, and port
+# budgets count from its edge at the clk pad, so they are read again.
 set ::clock_tree_built 1
 foreach sdc $sdc_files {
   read_sdc $sdc

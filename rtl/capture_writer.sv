@@ -86,6 +86,9 @@ module capture_writer (
     end
   end
 
-  assign capture_busy = capture_enable && !complete;
+  // The capture ends at the edge at which reg_file counts the last word
+  // and sets CAPTURE_DONE: busy holds through the cycle of the done
+  // pulse, so a request in that cycle still sees the capture running.
+  assign capture_busy = capture_enable && (!complete || capture_done);
 
 endmodule

@@ -172,7 +172,10 @@ module pass_sequencer
     end
   end
 
-  assign busy = state != IDLE;
+  // The search ends at the edge that sets SEARCH_DONE: busy holds
+  // through the cycle of the done pulse, so a request in that cycle
+  // still sees the search running.
+  assign busy = (state != IDLE) || done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -255,7 +255,9 @@ module reg_file (
   // Status flags
   // ------------------------------------------------------------------
 
-  // an event in the cycle of its write-1-to-clear wins
+  // An event in the cycle of its write-1-to-clear wins. A capture whose
+  // CAPTURE_ENABLE clear was taken before the cycle of its done pulse
+  // was stopped, so it sets no CAPTURE_DONE.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_done_flag  <= 1'b0;
@@ -265,7 +267,7 @@ module reg_file (
       busy_error        <= 1'b0;
     end else begin
       search_done_flag  <= search_done || (search_done_flag && !(write_status && bus_wdata[4]));
-      capture_done_flag <= capture_done || (capture_done_flag && !(write_status && bus_wdata[5]));
+      capture_done_flag <= (capture_done && capture_enable) || (capture_done_flag && !(write_status && bus_wdata[5]));
       bist_done_flag    <= bist_done || (bist_done_flag && !(write_status && bus_wdata[6]));
       bound_error       <= search_refused_bound || (bound_error && !(write_status && bus_wdata[8]));
       busy_error        <= busy_error_event || (busy_error && !(write_status && bus_wdata[9]));
