@@ -46,6 +46,7 @@ module burnet_acq_tb;
   localparam real SPI_HALF_NS     = 25.0;
   localparam real FE_FAST_NS      = 40.0;
   localparam real FE_REAL_NS      = 488.28125;
+  localparam real FE_SWEEP_NS     = 60.0;
   localparam real SHIFT_NS        = 40.0;
   localparam int  SNAPSHOT_LIMIT  = 1024;
   localparam int  SEARCH_LIMIT    = 1 + 48 * 20;
@@ -127,6 +128,13 @@ module burnet_acq_tb;
 
   logic [31:0] previous_peaks [0:31];
   logic [31:0] expected_peaks [0:31];
+
+  typedef enum int {END_NONE, END_SEARCH, END_BIST, END_LAST_WORD, END_CLEAR} end_request_t;
+
+  longint      grid_edge;
+  real         grid_ns;
+  real         grid_period_ns;
+  longint      write_latency [0:1];
 
   // ================================================================
   // Clock, watchdog and output monitors
@@ -1288,6 +1296,8 @@ module burnet_acq_tb;
     expect_reg(REG_INT_ENABLE, BIST_FAIL, "INT_ENABLE after soft reset");
     expect_status(32'h0, "after soft reset with BIST_FAIL enabled");
     check_irq(1'b0, "soft reset with BIST_FAIL enabled");
+
+    run_search_ends();
   endtask
 
   // ================================================================
@@ -1456,6 +1466,452 @@ module burnet_acq_tb;
     check_word("SNAPSHOT_WORDS after 32 samples in test mode", read_words[3], 32'd2);
     reg_write(REG_STATUS, CAPTURE_DONE);
     check_irq(1'b0, "CAPTURE_DONE of the test-mode capture cleared");
+
+    run_capture_ends();
+  endtask
+
+  // ================================================================
+  // Operation ends
+  // ================================================================
+
+  // clk edge grid from the pads
+  task automatic clk_grid();
+    @(posedge clk);
+    #(0.01);
+    grid_edge = clk_edges;
+    grid_ns   = $realtime - 0.01;
+    @(posedge clk);
+    grid_period_ns = $realtime - grid_ns;
+  endtask
+
+  function automatic real edge_ns(input longint index);
+    return grid_ns + real'(index - grid_edge) * grid_period_ns;
+  endfunction
+
+  // first clk edge after a time that lies between edges
+  function automatic longint edge_after(input real time_ns);
+    return grid_edge + longint'($floor((time_ns - grid_ns) / grid_period_ns)) + 1;
+  endfunction
+
+  // one-word write whose 40th rising spi_sck edge falls at edge40_ns
+  task automatic reg_write_at(input logic [6:0] address, input logic [31:0] value, input real edge40_ns);
+    real lead_ns;
+    lead_ns = edge40_ns - 79.0 * SPI_HALF_NS - $realtime;
+    if (lead_ns < 0.0)
+      fail($sformatf("write to 0x%02h placed %0.1f ns too late", address, -lead_ns));
+    else
+      #(lead_ns);
+    reg_write(address, value);
+  endtask
+
+  // Swept writes put their 40th spi_sck edge a quarter or three quarters
+  // of a clk period after an edge. The edge that takes such a write is
+  // found once per phase from the irq rise of a refused COMMAND, so that
+  // every later verdict rests on the pads alone.
+  task automatic measure_write_latency(input logic [31:0] busy);
+    real    edge40_ns;
+    longint taken;
+    int     rises;
+    for (int phase = 0; phase < 2; phase++) begin
+      clk_grid();
+      edge40_ns = edge_ns(grid_edge + 400) + (0.25 + 0.5 * phase) * grid_period_ns;
+      rises     = irq_rises;
+      reg_write_at(REG_COMMAND, START_SEARCH | START_BIST, edge40_ns);
+      wait_cycles(8);
+      if (irq_rises != rises + 1) begin
+        fail($sformatf("irq rose %0d times after a refused COMMAND", irq_rises - rises));
+        write_latency[phase] = 4;
+      end
+      else begin
+        taken                = irq_rise_edge - 1;
+        write_latency[phase] = taken - edge_after(edge40_ns);
+        if (edge_ns(taken) - edge40_ns > 4.0 * grid_period_ns)
+          fail($sformatf("write taken %0.2f ns after its 40th spi_sck edge, over four clk periods",
+                         edge_ns(taken) - edge40_ns));
+      end
+      expect_status(busy | BUSY_ERROR, "after a refused COMMAND");
+      reg_write(REG_STATUS, BUSY_ERROR);
+      check_irq(1'b0, "BUSY_ERROR of the refused COMMAND cleared");
+    end
+    note($sformatf("writes taken %0d and %0d edges after the first clk edge past spi_sck edge 40",
+                   write_latency[0], write_latency[1]));
+  endtask
+
+  // edge that takes a write placed at offset half periods from a quarter period past anchor
+  function automatic longint swept_edge(input longint anchor, input int offset);
+    return anchor + (offset >>> 1) + 1 + write_latency[offset & 1];
+  endfunction
+
+  function automatic real swept_ns(input longint anchor, input int offset);
+    return edge_ns(anchor) + (0.25 + 0.5 * real'(offset)) * grid_period_ns;
+  endfunction
+
+  // A request is refused exactly when it is taken no later than the edge
+  // that sets the DONE bit. With the DONE bit and BUSY_ERROR both on irq,
+  // a refusal raises irq one edge after the request, and an acceptance
+  // finds irq already raised by the DONE bit.
+  task automatic check_end_order(input bit refused, input longint taken, input longint rise, input string what);
+    if (rise < 0)
+      fail($sformatf("%s: irq did not rise", what));
+    else if (refused && rise != taken + 1)
+      fail($sformatf("%s: refused, but irq rose %0d edges after the edge that took it, not 1",
+                     what, rise - taken));
+    else if (!refused && rise > taken)
+      fail($sformatf("%s: accepted, but the DONE bit raised irq %0d edges after the edge that took it",
+                     what, rise - taken));
+  endtask
+
+  task automatic fe_blank_stream(input int words);
+    fe_busy      = 1'b1;
+    fe_period_ns = FE_SWEEP_NS;
+    fe_filler(2 + 16 * words + 4);
+    fe_busy      = 1'b0;
+  endtask
+
+  task automatic blank_capture(input int words, input string what);
+    reg_write(REG_CONTROL, 32'h0);
+    reg_write(REG_CAPTURE_LAST_WORD, 32'(words - 1));
+    reg_write(REG_STATUS, STATUS_STICKY);
+    reg_write(REG_CONTROL, CAPTURE_ENABLE);
+    #(200.0);
+    fe_blank_stream(words);
+    wait_cycles(8);
+    spi_read_burst(REG_STATUS, 4);
+    check_word($sformatf("STATUS after %s", what), read_words[0], CAPTURE_DONE);
+    check_word($sformatf("SNAPSHOT_WORDS after %s", what), read_words[3], 32'(words));
+    reg_write(REG_CONTROL, 32'h0);
+    reg_write(REG_STATUS, STATUS_STICKY);
+    check_irq(1'b0, $sformatf("%s cleared", what));
+  endtask
+
+  // One capture at 60 ns with a request swept across its end. The last
+  // sample's fe_clk edge lies half a clk period before the anchor edge.
+  task automatic capture_end_trial(input end_request_t request, input int words, input int offset,
+                                   output longint anchor, output longint taken, output longint rise,
+                                   output real edge40_ns, output real last_sample_ns);
+    real    span_ns;
+    real    stream_ns;
+    int     rises;
+
+    reg_write(REG_CONTROL, 32'h0);
+    reg_write(REG_CAPTURE_LAST_WORD, 32'(words - 1));
+    reg_write(REG_STATUS, STATUS_STICKY);
+    reg_write(REG_CONTROL, CAPTURE_ENABLE);
+    check_irq(1'b0, "before a swept capture");
+
+    // sample 0 at the third fe_clk edge
+    clk_grid();
+    span_ns        = real'(1 + 16 * words) * FE_SWEEP_NS + FE_SWEEP_NS / 2.0;
+    anchor         = edge_after($realtime + 2500.0 + span_ns);
+    last_sample_ns = edge_ns(anchor) - 0.5 * grid_period_ns;
+    stream_ns      = last_sample_ns - span_ns;
+    edge40_ns      = swept_ns(anchor, offset);
+    taken          = swept_edge(anchor, offset);
+    rises          = irq_rises;
+    fe_busy        = 1'b1;
+    fork
+      begin
+        #(stream_ns - $realtime);
+        fe_blank_stream(words);
+      end
+    join_none
+
+    case (request)
+      END_SEARCH:    reg_write_at(REG_COMMAND, START_SEARCH, edge40_ns);
+      END_BIST:      reg_write_at(REG_COMMAND, START_BIST, edge40_ns);
+      END_LAST_WORD: reg_write_at(REG_CAPTURE_LAST_WORD, 32'h155, edge40_ns);
+      END_CLEAR:     reg_write_at(REG_CONTROL, 32'h0, edge40_ns);
+      default:       ;
+    endcase
+    wait_front_end("swept capture");
+    wait_cycles(8);
+
+    rise = (irq_rises == rises) ? -1 : irq_rise_edge;
+    if (irq_rises > rises + 1)
+      fail($sformatf("irq rose %0d times at the end of a swept capture", irq_rises - rises));
+    spi_read_burst(REG_CONTROL, 6);
+  endtask
+
+  // Search, BIST start or CAPTURE_LAST_WORD write across a capture's end
+  task automatic sweep_capture_end(input end_request_t request, input int words);
+    longint      anchor;
+    longint      taken;
+    longint      rise;
+    real         edge40_ns;
+    real         last_sample_ns;
+    logic [31:0] status;
+    logic [31:0] last_word;
+    logic [31:0] snapshot;
+    logic [31:0] expected;
+    bit          refused;
+    bit          seen;
+    int          refusals;
+    int          acceptances;
+    string       name;
+    string       what;
+
+    case (request)
+      END_SEARCH: name = "START_SEARCH";
+      END_BIST:   name = "START_BIST";
+      default:    name = "CAPTURE_LAST_WORD write";
+    endcase
+    refusals    = 0;
+    acceptances = 0;
+
+    for (int offset = -6; offset <= 5; offset++) begin
+      capture_end_trial(request, words, offset, anchor, taken, rise, edge40_ns, last_sample_ns);
+      what      = $sformatf("%s at %0.2f ns from the last sample of %0d words",
+                            name, edge40_ns - last_sample_ns, words);
+      status    = read_words[2];
+      last_word = read_words[4];
+      snapshot  = read_words[5];
+      refused   = status[9];
+      refusals    = refusals + int'(refused);
+      acceptances = acceptances + int'(!refused);
+      if (irq !== 1'b1)
+        fail($sformatf("%s: irq is %b with CAPTURE_DONE enabled", what, irq));
+      if (status[8])
+        fail($sformatf("%s: BOUND_ERROR on a window of exactly the captured length", what));
+      check_end_order(refused, taken, rise, what);
+
+      expected = CAPTURE_DONE | (refused ? BUSY_ERROR : 32'h0);
+      if (!refused && request == END_SEARCH)
+        expected = expected | SEARCH_BUSY;
+      if (!refused && request == END_BIST)
+        expected = expected | BIST_BUSY;
+      check_word($sformatf("STATUS, %s", what), status, expected);
+      check_word($sformatf("CAPTURE_LAST_WORD, %s", what), last_word,
+                 (request == END_LAST_WORD && !refused) ? 32'h155 : 32'(words - 1));
+      check_word($sformatf("SNAPSHOT_WORDS, %s", what), snapshot,
+                 (request == END_BIST && !refused) ? 32'h0 : 32'(words));
+
+      // accepted search runs to its end
+      if (status[0]) begin
+        reg_write(REG_STATUS, CAPTURE_DONE);
+        check_irq(1'b0, $sformatf("CAPTURE_DONE cleared, %s", what));
+        wait_irq(search_timeout(0), $sformatf("SEARCH_DONE, %s", what), seen);
+        expect_status(SEARCH_DONE, $sformatf("after the search, %s", what));
+      end
+
+      // accepted BIST stopped by a soft reset
+      if (status[2]) begin
+        reg_write(REG_CONTROL, SOFT_RESET);
+        reg_write(REG_CONTROL, 32'h0);
+      end
+      reg_write(REG_STATUS, STATUS_STICKY);
+      check_irq(1'b0, $sformatf("STATUS cleared, %s", what));
+    end
+
+    note($sformatf("%s across the end of %0d words: %0d refused, %0d accepted", name, words, refusals, acceptances));
+    if (refusals == 0 || acceptances == 0)
+      fail($sformatf("%s sweep did not cross the end of the capture", name));
+  endtask
+
+  // CAPTURE_ENABLE cleared across the end of a four-word capture
+  task automatic sweep_capture_clear();
+    longint      anchor;
+    longint      taken;
+    longint      rise;
+    longint      done_lag;
+    longint      done_edge;
+    real         edge40_ns;
+    real         last_sample_ns;
+    logic [31:0] status;
+    logic [31:0] snapshot;
+    bit          done;
+    int          rises;
+    int          stopped;
+    int          completed;
+    string       what;
+
+    // reference end edge
+    capture_end_trial(END_NONE, 4, 0, anchor, taken, rise, edge40_ns, last_sample_ns);
+    check_word("STATUS after the reference capture", read_words[2], CAPTURE_DONE);
+    check_word("SNAPSHOT_WORDS after the reference capture", read_words[5], 32'd4);
+    done_lag = rise - 1 - anchor;
+    note($sformatf("four-word capture ends %0d edges after the last sample", done_lag + 1));
+    reg_write(REG_STATUS, STATUS_STICKY);
+    check_irq(1'b0, "reference capture cleared");
+    stopped   = 0;
+    completed = 0;
+
+    for (int offset = -10; offset <= 7; offset++) begin
+      capture_end_trial(END_CLEAR, 4, offset, anchor, taken, rise, edge40_ns, last_sample_ns);
+      done_edge = anchor + done_lag;
+      what     = $sformatf("clear at %0.2f ns from the last sample, taken %0d edges from the end",
+                           edge40_ns - last_sample_ns, taken - done_edge);
+      status   = read_words[2];
+      snapshot = read_words[5];
+      done     = status[5];
+      if (done)
+        completed = completed + 1;
+      else
+        stopped = stopped + 1;
+
+      check_word($sformatf("CONTROL, %s", what), read_words[0], 32'h0);
+      check_word($sformatf("STATUS, %s", what), status, done ? CAPTURE_DONE : 32'h0);
+      if (done != (rise >= 0))
+        fail($sformatf("%s: CAPTURE_DONE is %b, but irq %s", what, done, (rise >= 0) ? "rose" : "stayed low"));
+      if (done && taken < done_edge)
+        fail($sformatf("%s: CAPTURE_DONE set after a clear taken before the capture's end", what));
+      if (!done && taken > done_edge)
+        fail($sformatf("%s: no CAPTURE_DONE, though the capture ended before the clear", what));
+      if (rise > taken + 1)
+        fail($sformatf("%s: irq rose %0d edges after the edge that took the clear", what, rise - taken));
+      if (rise > taken && edge_ns(rise) - edge40_ns > 5.0 * grid_period_ns)
+        fail($sformatf("%s: irq rose %0.2f ns after spi_sck edge 40 of the clear", what, edge_ns(rise) - edge40_ns));
+      if (snapshot != 32'd3 && snapshot != 32'd4)
+        fail($sformatf("%s: SNAPSHOT_WORDS is %0d, not 3 or 4", what, snapshot));
+      if (done && snapshot != 32'd4)
+        fail($sformatf("%s: CAPTURE_DONE with SNAPSHOT_WORDS %0d", what, snapshot));
+      if (edge_ns(taken) < last_sample_ns && snapshot != 32'd3)
+        fail($sformatf("%s: SNAPSHOT_WORDS is %0d after a clear before the last sample", what, snapshot));
+
+      // nothing more after the clear
+      rises = irq_rises;
+      fe_filler(40);
+      spi_read_burst(REG_STATUS, 4);
+      check_word($sformatf("STATUS later, %s", what), read_words[0], status);
+      check_word($sformatf("SNAPSHOT_WORDS later, %s", what), read_words[3], snapshot);
+      if (irq_rises != rises)
+        fail($sformatf("%s: irq rose later", what));
+      reg_write(REG_STATUS, STATUS_STICKY);
+      check_irq(1'b0, $sformatf("STATUS cleared, %s", what));
+    end
+
+    note($sformatf("clear across the end of four words: %0d stopped, %0d complete", stopped, completed));
+    if (stopped == 0 || completed == 0)
+      fail("clear sweep did not cross the end of the capture");
+  endtask
+
+  task automatic run_capture_ends();
+    chip_reset();
+    identify();
+    reg_write(REG_SEARCH_WINDOW, 32'd1);
+    reg_write(REG_SEARCH_DUMPS, 32'h0000_0101);
+    reg_write(REG_INT_ENABLE, STATUS_STICKY);
+
+    // capture held by a stopped fe_clk
+    reg_write(REG_CAPTURE_LAST_WORD, 32'd3);
+    reg_write(REG_CONTROL, CAPTURE_ENABLE);
+    measure_write_latency(CAPTURE_BUSY);
+
+    sweep_capture_clear();
+    sweep_capture_end(END_SEARCH, 144);
+    sweep_capture_end(END_BIST, 151);
+    sweep_capture_end(END_LAST_WORD, 151);
+    reg_write(REG_CONTROL, 32'h0);
+  endtask
+
+  // START_SEARCH whose edge is known, for a search end that can be predicted
+  task automatic timed_search(output longint taken);
+    real edge40_ns;
+    clk_grid();
+    edge40_ns = edge_ns(grid_edge + 400) + 0.25 * grid_period_ns;
+    reg_write_at(REG_COMMAND, START_SEARCH, edge40_ns);
+    taken = edge_after(edge40_ns) + write_latency[0];
+  endtask
+
+  // Search and BIST starts across the end of a search of 144 words
+  task automatic run_search_ends();
+    longint      taken;
+    longint      rise;
+    longint      start_edge;
+    longint      duration;
+    longint      anchor;
+    real         edge40_ns;
+    logic [31:0] status;
+    logic [31:0] expected;
+    bit          running;
+    bit          refused;
+    bit          seen;
+    int          rises;
+    int          refusals;
+    int          acceptances;
+    string       name;
+    string       what;
+
+    chip_reset();
+    identify();
+    reg_write(REG_SEARCH_WINDOW, 32'd1);
+    reg_write(REG_SEARCH_DUMPS, 32'h0000_0101);
+    reg_write(REG_INT_ENABLE, STATUS_STICKY);
+    blank_capture(144, "capture of 144 words");
+
+    reg_write(REG_COMMAND, START_SEARCH);
+    measure_write_latency(SEARCH_BUSY);
+    wait_irq(search_timeout(0), "SEARCH_DONE of the first search", seen);
+    reg_write(REG_STATUS, STATUS_STICKY);
+    check_irq(1'b0, "first search cleared");
+
+    // search length
+    timed_search(start_edge);
+    wait_irq(search_timeout(0), "SEARCH_DONE of the timed search", seen);
+    duration = irq_rise_edge - 1 - start_edge;
+    note($sformatf("search of 144 words takes %0d cycles", duration));
+    expect_status(SEARCH_DONE, "after the timed search");
+    reg_write(REG_STATUS, STATUS_STICKY);
+    check_irq(1'b0, "timed search cleared");
+
+    for (int kind = 0; kind < 2; kind++) begin
+      name        = kind == 0 ? "START_SEARCH" : "START_BIST";
+      refusals    = 0;
+      acceptances = 0;
+      running     = 1'b0;
+      for (int offset = -6; offset <= 5; offset++) begin
+        if (!running)
+          timed_search(start_edge);
+        running = 1'b0;
+        clk_grid();
+        anchor    = start_edge + duration - write_latency[0];
+        edge40_ns = swept_ns(anchor, offset);
+        taken     = swept_edge(anchor, offset);
+        what      = $sformatf("%s at offset %0d, taken %0d edges from the expected SEARCH_DONE edge",
+                              name, offset, taken - start_edge - duration);
+        rises     = irq_rises;
+        reg_write_at(REG_COMMAND, kind == 0 ? START_SEARCH : START_BIST, edge40_ns);
+        wait_cycles(8);
+        rise = (irq_rises == rises) ? -1 : irq_rise_edge;
+        if (irq_rises > rises + 1)
+          fail($sformatf("%s: irq rose %0d times", what, irq_rises - rises));
+        spi_read_burst(REG_STATUS, 4);
+        status  = read_words[0];
+        refused = status[9];
+        refusals    = refusals + int'(refused);
+        acceptances = acceptances + int'(!refused);
+        if (irq !== 1'b1)
+          fail($sformatf("%s: irq is %b with SEARCH_DONE enabled", what, irq));
+        check_end_order(refused, taken, rise, what);
+
+        expected = SEARCH_DONE | (refused ? BUSY_ERROR : (kind == 0 ? SEARCH_BUSY : BIST_BUSY));
+        check_word($sformatf("STATUS, %s", what), status, expected);
+        check_word($sformatf("SNAPSHOT_WORDS, %s", what), read_words[3],
+                   (kind == 1 && !refused) ? 32'h0 : 32'd144);
+
+        // the accepted search is the next one swept
+        if (kind == 0 && !refused && status[0]) begin
+          start_edge = taken;
+          running    = 1'b1;
+        end
+
+        // accepted BIST stopped, snapshot taken again
+        if (status[2]) begin
+          reg_write(REG_CONTROL, SOFT_RESET);
+          reg_write(REG_CONTROL, 32'h0);
+          blank_capture(144, $sformatf("capture after %s", what));
+        end
+        reg_write(REG_STATUS, STATUS_STICKY);
+        check_irq(1'b0, $sformatf("STATUS cleared, %s", what));
+      end
+      if (running) begin
+        wait_irq(search_timeout(0), "SEARCH_DONE of the last swept search", seen);
+        reg_write(REG_STATUS, STATUS_STICKY);
+        check_irq(1'b0, "last swept search cleared");
+      end
+      note($sformatf("%s across a search end: %0d refused, %0d accepted", name, refusals, acceptances));
+      if (refusals == 0 || acceptances == 0)
+        fail($sformatf("%s sweep did not cross the end of the search", name));
+    end
   endtask
 
   // ================================================================
@@ -1472,8 +1928,8 @@ module burnet_acq_tb;
 
     case (test)
       "spi_resets":    begin watchdog_ns = 2.0e6; run_spi_resets();    end
-      "bist":          begin watchdog_ns = 2.0e6; run_bist();          end
-      "capture_edges": begin watchdog_ns = 4.0e6; run_capture_edges(); end
+      "bist":          begin watchdog_ns = 8.0e6; run_bist();          end
+      "capture_edges": begin watchdog_ns = 1.2e7; run_capture_edges(); end
       "acq_basic",
       "two_searches",
       "dumps2",
