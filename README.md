@@ -81,7 +81,8 @@ A clone of `main` carries no tags, so the table gives the commits.
 ## Release 1.3
 
 The files and targets that this section names are those of commit
-fe61d94. `main` no longer holds `base/`, `eco/` or `scripts/base_rtl.sh`.
+fe61d94. `base/`, `eco/` and `scripts/base_rtl.sh` stay in the tree, outside
+the build and CI, and run at fe61d94 with that commit's Makefile.
 
 Release 1.3 is a metal-only stepping of release 1.2: the same cells,
 placement, clock tree cells and power grid, with new masks for Metal1 to
