@@ -52,6 +52,12 @@ module burnet_acq_tb;
   localparam int  SEARCH_LIMIT    = 1 + 48 * 20;
   localparam int  CHAIN_LIMIT     = 2048;
 
+  // clk edges from the rising spi_cs_n of the start to the rising irq
+  localparam int  BIST_CYCLES_MIN = 10255;
+  localparam int  BIST_CYCLES_MAX = 10256;
+  localparam int  NONCOHERENT     = 517;
+  localparam int  START_TO_IRQ    = 4;
+
   // ================================================================
   // Pads and design
   // ================================================================
@@ -626,11 +632,29 @@ module burnet_acq_tb;
       fail($sformatf("irq rose %0d times during %s", irq_rises - rises, what));
   endtask
 
+  // N x (D x S x (T + 255) + drain + 517) + 4, with the drain 2 plus one per tree stage
+  function automatic longint search_cycles(input longint dumps, input longint dump_ms);
+    longint drain;
+    drain = 2 + ($clog2(taps) + 2) / 3;
+    return dumps * (dump_ms * segments * (taps + 255) + drain + NONCOHERENT) + START_TO_IRQ;
+  endfunction
+
+  // The SPI write synchronizer gives a spread of one cycle.
+  task automatic check_search_cycles(input longint dumps, input longint dump_ms, input longint cycles,
+                                     input string what);
+    longint expected;
+    expected = search_cycles(dumps, dump_ms);
+    if (cycles != expected && cycles != expected - 1)
+      fail($sformatf("%s: search of %0d x %0d ms took %0d cycles, expected %0d or %0d",
+                     what, dumps, dump_ms, cycles, expected - 1, expected));
+  endtask
+
   task automatic check_pass_cycles(input int block, input longint cycles, input string what);
     logic [31:0] dumps;
     longint      budget;
     longint      bound;
     dumps  = search_word(block, 1);
+    check_search_cycles(longint'(dumps[2:0]), longint'(dumps[10:8]), cycles, what);
     bound  = longint'(search_word(block, 7));
     budget = longint'(segments) * (taps + 256) + 512;
     if (dumps[2:0] == 3'd1 && dumps[10:8] == 3'd1) begin
@@ -1169,6 +1193,13 @@ module burnet_acq_tb;
   // Run bist
   // ================================================================
 
+  task automatic check_bist_cycles(input longint cycles, input string what);
+    note($sformatf("%s took %0d cycles", what, cycles));
+    if (cycles < BIST_CYCLES_MIN || cycles > BIST_CYCLES_MAX)
+      fail($sformatf("%s took %0d cycles, outside %0d to %0d",
+                     what, cycles, BIST_CYCLES_MIN, BIST_CYCLES_MAX));
+  endtask
+
   task automatic run_bist();
     logic [31:0] status;
     longint      start_edge;
@@ -1207,8 +1238,9 @@ module burnet_acq_tb;
     if (status[2] !== 1'b1)
       fail("BIST ended before the refused requests were checked");
     wait_irq(80000, "BIST_DONE", seen);
-    cycles = irq_rise_edge - start_edge;
-    note($sformatf("BIST took %0d cycles", cycles));
+    cycles = seen ? (irq_rise_edge - start_edge) : -1;
+    $display("FIGURE bist_cycles %0d", cycles);
+    check_bist_cycles(cycles, "BIST with refused requests");
     spi_read_burst(REG_CONTROL, 13);
     check_word("CONTROL after capture enable during BIST", read_words[0], 32'h0);
     check_word("STATUS after BIST", read_words[2], BIST_DONE | BUSY_ERROR);
@@ -1267,7 +1299,9 @@ module burnet_acq_tb;
 
     // clean BIST after the soft reset
     reg_write(REG_COMMAND, START_BIST);
+    start_edge = cs_rise_edge;
     wait_irq(80000, "BIST_DONE after soft reset", seen);
+    check_bist_cycles(seen ? (irq_rise_edge - start_edge) : -1, "BIST after soft reset");
     spi_read_burst(REG_STATUS, 11);
     check_word("STATUS after the last BIST", read_words[0], BIST_DONE);
     check_word("SNAPSHOT_WORDS after the last BIST", read_words[3], 32'h0);
@@ -1817,6 +1851,7 @@ module burnet_acq_tb;
     longint      taken;
     longint      rise;
     longint      start_edge;
+    longint      release_edge;
     longint      duration;
     longint      anchor;
     real         edge40_ns;
@@ -1846,9 +1881,12 @@ module burnet_acq_tb;
 
     // search length
     timed_search(start_edge);
+    release_edge = cs_rise_edge;
     wait_irq(search_timeout(0), "SEARCH_DONE of the timed search", seen);
     duration = irq_rise_edge - 1 - start_edge;
-    note($sformatf("search of 144 words takes %0d cycles", duration));
+    note($sformatf("search of 144 words takes %0d cycles, %0d from the rising spi_cs_n",
+                   duration, irq_rise_edge - release_edge));
+    check_search_cycles(1, 1, seen ? (irq_rise_edge - release_edge) : -1, "timed search of 144 words");
     expect_status(SEARCH_DONE, "after the timed search");
     reg_write(REG_STATUS, STATUS_STICKY);
     check_irq(1'b0, "timed search cleared");
