@@ -43,7 +43,8 @@ Budgets count from the clock's edge at its own pad.
    ===  =================  =====  ========  ===========================  =========  ======  ==========================================
    No.  Port               Side   Position  Pad cell                     Direction  Load    Timing budget
    ===  =================  =====  ========  ===========================  =========  ======  ==========================================
-   3    ``spi_sck``        north  1,090     ``sg13g2_IOPadIn``           in         none    period at least 50 ns, idles low
+   3    ``spi_sck``        north  1,090     ``sg13g2_IOPadIn``           in         none    period at least 50 ns, low when
+                                                                                            ``spi_cs_n`` falls
    4    ``spi_cs_n``       north  1,210     ``sg13g2_IOPadIn``           in         none    0 to 10 ns after falling ``spi_sck``
    5    ``spi_mosi``       north  1,330     ``sg13g2_IOPadIn``           in         none    0 to 10 ns after falling ``spi_sck``
    10   ``spi_miso``       north  1,930     ``sg13g2_IOPadTriOut16mA``   out,       9.5 pF  valid 10 ns before rising ``spi_sck``,
@@ -65,6 +66,7 @@ Budgets count from the clock's edge at its own pad.
    44   ``fe_q[1]``        west   615       ``sg13g2_IOPadIn``           in         none    220 ns after rising ``fe_clk``
    45   ``fe_q[0]``        west   735       ``sg13g2_IOPadIn``           in         none    220 ns after rising ``fe_clk``
    48   ``fe_clk``         west   1,095     ``sg13g2_IOPadIn``           in         none    488.28125 ns nominal, at least 57.1 ns
+                                                                                            and at least 8 ``clk`` periods
    49   ``fe_i[1]``        west   1,215     ``sg13g2_IOPadIn``           in         none    220 ns after rising ``fe_clk``
    50   ``fe_i[0]``        west   1,335     ``sg13g2_IOPadIn``           in         none    220 ns after rising ``fe_clk``
    ===  =================  =====  ========  ===========================  =========  ======  ==========================================
@@ -152,8 +154,10 @@ other, and every crossing between them is synchronized inside the chip.
    ``clk``      140 MHz or 150 MHz (func,       7.1428 ns or 6.6666 ns, 40 ns        core, memories, BIST and every scan chain
                 bist), 25 MHz (shift)
    ``fe_clk``   2.048 MHz nominal               488.28125 ns, at least 57.1 ns       forwarded by the front end with its
-                                                (8 ``clk`` periods)                  samples
-   ``spi_sck``  20 MHz at most                  at least 50 ns                       SPI mode 0, idles low between frames
+                                                and at least 8 ``clk`` periods,      samples
+                                                high and low from 15% to 85% of
+                                                the period
+   ``spi_sck``  20 MHz at most                  at least 50 ns                       SPI mode 0, low when ``spi_cs_n`` falls
    ===========  ==============================  ===================================  ==========================================
 
 The ``clk`` frequency of func and bist is set by the part's speed grade
@@ -170,8 +174,8 @@ release reaches the ``clk`` domain through a two-flop reset synchronizer
 (``reset_sync``), which lets the domain run on the second rising ``clk`` edge,
 so ``clk`` must run for the chip to leave reset. The ``fe_clk`` domain has a
 synchronizer of its own, and the SPI target is released at once, because
-``spi_sck`` idles low and its first rising edge already carries the first
-command bit. The core soft reset (CONTROL.SOFT_RESET), the front-end reset
+``spi_sck`` is low when ``spi_cs_n`` falls and its first rising edge already
+carries the first command bit. The core soft reset (CONTROL.SOFT_RESET), the front-end reset
 (CONTROL.CAPTURE_ENABLE at 0) and the SPI frame reset (``spi_cs_n`` high) act
 inside the chip. What each reset clears is given in the specification,
 section 9, and its outcome in mid-traffic in the interface specification,
@@ -276,7 +280,7 @@ shift power below the virus power.
 ----------------
 
 The memory BIST runs March C- on all 12 memories in parallel at the
-functional ``clk`` of 140 MHz, with ``test_mode`` low. It is started and read
+functional ``clk``, with ``test_mode`` low. It is started and read
 over SPI with the registers of Table 6.
 
 .. table:: Table 6  BIST registers
@@ -300,14 +304,13 @@ The host writes 0x00000040 to INT_ENABLE and 0x00000002 to COMMAND, waits for
 clears BIST_DONE by writing 0x00000040 to STATUS. From release 1.3 a host can
 instead write 0x00001000 to INT_ENABLE, to be woken by a failure alone. On
 ``irq`` it reads STATUS and BIST_RESULT, clears BIST_DONE and writes INT_ENABLE
-again with bit 12 clear. BIST_FAIL stays set until the next accepted
-START_BIST or a soft reset, so its interrupt stays until the enable is
-cleared. The start is refused with
-BUSY_ERROR while a capture or search runs or SOFT_RESET is 1. A run takes
-about 10,240 ``clk`` cycles (73 us), which is the specification's estimate,
-and the testbench's BIST run sets the exact count. The BIST overwrites the
-memories and sets SNAPSHOT_WORDS to 0, so a new capture is needed before the
-next search. A soft reset aborts the BIST and clears BIST_RESULT.
+again with bit 12 clear. BIST_FAIL stays set until the next accepted START_BIST
+or a soft reset, so its interrupt stays until the enable is cleared. The start
+is refused with BUSY_ERROR while a capture or search runs or SOFT_RESET is 1. A
+run takes the number of ``clk`` cycles given in the specification, section
+15.2. The BIST overwrites the memories and sets SNAPSHOT_WORDS to 0, so a new
+capture is needed before the next search. A soft reset aborts the BIST and
+clears BIST_RESULT.
 
 
 5  Kept corner
@@ -578,7 +581,7 @@ has its centre at (1731.120, 980.910) um, 21.1 um west and 26.5 um north of
 this flop's centre.
 
 7.6  INT_ENABLE[12] in release 1.3 and 2.0
------------------------------------------
+------------------------------------------
 
 Release 1.3 held INT_ENABLE[12] in the spare flop
 ``spare_pass_sequencer_0_flop_0``, which was in no chain and took its
@@ -616,10 +619,10 @@ tell the grades apart from the chip. The grade is given by the part's
 marking and order code, and a board design records the grade it needs
 with the part number in its bill of materials.
 
-A 150 MHz part runs at any ``clk`` up to 150 MHz, so it can replace a
-140 MHz part. A 140 MHz part must not be clocked above 140 MHz. Software
-that sets timeouts from the pass time uses 13,554 cycles at 48 taps (96.8 us
-at 140 MHz and 90.4 us at 150 MHz), and takes the clock from the board's own
-configuration. Scan shift runs at 25 MHz in both grades, and the memory
-BIST runs at the grade's ``clk``.
+A 150 MHz part runs at any ``clk`` from 70 MHz up to 150 MHz, so it can replace
+a 140 MHz part. A 140 MHz part runs at any ``clk`` from 70 MHz up to 140 MHz.
+Software that sets timeouts from the pass time uses 13,554 cycles at 48 taps
+(96.8 us at 140 MHz and 90.4 us at 150 MHz), and takes the clock from the
+board's own configuration. Scan shift runs at 25 MHz in both grades, and the
+memory BIST runs at the grade's ``clk``.
 

@@ -19,12 +19,16 @@ period of ``clk``.
    =================  =========  =======  =====  ===========================  ==========================================
    Port               Direction  Load     Side   Pad cell                     Timing budget
    =================  =========  =======  =====  ===========================  ==========================================
-   ``fe_clk``         in                  west   ``sg13g2_IOPadIn``           488.28125 ns nominal, at least 8 clk
-                                                                              periods (57.1 ns)
+   ``fe_clk``         in                  west   ``sg13g2_IOPadIn``           488.28125 ns nominal, at least 57.1 ns
+                                                                              and at least 8 clk periods, high and
+                                                                              low from 15% to 85% of the period
    ``fe_i[1:0]``      in                  west   ``sg13g2_IOPadIn``           input delay 220 ns after rising
                                                                               ``fe_clk``, minimum and maximum
    ``fe_q[1:0]``      in                  west   ``sg13g2_IOPadIn``           as ``fe_i``
-   ``spi_sck``        in                  north  ``sg13g2_IOPadIn``           period at least 50 ns, idles low
+   ``spi_sck``        in                  north  ``sg13g2_IOPadIn``           period at least 50 ns, low when
+                                                                              ``spi_cs_n`` falls, free while
+                                                                              ``spi_cs_n`` is high, when the target
+                                                                              ignores it and ``spi_mosi``
    ``spi_cs_n``       in                  north  ``sg13g2_IOPadIn``           input delay 0 to 10 ns after falling
                                                                               ``spi_sck``
    ``spi_mosi``       in                  north  ``sg13g2_IOPadIn``           input delay 0 to 10 ns after falling
@@ -32,8 +36,11 @@ period of ``clk``.
    ``spi_miso``       out,       9.5 pF   north  ``sg13g2_IOPadTriOut16mA``   output delay 0 to 10 ns before rising
                       tri-state                                               ``spi_sck``
    ``irq``            out        10 pF    north  ``sg13g2_IOPadOut16mA``      asynchronous, registered on ``clk``
-   ``clk``            in                  east   ``sg13g2_IOPadIn``           7.1428 ns (func, bist), 40 ns (shift)
-   ``rst_n``          in                  east   ``sg13g2_IOPadIn``           asynchronous, active low
+   ``clk``            in                  east   ``sg13g2_IOPadIn``           from 70 MHz up to 140 MHz for a 140 MHz
+                                                                              part and up to 150 MHz for a 150 MHz
+                                                                              part (func, bist), 40 ns (shift)
+   ``rst_n``          in                  east   ``sg13g2_IOPadIn``           asynchronous, active low, low for at
+                                                                              least 20 ns
    ``test_mode``      in                  south  ``sg13g2_IOPadIn``           0 in func and bist, 1 in shift
    ``scan_en``        in                  south  ``sg13g2_IOPadIn``           input delay 0 to 10 ns in shift
    ``scan_in[3:0]``   in                  south  ``sg13g2_IOPadIn``           input delay 0 to 10 ns in shift
@@ -60,7 +67,7 @@ word.
 In a write frame the 32-bit data words follow the command byte and are written
 at A, A + 1 and onward, with the address wrapping from 0x7F to 0x00. A word is
 written when its 32nd bit is sampled, and ``reg_file`` applies it within four
-clk periods (28.6 ns) of that rising edge. A partial word at the rise of
+clk periods (28.6 ns at 140 MHz) of that rising edge. A partial word at the rise of
 ``spi_cs_n`` is discarded.
 
 In a read frame eight turnaround clocks follow the command byte, and the words
@@ -99,14 +106,17 @@ the rising edge.
    +================================+=================+============================+
    | ``spi_sck`` period             | at least 50 ns  | 20 MHz at most             |
    +--------------------------------+-----------------+----------------------------+
+   | ``spi_sck`` high and low times | at least 25 ns  |                            |
+   |                                | each            |                            |
+   +--------------------------------+-----------------+----------------------------+
    | ``spi_mosi`` and ``spi_cs_n``  | 0 to 10 ns      | 15 ns of setup at 20 MHz   |
    | after falling ``spi_sck``      |                 |                            |
    +--------------------------------+-----------------+----------------------------+
    | ``spi_cs_n`` fall to first     | at least 15 ns  | frame reset recovery       |
    | rising ``spi_sck``             |                 |                            |
    +--------------------------------+-----------------+----------------------------+
-   | Last rising ``spi_sck`` to     | half a period   | from the falling edge, 25  |
-   | ``spi_cs_n`` rise              |                 | ns at 20 MHz               |
+   | Last rising ``spi_sck`` to     | at least half a | from the falling edge, 25  |
+   | ``spi_cs_n`` rise              | period          | ns at 20 MHz               |
    +--------------------------------+-----------------+----------------------------+
    | ``spi_cs_n`` high time         | at least 50 ns  |                            |
    +--------------------------------+-----------------+----------------------------+
@@ -118,11 +128,11 @@ the rising edge.
 ---------------------
 
 ``spi_miso`` is driven only while ``spi_cs_n`` is low and the chip reset is
-released. It is high impedance at every other time. During the command byte
-and the turnaround of a read it is 0. The first data bit is driven after the
-falling edge that follows rising edge 16 and is sampled by the host at rising
-edge 17. In a write frame the level on ``spi_miso`` after the command byte has
-no meaning and the host ignores it.
+released. It is high impedance at every other time. During the command byte of
+every frame and the turnaround of a read it is 0. The first data bit is driven
+after the falling edge that follows rising edge 16 and is sampled by the host
+at rising edge 17. In a write frame the level on ``spi_miso`` after the command
+byte has no meaning and the host ignores it.
 
 When the clk side has not taken a read word before the shift register loads
 it, the word loads as 0. At ``spi_sck`` periods of 50 ns or more this never
@@ -228,7 +238,8 @@ Table 6 gives the registers with a single field.
                                 plus one words
    SNAPSHOT_WORDS      10:0     0 to 1024, set to 0 by an accepted capture start or a
                                 BIST start, plus one per word written, cleared by the chip
-                                reset alone
+                                reset alone. A word is counted within 5 clk periods of the
+                                rising ``fe_clk`` edge that samples its last sample.
    SEARCH_WINDOW       13:0     W, 0 to 16,383
    DOPPLER_STEP        31:0     F, two's complement for a negative Doppler bin
    DOPPLER_PHASE       31:0     P0
@@ -278,8 +289,8 @@ snapshot sample 0. With ``fe_clk`` running, the enable reaches the front end at
 an arbitrary point of its period, so sample 0 is the sample at the third or the
 fourth rising edge after CAPTURE_ENABLE is set.
 
-A capture is correct for ``fe_clk`` periods of at least 8 clk periods
-(57.1 ns). The nominal period is 488.28125 ns (2.048 MHz).
+A capture is correct for ``fe_clk`` periods of at least 57.1 ns and at least
+8 clk periods. The nominal period is 488.28125 ns (2.048 MHz).
 
 4.2  Search
 -----------
@@ -295,7 +306,7 @@ and starts again. Each search replaces the peak tables of the enabled banks,
 and nothing of an earlier search enters the new result.
 
 One pass (N = D = 1) takes at most the budget of the specification, section
-6.1, which is 13,584 clk cycles (97.0 us) at 48 taps, counted from the rising
+6.1, which is 13,584 clk cycles (97.0 us at 140 MHz) at 48 taps, counted from the rising
 ``spi_cs_n`` that ends the START_SEARCH write to the rising edge of ``irq``.
 
 4.3  Memory BIST
@@ -305,7 +316,9 @@ START_BIST runs March C- on the 12 macros. BIST_BUSY reads 1 while it runs,
 BIST_DONE is set at its end, and BIST_RESULT holds one fail bit per macro.
 STATUS.BIST_FAIL is the OR of those bits. The BIST overwrites the memories, so
 its start sets SNAPSHOT_WORDS to 0, and a new capture is needed before the
-next search.
+next search. The BIST leaves the peak tables as they are. A capture that is
+complete with CAPTURE_ENABLE still 1 stays complete and writes nothing, so the
+next capture needs CAPTURE_ENABLE cleared and set again.
 
 4.4  Interrupt
 --------------
@@ -336,9 +349,11 @@ The SPI target is the only master of the register bus, so no two register
 accesses fall in the same clk cycle. ``reg_file`` checks each request against
 the state before the cycle in which it takes the request. An operation that
 ends or an event that occurs in that same cycle takes effect for the next
-request. An operation is active while SEARCH_BUSY, CAPTURE_BUSY or BIST_BUSY
-is 1. A refused request changes nothing but its error bit, and the other
-fields of the same write are handled on their own.
+request. An abort taken in the cycle in which its operation ends may leave that
+operation's DONE bit set, and no DONE bit is set after that cycle. An operation
+is active while SEARCH_BUSY, CAPTURE_BUSY or BIST_BUSY is 1. A refused request
+changes nothing but its error bit, and the other fields of the same write are
+handled on their own.
 
 5.2  Outcomes
 -------------
@@ -352,7 +367,8 @@ or operation.
    | Case                               | Outcome                                                        |
    +====================================+================================================================+
    | Search start while an operation is | Refused with BUSY_ERROR. The running operation continues       |
-   | active or SOFT_RESET is 1          | unchanged.                                                     |
+   | active or SOFT_RESET is 1          | unchanged. Such a start is not checked against the bound, so   |
+   |                                    | BOUND_ERROR is not set with it.                                |
    +------------------------------------+----------------------------------------------------------------+
    | Search start that fails the bound  | Refused with BOUND_ERROR when N = 0, D = 0 or W + 2048 x N x D |
    |                                    | + 255 > 16 x SNAPSHOT_WORDS. The bound uses the captured       |
@@ -381,7 +397,9 @@ or operation.
    +------------------------------------+----------------------------------------------------------------+
    | CAPTURE_ENABLE cleared during a    | Accepted. The capture stops, CAPTURE_BUSY falls, CAPTURE_DONE  |
    | capture                            | is not set, and SNAPSHOT_WORDS keeps the words already         |
-   |                                    | written.                                                       |
+   |                                    | written. A word whose last sample came less than 5 clk periods |
+   |                                    | before the clear is applied may be lost, and SNAPSHOT_WORDS    |
+   |                                    | counts only the words written.                                 |
    +------------------------------------+----------------------------------------------------------------+
    | CAPTURE_ENABLE cleared during a    | Accepted. The front end is reset, and the search or BIST       |
    | search or BIST                     | continues.                                                     |

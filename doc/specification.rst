@@ -312,7 +312,8 @@ SEARCH_DONE cycle, so the last insert lands with the edge that ends it.
 
 A bank whose BANK_ENABLE bit is 0 is clock-gated for the whole search. Its
 memories and its peak table keep their previous contents, and the rules of
-sections 4.5 to 4.7 apply to enabled banks only.
+sections 4.5 to 4.7 apply to enabled banks only. With every BANK_ENABLE bit 0
+a search still runs its whole schedule, sets SEARCH_DONE and changes no table.
 
 
 5  Pass and dump sequencing
@@ -402,6 +403,13 @@ rows follow from the sequencer's schedule. The tap count must also satisfy
 S x T >= 2048 and 2048 - (S - 1) x T >= 1, so that the last segment holds at
 least one real tap.
 
+A search streams D milliseconds per dump and drains and runs the noncoherent
+phase once per dump, so, counted as the pass is, any search takes
+N x (D x S x (T + 255) + drain + 517) + 4 cycles. At 48 taps this is
+N x (13,029 D + 521) + 4, and 13,554 for one pass. Measured at the pins, every
+search ends at this count or one cycle earlier, up to N x D = 7, the most that
+the snapshot bound allows (section 8.1).
+
 6.2  Replay to coherent write
 -----------------------------
 
@@ -478,7 +486,8 @@ Table 8 lists the clocks. The SDC clock names are the port names.
                                     ns in the 150 MHz grade, 40 ns
                                     (shift)
    fe_clk   ``fe_clk``              488.28125 ns                     asynchronous to clk
-   spi_sck  ``spi_sck``             50 ns shortest, idles low        asynchronous to clk
+   spi_sck  ``spi_sck``             50 ns shortest, low when         asynchronous to clk
+                                    ``spi_cs_n`` falls
    =======  ======================  ===============================  =====================
 
 In test mode the fe_clk and spi_sck domains are clocked from clk through
@@ -545,9 +554,9 @@ cycle less at 6.6666 ns.
 Every reset asserts asynchronously. In the clk and fe_clk domains the chip,
 core and front-end resets release synchronously to their own clock through
 ``reset_sync``. In the spi_sck domain the chip reset and the frame reset
-release without a clock edge, because ``spi_sck`` idles low and its first
-rising edge must already sample the read bit. Table 10 lists the resets and
-what each one clears when it is asserted alone.
+release without a clock edge, because ``spi_sck`` is low when ``spi_cs_n``
+falls and its first rising edge must already sample the read bit. Table 10
+lists the resets and what each one clears when it is asserted alone.
 
 .. table:: Table 10  Resets
 
@@ -580,7 +589,7 @@ timed as recovery and removal against the first rising ``spi_sck`` edge. The
 write and read request toggles, the held write word and address and the
 read acknowledge synchronizer are outside the frame reset and are cleared by
 the chip reset alone, because ``spi_cs_n`` may rise 25 ns after the last
-rising edge while the core needs up to 28.6 ns (four clk periods) to take the
+rising edge while the core needs up to four clk periods (28.6 ns at 140 MHz) to take the
 word.
 
 After a chip reset the target ignores frames until ``spi_cs_n`` has been high
@@ -613,7 +622,7 @@ are those of the sign-off limits.
    =====  ===========  =========  ===========  ========  ==================================
    func   0            0          0            free      clk 7.1428 ns, fe_clk, spi_sck
    bist   0            0          1            free      clk 7.1428 ns, fe_clk, spi_sck
-   shift  1            free       0            1         clk 40 ns, fe_clk and spi_sck
+   shift  1            free       free         1         clk 40 ns, fe_clk and spi_sck
                                                          domains on clk
    =====  ===========  =========  ===========  ========  ==================================
 
@@ -1103,9 +1112,11 @@ in parallel, through their BIST ports (``A_BIST_*`` and ``B_BIST_*``, selected
 by ``A_BIST_EN`` and ``B_BIST_EN``). A two-port macro is tested through port A
 and then again through port B. COMMAND.START_BIST starts the test, BIST_BUSY is
 set while it runs and BIST_DONE at its end. BIST_RESULT keeps one sticky fail
-bit per macro, cleared at the start, in the order of Table 7. A run takes about
-2 x 10 x 256 x 2 = 10,240 clk cycles, and the exact count is set by the BIST
-run of the testbench, which also checks the test on the final netlist.
+bit per macro, cleared at the start, in the order of Table 7. A run takes
+10,255 to 10,256 clk cycles at both core periods of section 8.1, from the
+rising ``spi_cs_n`` that ends the START_BIST write to the rising edge of ``irq``
+with BIST_DONE enabled. The BIST run of the testbench measures this count and
+also checks the test on the final netlist.
 
 Each collar delays the check and expected bits of the BIST bus to match its own
 read latency. The BIST overwrites the memories, so its start sets
@@ -1236,5 +1247,5 @@ is made.
    Clock insertion delay                3.385 ns slow, 2.171 ns     clock tree check, route-16
                                         typical, 1.493 ns fast,
                                         measured
-   BIST cycles                          about 10,240                BIST run
+   BIST cycles                          measured, section 15.2      BIST run
    ===================================  ==========================  ==========================
