@@ -76,9 +76,13 @@ reason = "the read word is held on clk and loads the shift register only when th
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-to     = ["u_core.u_spi_target.*", "u_core.u_clock_reset.u_frame_armed"]
+to     = ["u_core.u_spi_target.shift_in*", "u_core.u_spi_target.bit_count*", "u_core.u_spi_target.phase*",
+          "u_core.u_spi_target.read_frame", "u_core.u_spi_target.word_addr*", "u_core.u_spi_target.shift_out*",
+          "u_core.u_spi_target.miso_bit", "u_core.u_spi_target.write_toggle", "u_core.u_spi_target.write_address*",
+          "u_core.u_spi_target.write_word*", "u_core.u_spi_target.read_toggle", "u_core.u_spi_target.read_address*",
+          "u_core.u_spi_target.u_ack_sync.*", "u_core.u_clock_reset.u_frame_armed"]
 modes  = ["func", "bist"]
-reason = "the SPI flops leave the chip reset without a synchronizer, because spi_sck idles low until the host starts a frame"
+reason = "the spi_sck-side flops of the SPI target and the frame arming flop leave the chip reset without a synchronizer, because spi_sck is low when spi_cs_n falls and the frame registers are held in the frame reset while spi_cs_n is high, so no spi_sck edge meets the release with a changing input"
 
 [[crossing]]
 scheme = "reset"
