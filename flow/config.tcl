@@ -225,3 +225,105 @@ proc time_scan_paths {} {
   set_input_delay -clock fe_clk -min -2.0 [get_ports {fe_i[*] fe_q[*]}]
   set_input_delay -clock spi_sck -min -2.0 -add_delay [get_ports {spi_mosi spi_cs_n}]
 }
+
+# ------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------
+
+# The legalizer stops with DPL-0017 on the matched filter group at 45%
+# of its region (run r21), even on a placement that is already legal,
+# while the same placement without the group legalizes with 2.9 um of
+# average displacement. The group is therefore taken off while the
+# legalizer runs, and afterwards it holds the cells inside the region:
+# other cells that end inside join it, as repair buffers do, and group
+# cells that end outside leave it. A cell across the region's edge is
+# put on the side of its group and legalized again, and inside the
+# region if it comes back across.
+proc region_sides {box members} {
+  set block   [ord::get_db_block]
+  set inside  {}
+  set across  {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || [$inst isFixed]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set within [expr {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]
+                      && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]}]
+    set overlap [expr {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]
+                       && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]}]
+    if {$within} {
+      lappend inside $inst
+    } elseif {$overlap} {
+      lappend across [list $inst [dict exists $members [$inst getName]]]
+    }
+  }
+  return [list $inside $across]
+}
+
+proc legalize {args} {
+  set block  [ord::get_db_block]
+  set region [$block findRegion matched_filter]
+  if {$region eq "NULL"} {
+    detailed_placement {*}$args
+    return
+  }
+  set group [$block findGroup matched_filter]
+  set box   [lindex [$region getBoundaries] 0]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  set members [dict create]
+  foreach inst [$group getInsts] {
+    dict set members [$inst getName] $inst
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+
+  detailed_placement {*}$args
+  set region_box [odb::Rect]
+  $region_box init $x1 $y1 $x2 $y2
+  for {set round 1} {$round <= 4} {incr round} {
+    lassign [region_sides $region_box $members] inside across
+    if {[llength $across] == 0} {
+      break
+    }
+    utl::info FLW 170 "legalization round $round: [llength $across] cells across the filter region's edge"
+    foreach entry $across {
+      lassign $entry inst member
+      lassign [$inst getLocation] x y
+      set width  [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      if {$member || $round > 1} {
+        set x [expr {min(max($x, $x1), $x2 - $width)}]
+        set y [expr {min(max($y, $y1), $y2 - $height)}]
+      } else {
+        set moves [list [list [expr {$x + $width - $x1}] [expr {$x1 - $width}] $y] \
+                        [list [expr {$x2 - $x}] $x2 $y] \
+                        [list [expr {$y + $height - $y1}] $x [expr {$y1 - $height}]] \
+                        [list [expr {$y2 - $y}] $x $y2]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+      }
+      $inst setLocation $x $y
+    }
+    detailed_placement {*}$args
+  }
+  if {[llength $across] > 0} {
+    utl::error FLW 171 "[llength $across] cells still across the filter region's edge"
+  }
+
+  set region [odb::dbRegion_create $block matched_filter]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region matched_filter]
+  set joined 0
+  foreach inst $inside {
+    $group addInst $inst
+    if {![dict exists $members [$inst getName]]} {
+      incr joined
+    }
+  }
+  utl::info FLW 172 "filter group: $joined cells joined, [expr {[dict size $members] + $joined - [llength $inside]}] left"
+}

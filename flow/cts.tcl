@@ -312,7 +312,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 41 "$leaf_count leaf buffers, tree nets: [llength $tree_nets]"
 global_connect
-detailed_placement
+legalize
 
 # Left free, the pad driver ended beside the builder's root buffer,
 # 1.2 mm west of the pad (trial cts-14), and drove that wire
@@ -602,6 +602,24 @@ foreach pin [concat $free_pins $gated_pins] {
 }
 
 set stage_delay 0.118
+
+# Macro clock pins behind the memory clock buffers
+proc memory_pins {} {
+  set pins {}
+  foreach buffer [get_cells clkbuf_memory_*] {
+    set output [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+    lappend pins {*}[get_pins -of_objects $output -filter "direction == input"]
+  }
+  return $pins
+}
+
+# The memory clocks hang a level above their leaves to give the read
+# its time, and arrived 0.68 ns ahead of the latest register at the
+# slow corner (trial ct-5), over the 0.6 ns skew limit. Each memory
+# buffer gets delay buffers in front until its pins come within
+# memory_lead of the latest register on the global route, which leaves
+# the later stages 0.1 ns of the limit.
+set memory_lead 0.5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment Metal2 0.40
 set_global_routing_layer_adjustment Metal3 0.20
@@ -684,7 +702,7 @@ proc size_branches {limit growth regions} {
 
 # The global routes here serve only to read arrivals, so a few
 # overflowing cells in the unrepaired placement are allowed.
-detailed_placement
+legalize
 set all_pins [concat $free_pins $gated_pins]
 for {set round 1} {$round <= 4} {incr round} {
   global_route -congestion_iterations 50 -allow_congestion
@@ -719,6 +737,9 @@ for {set round 1} {$round <= 4} {incr round} {
   set arrivals [lsort -real [lmap pin $all_pins {get_property $pin arrival_max_rise}]]
   utl::info FLW 36 [format "tree round %d: region medians %.3f to %.3f ns, clock pins %.3f to %.3f ns (median %.3f) on the global route" \
     $round $low $target [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
+  set memory_arrivals [lsort -real [lmap pin [memory_pins] {get_property $pin arrival_max_rise}]]
+  utl::info FLW 48 [format "tree round %d: memory clock pins %.3f to %.3f ns on the global route" \
+    $round [lindex $memory_arrivals 0] [lindex $memory_arrivals end]]
   if {$round <= 2} {
     # Regions against the latest region
     dict for {name median} $medians {
@@ -738,8 +759,26 @@ for {set round 1} {$round <= 4} {incr round} {
     dict for {driver pins} [pins_by_driver $all_pins] {
       dict set early $driver [list [median_arrival $pins] $pins]
     }
+    # Memory clocks against the latest register
+    set memory_delays [dict create]
+    set latest [lindex $arrivals end]
+    foreach buffer [get_cells clkbuf_memory_*] {
+      set output [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+      set arrival [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $output -filter "direction == input"] \
+        {get_property $pin arrival_max_rise}]]
+      set count [expr {int(($latest - $memory_lead - $arrival) / $stage_delay + 0.5)}]
+      utl::info FLW 49 [format "%s: %.3f ns, %.3f ns before the latest register, %d buffers" \
+        [get_full_name $buffer] $arrival [expr {$latest - $arrival}] [expr {max($count, 0)}]]
+      if {$count > 0} {
+        dict set memory_delays [get_full_name $buffer] $count
+      }
+    }
+
     # The resizer edits only with the placement estimate loaded.
     estimate_parasitics -placement
+    dict for {name count} $memory_delays {
+      delay_root [$block findInst $name] $count
+    }
     set padded 0
     dict for {driver entry} $early {
       lassign $entry median pins
@@ -760,7 +799,7 @@ for {set round 1} {$round <= 4} {incr round} {
   } else {
     break
   }
-  detailed_placement
+  legalize
 }
 estimate_parasitics -placement
 
@@ -790,7 +829,7 @@ dict for {mux pins} $mux_pins {
 }
 set_case_analysis 0 [get_ports test_mode]
 global_connect
-detailed_placement
+legalize
 
 # ------------------------------------------------------------------
 # Timing repair
@@ -806,7 +845,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

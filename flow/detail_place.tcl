@@ -11,7 +11,7 @@ read_db $build_dir/5_rsz.odb
 # Legalization
 # ------------------------------------------------------------------
 
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

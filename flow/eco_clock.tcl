@@ -56,25 +56,21 @@ utl::info FLW 121 "$copies buffer copies for the fanout limit"
 # which takes the slow pins within 60 um of it in x and y, nearest first
 # and at most the fanout limit.
 #
-# A cluster whose centre lies over 100 um from the leaf is far. The
-# setup stages timed its registers with their clock at the end of the
-# leaf's long wire, and a copy hung on the leaf's input net clocked them
-# earlier: in trial ct-1 the moved u_replay.position[12] then missed
-# setup by 0.05 ns at 6.6666 ns. A leaf with far clusters therefore gets
-# a relay, a copy of itself beside it on its input net, which drives the
-# long wires to one copy at each far cluster's centre: the far registers
-# keep about the clock that the setup stages saw, now with a short wire
-# at the pin. The near pins were slow only through the long wire, so they
-# stay on the leaf, and so do the antenna diodes within 100 um of it; a
-# diode further out moves to the net of the nearest far copy (trial
-# ct-1: a diode left 640 um out kept a long wire on the leaf, and its
-# six registers at 320 ps).
+# A cluster whose centre lies over 100 um from the leaf is far, and gets
+# a copy of the leaf at its centre on the leaf's input net, one leaf more
+# of the same level, so that no register is clocked a stage deeper than
+# its leaf. The copy clocks its registers earlier than the long wire did,
+# and the final stage repairs the setup that this costs. The near
+# pins were slow only through the long wire, so they stay on the leaf,
+# and so do the antenna diodes within 100 um of it; a diode further out
+# moves to the net of the nearest far copy (trial ct-1: a diode left
+# 640 um out kept a long wire on the leaf, and its six registers at
+# 320 ps).
 #
 # A leaf with slow pins but no far cluster is overloaded near itself:
-# each cluster gets a copy on the leaf's input net, as one leaf more of
-# the same level. Where that net already has the fanout limit's loads,
-# the copy or relay hangs on the leaf's own output net instead (one
-# stage later, logged).
+# each cluster gets a copy on the leaf's input net. Where that net
+# already has the fanout limit's loads, a copy hangs on the leaf's own
+# output net instead (one stage later, logged).
 set slew_target 0.22
 set dbu [$block getDbUnitsPerMicron]
 set cluster_reach [expr {60 * $dbu}]
@@ -161,7 +157,6 @@ proc copy_source {leaf limit} {
 }
 
 set slew_copies 0
-set relays 0
 set later_copies 0
 set kept_pins 0
 set moved_diodes 0
@@ -182,20 +177,17 @@ dict for {leaf iterms} $slow_pins {
   }
 
   if {[llength $far_clusters] > 0} {
-    lassign [copy_source $leaf $max_fanout] source_net source
-    if {$source eq "output"} {
-      incr later_copies
-    }
-    lassign [$leaf getLocation] relay_x relay_y
-    set relay_net [leaf_copy $leaf [$leaf getName]_relay $relay_x $relay_y $source_net]
-    incr relays
     set leaf_net [[$leaf findITerm X] getNet]
     set copy_nets {}
     set part 0
     foreach cluster $far_clusters {
       lassign $cluster cx cy members
+      lassign [copy_source $leaf $max_fanout] source_net source
+      if {$source eq "output"} {
+        incr later_copies
+      }
       set name [$leaf getName]_slew_$part
-      set net [leaf_copy $leaf $name $cx $cy $relay_net]
+      set net [leaf_copy $leaf $name $cx $cy $source_net]
       foreach iterm $members {
         $iterm disconnect
         $iterm connect $net
@@ -203,7 +195,7 @@ dict for {leaf iterms} $slow_pins {
       lappend copy_nets [list $cx $cy $net]
       incr slew_copies
       incr part
-      utl::info FLW 125 [format "%s: %s takes %d clock pins over %.2f ns, %.0f um out, behind the relay on the leaf's %s net" \
+      utl::info FLW 125 [format "%s: %s takes %d clock pins over %.2f ns, %.0f um out, on the leaf's %s net" \
         [$leaf getName] $name [llength $members] $slew_target \
         [expr {(abs($cx - $lx) + abs($cy - $ly)) / double($dbu)}] $source]
     }
@@ -254,7 +246,7 @@ dict for {leaf iterms} $slow_pins {
       [$leaf getName] $name [llength $members] $slew_target $source]
   }
 }
-utl::info FLW 126 "$slew_copies leaf copies and $relays relays for the clock pin slew, $later_copies on a leaf's output net; $kept_pins near pins stay on their leaves, $moved_diodes diodes move to a copy's net"
+utl::info FLW 126 "$slew_copies leaf copies for the clock pin slew, $later_copies on a leaf's output net; $kept_pins near pins stay on their leaves, $moved_diodes diodes move to a copy's net"
 
 set left [over_fanout_buffers $max_fanout]
 if {[llength $left] > 0} {

@@ -168,7 +168,7 @@ proc eco_finish {before stage {antenna_buffers 1}} {
       $inst setPlacementStatus PLACED
     }
   }
-  detailed_placement
+  legalize
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED

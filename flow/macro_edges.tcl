@@ -140,7 +140,7 @@ set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.05
 
 global_route -start_incremental
-detailed_placement
+legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

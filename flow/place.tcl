@@ -175,19 +175,10 @@ set site_width    [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / doub
 set region_width  [expr {ceil(1400.0 / $site_width) * $site_width}]
 
 # Repair buffers that land inside join the filter's group, and the
-# clock tree and hold repair add more, so the region is sized for 20%
-# more cell area than the filter has now. With wires estimated at the
-# lower layers' LEF figures repair added 1.3%; with the figures that
-# follow extraction it added 574 cells and 3.5%, and legalization then
-# found no site for one of them (DPL-0017, run place-rc3) at 5% room.
-# At 12% room, repair to 20% slew and capacitance margins added 582
-# cells, and a delay line register found no site (DPL-0017, route-5).
-# With the spare groups and the VERSION ties of release 1.2, 16% room
-# failed again (DPL-0017, run spares-1) and 20% was given. Repair for
-# the 150 MHz grade added 614 cells, and at 20% a tree register found
-# no site (DPL-0017, run g150-1) with the group at 52% of the region,
-# so 30% is given.
-set filter_growth 1.30
+# clock tree and hold repair add more (895 cells at the repair stage of
+# run r21), so the region is sized for 40% more cell area than the
+# filter has now.
+set filter_growth 1.40
 set region_rows   [expr {int(ceil($filter_area * $filter_growth / $filter_density / $region_width / $row_height))}]
 set region_height [expr {$region_rows * $row_height}]
 if {$region_height > $band_high - $band_low} {

@@ -67,14 +67,14 @@ report_check_types -max_slew -max_capacitance -violators -format end
 
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build_dir/8_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 
 repair_setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build_dir/8_grt_congestion_timing.rpt
 estimate_parasitics -global_routing
 
@@ -88,7 +88,7 @@ utl::info FLW 51 "after the timing round: $slew_misses slew and $cap_misses capa
 if {$slew_misses + $cap_misses > 0} {
   repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
-  detailed_placement
+  legalize
   global_route -end_incremental -congestion_report_file $build_dir/8_grt_congestion_final.rpt
   estimate_parasitics -global_routing
 }

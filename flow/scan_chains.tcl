@@ -227,7 +227,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 
