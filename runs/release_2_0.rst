@@ -446,3 +446,70 @@ does with the moved registers. R20 and ct-4 had the same earliest pin
 tree stage, and its fix (a macro clock that is at most 0.6 ns ahead of the
 latest register) rebuilds from the clock tree stage on. It was not
 started in this session.
+
+11. Run r21: operation ends, legalization and the memory clocks
+---------------------------------------------------------------
+
+Run r21 builds 2.0 from an empty ``build/`` at eight threads with three
+changes: the RTL in which capture and search end at one edge (commit
+7fa8ee9), far slew clusters on leaf copies hung on the leaf's input net
+(no relay), and memory clocks held within 0.5 ns of the latest register on
+the tree stage's global route. Table 10 lists its attempts.
+
+.. table:: Table 10  Attempts of r21
+
+   ======  ==========================================  ==================================================
+   Run     Change                                      Result
+   ======  ==========================================  ==================================================
+   r21-1   RTL mend, region for 30% growth             repair -0.801 ns (flow view), then legalization
+                                                       stopped (DPL-0017) on a tree register
+   r21-2   region for 40% growth                       repair -0.668 ns, legalization stopped again
+                                                       (DPL-0017, ``_56068_``, a nand3 in the region)
+   r21     the legalizer runs without the group        legalized, routed with 0 violations, the files
+                                                       below
+   r21b    r21 with the memory clocks within 0.4 ns    the route stage crashed removing rebuffer cells
+                                                       (signal 11 in ``grt::GlobalRouter::removeNet``)
+   ======  ==========================================  ==================================================
+
+The group of r21-2 filled 45% of its region, and its densest 40 um bin
+82%, with every group cell inside the region and no other cell in it. The
+legalizer still stopped, and it stopped even on a placement already made
+legal without the group. With ``-max_displacement {1500 300}`` it passed,
+but it moved cells 51 um on average and the wire length grew by 119%, the
+pattern of spares-2. The same placement without the group legalized with
+2.9 um on average and 5% more wire length. The cause is the legalizer's
+handling of the group, so every stage now takes the group off while the
+legalizer runs (``legalize`` in ``flow/config.tcl``). Afterwards 15 cells
+lay across the region's edge. They are put on their group's side and
+legalized again, and the group is rebuilt from the cells inside the
+region::
+
+   [INFO FLW-0170] legalization round 1: 15 cells across the filter region's edge
+   [INFO FLW-0170] legalization round 2: 1 cells across the filter region's edge
+   [INFO FLW-0172] filter group: 45 cells joined, 8 left
+
+The rebuild skips fixed cells. The macro edge stage locks every cell
+while it legalizes, so after it the group held no cell, until the clock
+stage's group rule (``join_filter_group``) put the 17,643 cells inside
+the region back in it. Placement does not depend on the group any more,
+since the legalizer never sees it, but the group is not what the stages
+between edges and clock intend. The fix changes ``flow/config.tcl``,
+which every stage reads, so it waits for the next build.
+
+The tree stage's global route gave the memory clock pins 2.848 to
+3.073 ns against a latest register of 3.389 ns, so no memory took a delay
+buffer at a lead of 0.5 ns. After the early register groups were padded
+the route read registers at 3.069 to 3.440 ns and memories at 2.859 to
+3.049 ns. The clock stage found no clock pin over its slew trigger (0
+copies). On the clock stage's extraction the clock tree check at slow
+read insertion 3.441 ns and skew 0.562 ns, from 2.879 ns at bank 1's
+noncoherent memory to 3.441 ns at a bank 3 tree register.
+
+Trial r21b asked for a lead of 0.4 ns and got a delay buffer at seven
+memories. Its first version inserted them in the resizer's session and
+stopped on an estimate error (EST-0104), and with the buffers added after
+the register padding the route stage crashed in the global router while
+removing rebuffer chains, as route-6 had. It was not continued. The
+committed tree stage keeps r21's order, which stops on EST-0104 whenever a
+memory needs a delay buffer. r21 needed none, and the order of r21b
+changes the tree stage's script, so it waits for the next build as well.

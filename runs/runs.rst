@@ -68,6 +68,10 @@ ct-3         ct-2 and the final ECO stage         routed  +0.231    0           
 ct-4         970f910, final stage hold twice      routed  +0.248    0           +0.065  unread    0         1,679,534
 f21          970f910, fresh clone, ct-4's files   routed  +0.248    0           +0.065  unread    0         1,679,534
 ct-5         ct-4, far copies on the input net    routed  +0.163    0           +0.063  unread    unread    unread
+r21-1        65e28ba, RTL mend, region 30%        repair  -0.801    -11.341     unread  unread    unrouted  1,633,394
+r21-2        r21-1, region for 40% growth         repair  -0.668    -9.987      unread  unread    unrouted  1,636,651
+r21          473fc52, legalizer without group     routed  R21WNS    0           R21HOLD 0         0         1,676,370
+r21b         r21, memory clocks within 0.4 ns     route   unread    unread      unread  unread    unrouted  unread
 ===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
 
 Rows place-rc1 onwards use wire estimates that follow extraction
@@ -127,10 +131,12 @@ Release 1.3: metal-only stepping of route-18, and held-1 and held-2 also
 in Metal-only ECO stage, section 4. Route-18b's timing is route-18's,
 since its database is the same byte for byte, and held-2's is step-1's
 for the same reason.
-Runs g150-1 to g150-3, r20, f20, ct-1 to ct-5 and f21, release 2.0, are described in Release 2.0:
+Runs g150-1 to g150-3, r20, f20, ct-1 to ct-5, f21 and r21-1 to r21b, release 2.0, are described in Release 2.0:
 the 150 MHz grade on new masks. Their timing is at 6.6666 ns. G150-3
 stopped in its timing ECO, and its row gives the flow's own extracted view
 after the first ECO round was routed. Rows f20 and ct-1 to ct-4 give
 sign-off's timing of the grade (worst of every mode, hold at fast), and
-ct-1 to ct-5 ran on r20's database from the clock stage on.
+ct-1 to ct-5 ran on r20's database from the clock stage on. Rows r21-1
+and r21-2 stopped in legalization and give the repair stage's view, r21
+gives sign-off's timing of the grade, and r21b crashed in its route stage.
 
