@@ -180,6 +180,15 @@ on the same files. Table 2 gives each case with its state. Both record runs
 ended SIGNOFF PASS, but the clock tree check failed at the slow corner,
 which is the case of G23, so G14 and G23 stay open with it.
 
+Run r21 rebuilt 2.0 from synthesis with far slew clusters on leaf copies
+hung on the leaf's input net, so no register sits a stage below its leaf
+(G23), and with the memory clocks held within 0.5 ns of the latest
+register at the tree stage. Its clock stage found no pin over the slew
+trigger, so G11, G21 and G22 had no case, and the clock tree check passed
+at every corner on sign-off's SPEF (slow: insertion 3.402 ns, skew
+0.548 ns). G23 is met. G12, G14, G16, G17, G19, G20 and G24 stay open in
+the flow.
+
 .. table:: Table 2  Later findings of release 2.0
 
    ====  ======================================  ========  ==========================================  ===========================

@@ -513,3 +513,47 @@ removing rebuffer chains, as route-6 had. It was not continued. The
 committed tree stage keeps r21's order, which stops on EST-0104 whenever a
 memory needs a delay buffer. r21 needed none, and the order of r21b
 changes the tree stage's script, so it waits for the next build as well.
+
+12. Sign-off of r21
+-------------------
+
+The release bars of both configurations ran on r21's files (``signoff run
+CONFIG --release -j 3``) beside the record runs of ``make signoff``. Each
+passed 29 groups and failed ``record``, which compares the run with
+``runs/signoff.csv``, still ct-4's record at the time::
+
+   FAIL  record       22 of 24 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_bist_cycles
+           fail excepted_endpoints: 2102, recorded as 2006 (within 0.02)
+
+Table 11 gives their figures. The clock tree check ran on the SPEF of the
+product's release run.
+
+.. table:: Table 11  Sign-off of r21, release bar runs
+
+   ==========================================  ==================  ==================
+   Figure                                      140 MHz             150 MHz
+   ==========================================  ==================  ==================
+   Setup at slow, func and bist                +0.634 ns           +0.158 ns
+   Setup at slow, shift                        +0.884 ns           +0.884 ns
+   Setup at typical and fast, func             +3.026, +4.242 ns   +2.550, +3.766 ns
+   Hold at fast, shift and func                +0.052, +0.067 ns   +0.052, +0.067 ns
+   Hold at typical and slow                    +0.147, +0.241 ns   +0.147, +0.241 ns
+   Power at the virus load                     84.347 mW           90.373 mW
+   Drop VDD and VSS at 1.25 times              1.635%, 1.070%      1.752%, 1.146%
+   Clock pin slew at typical                   120.0 ps            120.0 ps
+   Port register skew                          0.677 ns            0.677 ns
+   Clock insertion and skew at slow            3.402, 0.548 ns     the same
+   Clock insertion and skew, typical and fast  2.197, 0.373 ns;    the same
+                                               1.527, 0.281 ns
+   BIST cycles, one pass cycles                10,256, 13,554      10,255, 13,553
+   ==========================================  ==================  ==================
+
+Hold at fast in shift is the closest figure to its goal (+0.05 ns).
+Against ct-4, setup at 6.6666 ns is 0.090 ns lower (+0.248 to +0.158 ns),
+and the final stage left the flow's own view at +0.050 ns. The record runs of ``make signoff`` on the same files gave SIGNOFF PASS
+for both configurations, 29 groups each with the kit's extra DRC rules,
+with the same figures, and wrote ``runs/signoff.csv``. The own checks
+that follow them in ``make signoff`` (drop statement, macro access, shift
+power, power breakdown) had not finished when the work was landed, and the
+release bars were not run again against the new record.

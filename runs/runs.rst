@@ -70,7 +70,7 @@ f21          970f910, fresh clone, ct-4's files   routed  +0.248    0           
 ct-5         ct-4, far copies on the input net    routed  +0.163    0           +0.063  unread    unread    unread
 r21-1        65e28ba, RTL mend, region 30%        repair  -0.801    -11.341     unread  unread    unrouted  1,633,394
 r21-2        r21-1, region for 40% growth         repair  -0.668    -9.987      unread  unread    unrouted  1,636,651
-r21          473fc52, legalizer without group     routed  R21WNS    0           R21HOLD 0         0         1,676,370
+r21          473fc52, legalizer without group     routed  +0.158    0           +0.052  0         0         1,676,370
 r21b         r21, memory clocks within 0.4 ns     route   unread    unread      unread  unread    unrouted  unread
 ===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
 

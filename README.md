@@ -12,61 +12,72 @@ code-phase peaks of each satellite over SPI. The chip is one flat level,
 `burnet_acq`, with a 52-pad ring, 12 SRAM macros and about 39,000 logic cells,
 and its core clock is 140 MHz at the slow corner. The signed-off release
 is 1.3, a metal-only stepping of release 1.2, built from commit fe61d94
-(tag `v1.3`). `main` builds release 2.0, a 150 MHz grade on new masks with
-release 1.3's function, which passes both sign-off runs but is not yet
-released (section below).
+(tag `v1.3`). `main` builds release 2.0, a 150 MHz grade on new masks,
+whose release bars pass every group but the comparison with the record
+and which is not yet released (section below).
 
 ![Routed chip, run step-1 (release 1.3)](runs/routed_1_3.png)
 
-![Routed chip, run ct-4 (release 2.0 candidate)](runs/routed_2_0.png)
+![Routed chip, run r21 (release 2.0)](runs/routed_2_0.png)
 
-## Release 2.0, not yet released
+## Release 2.0
 
-`main` builds release 2.0: a new implementation of release 1.3's RTL whose
-flow closes the core clock at 6.6666 ns, signed off on one database as the
-140 MHz product (`signoff/burnet_acq.toml`) and as the 150 MHz grade
+`main` builds release 2.0: a new implementation whose flow closes the core
+clock at 6.6666 ns, signed off on one database as the 140 MHz product
+(`signoff/burnet_acq.toml`) and as the 150 MHz grade
 (`signoff/burnet_acq_150.toml`, design description
 `designs/burnet_acq_150.json`, macro access at 150 MHz in
 `signoff/macro_access_150.toml`). The constraints take the period from
-CORE_PERIOD, which has no default. The record *Release 2.0: the 150 MHz
-grade on new masks* gives the path classes of release 1.3 at 6.6666 ns,
-every attempt (g150-1 to g150-3, r20, f20, ct-1 to ct-4) and each cause.
+CORE_PERIOD, which has no default. Its RTL is release 1.3's with one
+change: capture and search end at one clock edge, at which the busy bit
+falls, the DONE bit is set and a capture's last word is counted, so a
+request taken at that edge still sees the operation running, and no
+CAPTURE_DONE follows a CAPTURE_ENABLE clear taken before the capture's
+end (interface specification, section 5.1). The record *Release 2.0: the
+150 MHz grade on new masks* gives every attempt (g150-1 to g150-3, r20,
+f20, ct-1 to ct-5, f21, r21-1 to r21b) and each cause.
 
-Run ct-4 (commit 970f910) passes both record runs: SIGNOFF PASS for the
-product and for the grade, with the kit's extra DRC rules. The own
-clock tree check fails at the slow corner, since one moved register
-(`u_replay.sample[2]`) sits one clock stage deeper than its leaf: insertion
-3.613 ns against 3.5 ns and skew 0.909 ns against 0.6 ns. Release 2.0 is
-therefore not released, no release bar has run and no `v2.0` tag exists.
-Release 1.3 stays the signed-off release. Every other target is met:
+Run r21 (commit 473fc52, eight threads, `build/` empty) is the release
+database. The release bars of both configurations ran on it and passed
+29 groups each. Their `record` group failed, because it compares with
+`runs/signoff.csv`, which still held ct-4's record when they ran: the new
+figure `bench_bist_cycles` was missing and the excepted endpoints were
+2,102 against 2,006. The product's record run (`make signoff
+SIGNOFF_FLAGS="--record -j 4"`) then gave SIGNOFF PASS with 29 groups, and
+`runs/signoff.csv` holds its figures. The grade's record run gave SIGNOFF PASS with 29 groups as well. Release 2.0 is therefore
+not released and has no `v2.0` tag until the release bars pass on r21's
+record. Release 1.3 stays the signed-off release.
 
-| Target | Limit | Release 1.3, step-1 | 2.0 at 140 MHz, ct-4 | 2.0 at 150 MHz, ct-4 |
+| Target | Limit | Release 1.3, step-1 | 2.0 at 140 MHz, r21 | 2.0 at 150 MHz, r21 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | pass | pass, 29 groups | pass, 29 groups |
-| Setup at slow, func and bist | at least +0.10 ns | +0.144 ns | +0.724 ns | +0.248 ns |
-| Setup at slow, shift (40 ns) | at least +0.10 ns | +0.608 ns | +0.915 ns | +0.915 ns |
-| Setup at typical and fast | at least 0 | +2.852, +4.273 ns | +3.124, +4.387 ns | +2.647, +3.911 ns |
-| Hold at fast, every mode | at least +0.05 ns | +0.057 ns | +0.065 ns | +0.065 ns |
+| Sign-off verdict | SIGNOFF PASS | pass | pass, 29 groups (record run) | pass, 29 groups (record run) |
+| Release bars | pass | pass | 29 groups pass, `record` fails (against ct-4's record) | the same |
+| Setup at slow, func and bist | at least +0.10 ns | +0.144 ns | +0.634 ns | +0.158 ns |
+| Setup at slow, shift (40 ns) | at least +0.10 ns | +0.608 ns | +0.884 ns | +0.884 ns |
+| Setup at typical and fast | at least 0 | +2.852, +4.273 ns | +3.026, +4.242 ns | +2.550, +3.766 ns |
+| Hold at fast, every mode | at least +0.05 ns | +0.057 ns | +0.052 ns (shift), func and bist +0.067 ns | +0.052 ns (shift), func and bist +0.067 ns |
 | Crossings, asynchronous inputs | one core period | 7.1428 ns | 7.1428 ns | 6.6666 ns |
-| Power at the virus load | 85.0 mW, 91.0 mW for the grade | 83.41 mW | 83.765 mW | 89.750 mW |
-| Static drop at 1.25 times, VDD and VSS | at most 2% | 1.642%, 1.087% | 1.628%, 1.072% | 1.745%, 1.148% |
-| Clock insertion and skew at slow | 3.5 ns, 0.6 ns | 3.361, 0.343 ns | 3.613, 0.909 ns (fail) | the same database (fail) |
-| Insertion and skew, typical and fast | 3.5 ns, 0.6 ns | 2.249, 0.285; 1.606, 0.259 ns | 2.281, 0.539; 1.532, 0.333 ns | the same |
-| Clock pin slew at typical | at most 150 ps | 112.1 ps | 131.4 ps | 131.4 ps |
+| Power at the virus load | 85.0 mW, 91.0 mW for the grade | 83.41 mW | 84.347 mW | 90.373 mW |
+| Static drop at 1.25 times, VDD and VSS | at most 2% | 1.642%, 1.087% | 1.635%, 1.070% | 1.752%, 1.146% |
+| Clock insertion and skew at slow | 3.5 ns, 0.6 ns | 3.361, 0.343 ns | 3.402, 0.548 ns | the same database |
+| Insertion and skew, typical and fast | 3.5 ns, 0.6 ns | 2.249, 0.285; 1.606, 0.259 ns | 2.197, 0.373; 1.527, 0.281 ns | the same |
+| Clock pin slew at typical | at most 150 ps | 112.1 ps | 120.0 ps | 120.0 ps |
 | One-pass cycles, 48 taps | at most 13,584 | 13,554 | 13,554 | 13,553 |
-| Mutants, coverage | 85% (70% control), 90% | 86.7% (95%), 98.6% and 97.5% | the same figures | the same figures |
-| Scan chains | four, balanced, placement-ordered | 1,094, 1,094, 1,093, 1,093 | 1,094, 1,094, 1,094, 1,093 (INT_ENABLE[12] in chain 1) | the same |
-| Shift power at 25 MHz | below the virus power | 32.91 mW | 33.20 mW | 33.20 mW |
-| Four-state, scan shift, BIST faults, floorplan, views | pass | pass | pass (views of both grades read back) | pass |
+| BIST cycles | measured | not measured | 10,256 | 10,255 |
+| Mutants, coverage | 85% (70% control), 90% | 86.7% (95%), 98.6% and 97.5% | 86.7% (95%), 98.6% and 97.5% | the same figures |
+| Scan chains | four, balanced, placement-ordered | 1,094, 1,094, 1,093, 1,093 | 1,094, 1,094, 1,094, 1,093 (INT_ENABLE[12] in chain 2) | the same |
+| Shift power at 25 MHz | below the virus power | 32.91 mW | not run on r21 | not run on r21 |
+| Four-state, scan shift, BIST faults, floorplan, views | pass | pass | pass (four-state, scan shift 23 items, BIST faults 37 items, floorplan 15 of 15, views of both grades read back) | the same |
 
-Setup and hold come from the record runs' reports, the drop from
-`scripts/ir_statement.py`, insertion and skew from `make clock-tree`, and
-the rest from the record runs and the own checks of `make signoff` on the
-same files. The files of ct-4 are `10_final.odb` `77c4c97b...`,
-`final.gds` `0aaf5e60...` and `final.v` `e634b63d...`. They come from
-r20's database brought to 970f910 stage by stage, and a fresh clone of
-970f910 with `build/` empty (run f21, eight threads) built the same three
-files byte for byte. A fresh clone of 25909c5 (run f20) had built r20's.
+Setup, hold, power and slew come from the release bar runs' reports (the
+product's record run gave the same), the drop from `scripts/ir_statement.py`
+on those reports, insertion and skew from `scripts/clock_tree.tcl` on the
+SPEF of the product's release bar run, and the own checks from `make
+signoff` on the same files. The files of r21 are `10_final.odb`
+`7f6fb424...`, `final.gds` `c26d1788...` and `final.v` `c5358bfc...`.
+No fresh clone of 473fc52 was built for this release, so the files have
+not been shown to rebuild byte for byte (ct-4 and r20 were, runs f21 and
+f20).
 
 | Release | Commit | Run | GDS SHA-256 | How it is built |
 |---|---|---|---|---|
@@ -74,7 +85,7 @@ files byte for byte. A fresh clone of 25909c5 (run f20) had built r20's.
 | 1.1 | 6679fcb | route-16 | `93a62654...` | the same at 6679fcb |
 | 1.2 | c5f1169 | route-18 | `f50596bf...` | the same at c5f1169 |
 | 1.3 | fe61d94 | step-1 | `dff13c1f...` (stepping GDS) | the same at fe61d94, with its base and change files |
-| 2.0 | not released | ct-4 at 970f910 | `0aaf5e60...` | `make signoff` on `main` |
+| 2.0 | not released | r21 at 473fc52 | `c26d1788...` | `make signoff` on `main` |
 
 A clone of `main` carries no tags, so the table gives the commits.
 
@@ -444,24 +455,31 @@ no spare flop.
   the product of its enable duties. The count of `make macro-access`
   finds 4.913 mW more on the same workload, which releases 1.2 and 1.3
   add.
-- Release 2.0 is not released. Run ct-4 passes both record runs, but
-  the clock tree check fails at the slow corner (3.613 ns insertion and
-  0.909 ns skew at `u_replay.sample[2]`, review case G23). Trial ct-5
-  (far copies on the leaf's input net) brought insertion to 3.390 ns,
-  but skew stays at 0.678 ns, because the sample memories' clocks, one
-  tree level up since 2.0, arrive at 2.712 ns (record *Release 2.0*,
-  section 10). The fix is in the clock tree stage and rebuilds from
-  there. After it come the record runs again, the release bars of both
-  configurations, `make views-faults`, the drop maps, CI on the release
-  commit and the `v2.0` tag.
-- Review cases G12, G14, G16, G17 and G19 to G24 are open in the flow
+- Release 2.0 waits for its release bars on r21's record. On r21,
+  `make views-faults`, the drop maps, the path classes and the own checks
+  that end `make signoff` (macro access, shift power, power breakdown)
+  were not run to the end, and no fresh clone has been built.
+- The legalizer runs without the matched filter group, which is rebuilt
+  from the cells inside the region afterwards. The rebuild skips fixed
+  cells, so after the macro edge stage the group is empty until the
+  clock stage puts the cells inside the region back (run r21). Placement
+  does not depend on the group, but its fix changes `flow/config.tcl`,
+  which every stage reads, and waits for the next build.
+- The tree stage inserts memory clock delay buffers before the register
+  padding, which stops on EST-0104 when a memory needs one. R21 needed
+  none; trial r21b, with the order fixed and a lead of 0.4 ns, crashed in
+  the route stage's buffer removal (signal 11 in the global router).
+- R21 has not been rebuilt from a fresh clone, so its files are not yet
+  shown to repeat byte for byte.
+- Review cases G12, G14, G16, G17, G19, G20 and G24 are open in the flow
   (design review, section 3). The shift ECO stage's hold cells still join
   no group, and no shift-mode hold repair follows the final ECO stage.
-- The rehearsal stepping on ct-4 passed the metal-only stage after its
-  marker reading was fixed. Sign-off was not run on its GDS.
+- The rehearsal stepping on r21 (`make stepping
+  ECO_CHANGE=tests/cases/version_step.tcl`) passed the metal-only stage:
+  1 net routed, 1 spare cell used, 0 router markers, every other signal
+  net's wires kept. Sign-off was not run on its GDS.
 - The kit's extra DRC rules (the maximal deck) run in every whole sign-off
-  run without `--release`. They found no marker on step-1's GDS, on r20's
-  and on ct-4's (both record runs). The release bars leave them out.
+  run without `--release`. They found no marker on step-1's GDS, on r20's, on ct-4's and on r21's (both record runs). The release bars leave them out.
 
 ## Tools
 
