@@ -621,8 +621,9 @@ with the part number in its bill of materials.
 
 A 150 MHz part runs at any ``clk`` from 70 MHz up to 150 MHz, so it can replace
 a 140 MHz part. A 140 MHz part runs at any ``clk`` from 70 MHz up to 140 MHz.
-Software that sets timeouts from the pass time uses 13,554 cycles at 48 taps
-(96.8 us at 140 MHz and 90.4 us at 150 MHz), and takes the clock from the
-board's own configuration. Scan shift runs at 25 MHz in both grades, and the
-memory BIST runs at the grade's ``clk``.
+Software that sets timeouts from the pass time uses 13,556 cycles at 48 taps,
+which covers every ``clk`` from 70 MHz (96.8 us at 140 MHz and 90.4 us at
+150 MHz), and takes the clock from the board's own configuration. Scan shift
+runs at 25 MHz in both grades, and the memory BIST runs at the grade's
+``clk``.
 

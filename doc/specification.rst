@@ -408,7 +408,8 @@ phase once per dump, so, counted as the pass is, any search takes
 N x (D x S x (T + 255) + drain + 517) + 4 cycles. At 48 taps this is
 N x (13,029 D + 521) + 4, and 13,554 for one pass. Measured at the pins, every
 search ends at this count or one cycle earlier, up to N x D = 7, the most that
-the snapshot bound allows (section 8.1).
+the snapshot bound allows (section 8.1). These counts hold at the core periods
+of section 8.1; a ``clk`` down to 70 MHz adds up to two cycles.
 
 6.2  Replay to coherent write
 -----------------------------
@@ -538,14 +539,12 @@ gives the grades.
    Grade    Core period  Sign-off configuration   Power goal  Pass at 48 taps
    =======  ===========  =======================  ==========  ===============================
    140 MHz  7.1428 ns    ``burnet_acq.toml``      85.0 mW     13,554 cycles, 96.8 us
-   150 MHz  6.6666 ns    ``burnet_acq_150.toml``  91.0 mW     13,553 cycles, 90.4 us
+   150 MHz  6.6666 ns    ``burnet_acq_150.toml``  91.0 mW     13,554 cycles, 90.4 us
    =======  ===========  =======================  ==========  ===============================
 
 The power goal of the grade is the energy per cycle of the product's goal.
-The pass keeps its schedule at either clock. The count starts at the
-rising ``spi_cs_n`` that ends the start command, whose phase against
-``clk`` differs between the two periods, and the testbench measured one
-cycle less at 6.6666 ns.
+The pass keeps its schedule at either clock. The count is that of section 6.1
+at either period.
 
 
 9  Resets
@@ -1115,7 +1114,8 @@ set while it runs and BIST_DONE at its end. BIST_RESULT keeps one sticky fail
 bit per macro, cleared at the start, in the order of Table 7. A run takes
 10,255 to 10,256 clk cycles at both core periods of section 8.1, from the
 rising ``spi_cs_n`` that ends the START_BIST write to the rising edge of ``irq``
-with BIST_DONE enabled. The BIST run of the testbench measures this count and
+with BIST_DONE enabled, at the SPI timing of section 6.1; a later rise of
+``spi_cs_n`` gives fewer. The BIST run of the testbench measures this count and
 also checks the test on the final netlist.
 
 Each collar delays the check and expected bits of the BIST bus to match its own

@@ -62,7 +62,7 @@ record. Release 1.3 stays the signed-off release.
 | Clock insertion and skew at slow | 3.5 ns, 0.6 ns | 3.361, 0.343 ns | 3.402, 0.548 ns | the same database |
 | Insertion and skew, typical and fast | 3.5 ns, 0.6 ns | 2.249, 0.285; 1.606, 0.259 ns | 2.197, 0.373; 1.527, 0.281 ns | the same |
 | Clock pin slew at typical | at most 150 ps | 112.1 ps | 120.0 ps | 120.0 ps |
-| One-pass cycles, 48 taps | at most 13,584 | 13,554 | 13,554 | 13,553 |
+| One-pass cycles, 48 taps | at most 13,584 | 13,554 | 13,554 | 13,554 (the count of specification section 6.1; the grade's record run measured 13,553) |
 | BIST cycles | measured | not measured | 10,256 | 10,255 |
 | Mutants, coverage | 85% (70% control), 90% | 86.7% (95%), 98.6% and 97.5% | 86.7% (95%), 98.6% and 97.5% | the same figures |
 | Scan chains | four, balanced, placement-ordered | 1,094, 1,094, 1,093, 1,093 | 1,094, 1,094, 1,094, 1,093 (INT_ENABLE[12] in chain 2) | the same |
