@@ -556,4 +556,60 @@ for both configurations, 29 groups each with the kit's extra DRC rules,
 with the same figures, and wrote ``runs/signoff.csv``. The own checks
 that follow them in ``make signoff`` (drop statement, macro access, shift
 power, power breakdown) had not finished when the work was landed, and the
-release bars were not run again against the new record.
+release bars were not run again against the new record. Section 13 gives
+the whole run of ``make signoff`` on the same files.
+
+13. Whole sign-off of r21 (so-21)
+---------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS="-j 6"`` ran on r21's files, in a
+clone of commit e03f4df whose flow inputs are those of 473fc52, so no
+stage was built again (every stage's input digest matched). The record
+runs' folders were set aside first. Both sign-off runs compared their
+figures with ``runs/signoff.csv``, r21's record, and the target ended
+with status 0::
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS burnet_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS burnet_acq_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The drc group ran the kit's extra rules and passed 3 of 3 items in both.
+The figures are those of Table 11. The own checks of the target passed:
+
+.. table:: Table 12  Own checks of so-21
+
+   ========================  ===============================================  ===============================================
+   Check                     140 MHz product                                  150 MHz grade
+   ========================  ===============================================  ===============================================
+   Four-state                33 items, RTL, synthesis and final netlist       the same run
+   Scan shift                23 items                                         the same run
+   BIST faults               37 items, RTL and final netlist                  the same run
+   Floorplan                 15 of 15, filter region 45.4%                    the same run
+   Views read back           41 arcs at each corner, 0 failing                41 arcs at each corner, 0 failing
+   Drop statement            VDD 1.635%, VSS 1.070% at 1.25 times             VDD 1.752%, VSS 1.146% at 1.25 times
+   Macro access              4.9129 mW missed, settings equal the committed   5.2610 mW missed, settings equal the committed
+                             ``signoff/macro_access.toml``                    ``signoff/macro_access_150.toml``
+   Clock tree                slow 3.402, 0.548 ns; typical 2.197, 0.373 ns;   the same database
+                             fast 1.527, 0.281 ns
+   Shift power at 25 MHz     33.21 mW against 84.35 mW, 39.4%                 33.21 mW against 90.37 mW, 36.7% (by hand)
+   Power breakdown           84.347 mW against sign-off's 84.347 mW           90.373 mW against sign-off's 90.373 mW
+   ========================  ===============================================  ===============================================
+
+``make signoff`` compares shift power with the product's virus power only.
+The grade's row is ``scripts/shift_power.sh`` with so-21's grade report
+and typical SPEF, run by hand (``CHECK_DIR`` apart), on the same netlist,
+chain order and database. Shift power at typical by group::
+
+   GROUP Total             33.208 mW  internal   22.216  switching   10.980  leakage   0.0117
+   GROUP Sequential         9.765 mW  internal    8.280  switching    1.482  leakage   0.0033
+   GROUP Combinational      9.680 mW  internal    3.529  switching    6.144  leakage   0.0066
+   GROUP Macro              9.951 mW  internal    9.949  switching    0.000  leakage   0.0018
+   GROUP Pad                3.812 mW  internal    0.457  switching    3.354  leakage   0.0001
+   GROUP clock_network      2.938 mW  1118 cells, within the groups above
+
+Before so-21, the same own checks had run by hand on the record runs'
+folders (macro access at both clocks, clock tree, shift power, power
+breakdown of both, drop statement) with the same results. The release
+bars, ``make views-faults``, the drop maps and the path classes were not
+run on r21's record.

@@ -38,19 +38,19 @@ end (interface specification, section 5.1). The record *Release 2.0: the
 f20, ct-1 to ct-5, f21, r21-1 to r21b) and each cause.
 
 Run r21 (commit 473fc52, eight threads, `build/` empty) is the release
-database. The release bars of both configurations ran on it and passed
-29 groups each. Their `record` group failed, because it compares with
-`runs/signoff.csv`, which still held ct-4's record when they ran: the new
-figure `bench_bist_cycles` was missing and the excepted endpoints were
-2,102 against 2,006. The product's record run (`make signoff
-SIGNOFF_FLAGS="--record -j 4"`) then gave SIGNOFF PASS with 29 groups, and
-`runs/signoff.csv` holds its figures. The grade's record run gave SIGNOFF PASS with 29 groups as well. Release 2.0 is therefore
-not released and has no `v2.0` tag until the release bars pass on r21's
-record. Release 1.3 stays the signed-off release.
+database, and `runs/signoff.csv` holds its record. A whole `make signoff
+SIGNOFF_FLAGS="-j 6"` on r21's files (run so-21, commit e03f4df) gave
+SIGNOFF PASS for the 140 MHz product and for the 150 MHz grade, 30 groups
+each with `record` compared against `runs/signoff.csv`, and every own
+check of the target passed, so the target ended with status 0. The
+release bars of both configurations ran on r21 before its record was
+written and failed only `record`, which then held ct-4's figures; they
+have not run again. Release 2.0 therefore has no `v2.0` tag, and release
+1.3 stays the current release.
 
 | Target | Limit | Release 1.3, step-1 | 2.0 at 140 MHz, r21 | 2.0 at 150 MHz, r21 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | pass | pass, 29 groups (record run) | pass, 29 groups (record run) |
+| Sign-off verdict | SIGNOFF PASS | pass | pass, 30 groups (so-21) | pass, 30 groups (so-21) |
 | Release bars | pass | pass | 29 groups pass, `record` fails (against ct-4's record) | the same |
 | Setup at slow, func and bist | at least +0.10 ns | +0.144 ns | +0.634 ns | +0.158 ns |
 | Setup at slow, shift (40 ns) | at least +0.10 ns | +0.608 ns | +0.884 ns | +0.884 ns |
@@ -62,18 +62,21 @@ record. Release 1.3 stays the signed-off release.
 | Clock insertion and skew at slow | 3.5 ns, 0.6 ns | 3.361, 0.343 ns | 3.402, 0.548 ns | the same database |
 | Insertion and skew, typical and fast | 3.5 ns, 0.6 ns | 2.249, 0.285; 1.606, 0.259 ns | 2.197, 0.373; 1.527, 0.281 ns | the same |
 | Clock pin slew at typical | at most 150 ps | 112.1 ps | 120.0 ps | 120.0 ps |
-| One-pass cycles, 48 taps | at most 13,584 | 13,554 | 13,554 | 13,554 (the count of specification section 6.1; the grade's record run measured 13,553) |
+| One-pass cycles, 48 taps | at most 13,584 | 13,554 | 13,554 | 13,554 (the count of specification section 6.1; so-21's bench measured 13,553) |
 | BIST cycles | measured | not measured | 10,256 | 10,255 |
 | Mutants, coverage | 85% (70% control), 90% | 86.7% (95%), 98.6% and 97.5% | 86.7% (95%), 98.6% and 97.5% | the same figures |
 | Scan chains | four, balanced, placement-ordered | 1,094, 1,094, 1,093, 1,093 | 1,094, 1,094, 1,094, 1,093 (INT_ENABLE[12] in chain 2) | the same |
-| Shift power at 25 MHz | below the virus power | 32.91 mW | not run on r21 | not run on r21 |
-| Four-state, scan shift, BIST faults, floorplan, views | pass | pass | pass (four-state, scan shift 23 items, BIST faults 37 items, floorplan 15 of 15, views of both grades read back) | the same |
+| Shift power at 25 MHz | below the virus power | 32.91 mW | 33.21 mW against 84.347 mW (so-21) | 33.21 mW against 90.373 mW (`scripts/shift_power.sh` on so-21's grade report) |
+| Four-state, scan shift, BIST faults, floorplan, views | pass | pass | pass (four-state, scan shift 23 items, BIST faults 37 items, floorplan 15 of 15, views of both grades read back; so-21) | the same |
+| Macro access, power breakdown | settings equal the committed ones; breakdown totals sign-off's power | pass | pass: 4.913 mW added, breakdown 84.347 mW (so-21) | pass: 5.262 mW added, breakdown 90.373 mW (so-21) |
 
-Setup, hold, power and slew come from the release bar runs' reports (the
-product's record run gave the same), the drop from `scripts/ir_statement.py`
-on those reports, insertion and skew from `scripts/clock_tree.tcl` on the
-SPEF of the product's release bar run, and the own checks from `make
-signoff` on the same files. The files of r21 are `10_final.odb`
+Setup, hold, power and slew come from so-21's reports (the release bar
+runs and the record runs gave the same), the drop from
+`scripts/ir_statement.py` on so-21's reports, insertion and skew from
+`scripts/clock_tree.tcl` on the SPEF of so-21's product run, and the own
+checks from so-21. The grade's shift power is `scripts/shift_power.sh`
+run by hand on so-21's grade report, since `make signoff` compares shift
+power with the product's virus power only. The files of r21 are `10_final.odb`
 `7f6fb424...`, `final.gds` `c26d1788...` and `final.v` `c5358bfc...`.
 No fresh clone of 473fc52 was built for this release, so the files have
 not been shown to rebuild byte for byte (ct-4 and r20 were, runs f21 and
@@ -456,9 +459,8 @@ no spare flop.
   finds 4.913 mW more on the same workload, which releases 1.2 and 1.3
   add.
 - Release 2.0 waits for its release bars on r21's record. On r21,
-  `make views-faults`, the drop maps, the path classes and the own checks
-  that end `make signoff` (macro access, shift power, power breakdown)
-  were not run to the end, and no fresh clone has been built.
+  `make views-faults`, the drop maps and the path classes were not run,
+  and no fresh clone has been built.
 - The legalizer runs without the matched filter group, which is rebuilt
   from the cells inside the region afterwards. The rebuild skips fixed
   cells, so after the macro edge stage the group is empty until the
@@ -479,7 +481,8 @@ no spare flop.
   1 net routed, 1 spare cell used, 0 router markers, every other signal
   net's wires kept. Sign-off was not run on its GDS.
 - The kit's extra DRC rules (the maximal deck) run in every whole sign-off
-  run without `--release`. They found no marker on step-1's GDS, on r20's, on ct-4's and on r21's (both record runs). The release bars leave them out.
+  run without `--release`. They found no marker on step-1's GDS, on r20's, on ct-4's and on
+  r21's (both record runs and so-21). The release bars leave them out.
 
 ## Tools
 
