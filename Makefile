@@ -125,7 +125,7 @@ chain-order: $(BUILD)/scan_chains.tsv
 
 $(BUILD)/6_chains.sha256: flow/scan_chains.tcl flow/config.tcl $(SDC) $(BUILD)/5_dpl.odb
 $(BUILD)/7_cts.sha256:    flow/cts.tcl flow/clock_lib.tcl flow/repair_lib.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/6_chains.odb
-$(BUILD)/9_route.sha256:  flow/route.tcl flow/repair_lib.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/7_cts.odb
+$(BUILD)/9_route.sha256:  flow/route.tcl flow/macro_diodes.tcl flow/repair_lib.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/7_cts.odb
 $(BUILD)/9_edges.sha256:  flow/macro_edges.tcl flow/config.tcl $(BUILD)/9_route.odb
 $(BUILD)/9_eco_func.sha256: flow/eco_func.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_edges.odb
 $(BUILD)/9_eco_setup.sha256: flow/eco_setup.tcl flow/filter_group.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_func.odb
@@ -474,6 +474,74 @@ ir-map:
 	python3 scripts/ir_map.py $(IR_RUN) $(BUILD)/final.def $(IR_PICTURES)
 
 # ------------------------------------------------------------------
+# Kit rules that sign-off does not judge
+# ------------------------------------------------------------------
+
+# Antenna ratios of the whole GDS, the memories' own metal and gates
+# included, with a diode counted for a layer only where the metal up to
+# that layer joins it (scripts/antenna_strict.sh); and the kit's
+# recommended TopMetal2 space beside wide lines, TM2.bR
+# (scripts/tm2_wide_space.drc). Each also runs on small layouts that it
+# must refuse or pass.
+.PHONY: antenna-strict antenna-strict-faults tm2-space tm2-space-faults
+
+ANTENNA_OUT     := $(BUILD)/antenna_strict
+ANTENNA_THREADS := 4
+TM2_OUT         := $(BUILD)/tm2_space
+RULE_FAULTS     := build/rule_faults
+
+antenna-strict: $(BUILD)/final.gds
+	ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/antenna_strict.sh $(BUILD)/final.gds $(DESIGN) $(ANTENNA_OUT)
+
+tm2-space: $(BUILD)/final.gds
+	rm -rf $(TM2_OUT)
+	mkdir -p $(TM2_OUT)
+	klayout -b -r scripts/tm2_wide_space.drc -rd input=$(abspath $(BUILD)/final.gds) -rd topcell=$(DESIGN) \
+	  -rd report=$(abspath $(TM2_OUT))/tm2_space.lyrdb > $(TM2_OUT)/klayout.log 2>&1
+	python3 scripts/lyrdb_check.py $(TM2_OUT)/tm2_space.lyrdb --top $(DESIGN) --require TM2.bR
+
+# A gate with no diode and one whose diode joins its Metal2 only through
+# Metal3 must fail on Metal2, and one whose diode Metal1 joins must pass.
+antenna-strict-faults:
+	rm -rf $(RULE_FAULTS)/antenna
+	mkdir -p $(RULE_FAULTS)/antenna
+	$(PYTHON_EXE) tests/cases/antenna_gds.py $(RULE_FAULTS)/antenna
+	status=0; \
+	for case in bare high; do \
+	  scripts/antenna_strict.sh $(RULE_FAULTS)/antenna/antenna_$$case.gds $(DESIGN) $(RULE_FAULTS)/antenna/$$case \
+	    > $(RULE_FAULTS)/antenna/$$case.log; result=$$?; \
+	  cat $(RULE_FAULTS)/antenna/$$case.log; \
+	  if [ $$result -eq 0 ] || ! grep -q '^FAIL  Ant.b_Metal2: 1 markers' $(RULE_FAULTS)/antenna/$$case.log; then \
+	    echo "FAIL  not refused: antenna_$$case.gds"; status=1; \
+	  fi; \
+	done; \
+	scripts/antenna_strict.sh $(RULE_FAULTS)/antenna/antenna_joined.gds $(DESIGN) $(RULE_FAULTS)/antenna/joined || status=1; \
+	exit $$status
+
+# Two lines 12 um wide must fail 4 um apart and pass 5 um apart.
+tm2-space-faults:
+	rm -rf $(RULE_FAULTS)/tm2
+	mkdir -p $(RULE_FAULTS)/tm2
+	$(PYTHON_EXE) tests/cases/tm2_wide_gds.py $(RULE_FAULTS)/tm2
+	status=0; \
+	for case in 4um 5um; do \
+	  klayout -b -r scripts/tm2_wide_space.drc -rd input=$(abspath $(RULE_FAULTS))/tm2/tm2_$$case.gds \
+	    -rd topcell=$(DESIGN) -rd report=$(abspath $(RULE_FAULTS))/tm2/$$case.lyrdb > $(RULE_FAULTS)/tm2/$$case.klayout.log 2>&1 \
+	    || status=1; \
+	  python3 scripts/lyrdb_check.py $(RULE_FAULTS)/tm2/$$case.lyrdb --top $(DESIGN) --require TM2.bR \
+	    > $(RULE_FAULTS)/tm2/$$case.log; result=$$?; \
+	  cat $(RULE_FAULTS)/tm2/$$case.log; \
+	  if [ $$case = 4um ]; then \
+	    if [ $$result -eq 0 ] || ! grep -q '^FAIL  TM2.bR: 2 markers' $(RULE_FAULTS)/tm2/$$case.log; then \
+	      echo "FAIL  not refused: tm2_4um.gds"; status=1; \
+	    fi; \
+	  elif [ $$result -ne 0 ]; then \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
@@ -496,6 +564,8 @@ signoff: $(BUILD)/final.gds $(BUILD)/scan_chains.tsv $(BUILD)/1_synth.v
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) views-check GRADE=150 || status=1; \
+	$(MAKE) tm2-space || status=1; \
+	$(MAKE) antenna-strict ANTENNA_THREADS=2 || status=1; \
 	wait $$product || status=1; \
 	wait $$grade || status=1; \
 	tail -n 3 build/signoff_$(DESIGN).log build/signoff_$(DESIGN)_150.log; \

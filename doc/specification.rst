@@ -799,6 +799,17 @@ a stage of its own cuts every Metal1 rail back to 0.18 um outside the macros
 and moves the cells in a macro's halo out of it, with their nets routed
 again.
 
+Each memory input has an antenna diode (``sg13g2_antennanp``) in the row
+just outside the halo, under the pin, and each gate that a memory output
+drives has one beside it. A memory's own wire takes up to 82 of an input's
+antenna ratio limit of 200 on Metal2 (an address pin's, in its view), and
+the router may join the pin's Metal2 to its driver only through a higher
+layer, so without a diode that the lower metal joins, the pin's gates
+would carry the memory's wire and that Metal2 with no diffusion joined. The diodes go in before global routing
+(``flow/macro_diodes.tcl``). The GDS is held to the kit's antenna deck
+with a diode counted for a layer only where the metal up to that layer
+joins it (``make antenna-strict``).
+
 The read registers of all four sample memories lie in the channel between the
 two sample rows, which also carries both rows' pin escapes. At 62 um this
 channel ran out of horizontal tracks in run route-3, and the router took nets
@@ -983,7 +994,10 @@ database, GDS and netlist byte for byte (``base/release_1_2.sha256``,
 13  Power grid and IR drop
 ==========================
 
-A core ring on TopMetal1 and TopMetal2 joins the 12 core supply pads. TopMetal1
+A core ring on TopMetal1 and TopMetal2 joins the 12 core supply pads. Its two
+nets run 12 um wide and 5 um apart on both layers, the space that the kit's
+rule TM2.bR wants beside a TopMetal2 line wider than 5 um over a run of more
+than 50 um (``make tm2-space``). TopMetal1
 straps run north to south and TopMetal2 straps east to west over the whole
 core, with via stacks down to the Metal1 rails. The TopMetal1 straps are 3 um
 wide, with one strap of each net every 30 um, so no rail runs more than 15 um

@@ -33,10 +33,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stays free of supply metal below TopMetal1.
 define_pdn_grid -name core_grid -voltage_domains CORE
 
+# The ring's two nets run side by side all round the core, and on
+# TopMetal2 the kit's rule TM2.bR wants 5 um beside a line wider than
+# 5 um over a run of more than 50 um. Both layers keep that spacing, so
+# that the ring's corners stay square.
 add_pdn_ring -grid core_grid \
   -layers       {TopMetal1 TopMetal2} \
   -widths       {12.0 12.0} \
-  -spacings     {4.0 4.0} \
+  -spacings     {5.0 5.0} \
   -core_offsets {6.0 6.0} \
   -connect_to_pads
 

@@ -24,6 +24,16 @@ set_dont_use $dont_use_cells
 keep_pad_nets
 
 # ------------------------------------------------------------------
+# Diodes at the memories' edges
+# ------------------------------------------------------------------
+
+source flow/macro_diodes.tcl
+macro_diodes sg13g2_antennanp $macro_halo
+global_connect
+legalize
+check_placement -verbose
+
+# ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------
 

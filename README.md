@@ -509,6 +509,11 @@ distribution (make, Python 3 and NumPy) and runs, in order:
   `signoff/macro_access.toml`, the same at 6.6666 ns for
   `signoff/macro_access_150.toml`, and its eight refused bad inputs
 - the fill on a GDS without a seal ring, which it must refuse
+- the strict antenna check on three small layouts (a gate without a diode
+  and one whose diode joins it only through Metal3, which it must refuse,
+  and one whose diode Metal1 joins, which it must pass), and the TopMetal2
+  space check on two wide lines 4 um apart, which it must refuse, and 5 um
+  apart, which it must pass
 - the timing model sort on its hand-written case, and its check, which
   must refuse the unsorted model
 - the port arc comparison on its hand-written cases, one passing and two
@@ -534,8 +539,11 @@ It passed at commit dc2df6d in 24 minutes at four threads, on a machine that ran
 | `make eco-func`, `make eco-setup`, `make eco`, `make eco-clock` | the ECO stages on the routed database: late clock regions balanced and functional setup and capacitance repaired by sizing, buffers beside slow drivers of paths that still fail, of nets over their slew limit and of macro inputs over 0.50 ns, shift hold by delay cells, then clock buffers over the fanout limit split, far clock pins given a copy of their leaf and shift-mode capacitance repaired |
 | `make bist-faults` | BIST with one stuck macro read bit at a time, then the BIST_FAIL interrupt with a fault standing, on the RTL and on the stepping's `final.v` |
 | `make fill-faults` | the fill on a GDS without a seal ring, which it must refuse |
+| `make antenna-strict` | the kit's antenna deck on `final.gds`, memories included, with a diode counted for a layer only where the metal up to that layer joins it; every marker fails (`scripts/antenna_strict.sh`, 4 KLayout threads by `ANTENNA_THREADS`) |
+| `make tm2-space` | the kit's recommended rule TM2.bR on `final.gds`: 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um (`scripts/tm2_wide_space.drc`) |
+| `make antenna-strict-faults`, `make tm2-space-faults` | each of the two checks on small layouts that it must refuse or pass |
 | `make shift-power` | scan shift power at 25 MHz against the virus power of the last whole sign-off run |
-| `make signoff` | both whole sign-off runs side by side (product into `SIGNOFF_OUT`, grade into `SIGNOFF_150`, flags in `SIGNOFF_FLAGS`, for example `--record`), the own checks, the views of both grades read back, then the IR statements, macro access counts and power breakdowns of both, with their verdicts |
+| `make signoff` | both whole sign-off runs side by side (product into `SIGNOFF_OUT`, grade into `SIGNOFF_150`, flags in `SIGNOFF_FLAGS`, for example `--record`), the own checks, the views of both grades read back, the TopMetal2 space and strict antenna checks of the GDS, then the IR statements, macro access counts and power breakdowns of both, with their verdicts |
 | `make views GRADE=150`, `make views-check GRADE=150` | the hand-off views with the grade's constraints in `build/burnet_acq/views_150/` |
 | `make macro-access-150` | the macro access count of the workload at 6.6666 ns, held to `signoff/macro_access_150.toml` |
 | `make path-classes` | setup endpoints at the slow corner in func and bist at 6.6666 ns, sorted into path classes, on the grade's sign-off parasitics |
