@@ -189,6 +189,14 @@ at every corner on sign-off's SPEF (slow: insertion 3.402 ns, skew
 0.548 ns). G23 is met. G12, G14, G16, G17, G19, G20 and G24 stay open in
 the flow.
 
+Run r22 is r21's flow with antenna diodes at the memories and the core
+ring's nets 5 um apart (record *Release 2.0*, section 14). Its whole
+sign-off run so-22 failed the hold goal in both configurations: shift at
+fast read +0.0491 ns, on a path through a delay cell of the shift ECO
+stage into an fe_clk register's SCD pin, which is the case of G19. G19
+is therefore seen on r22 and stays open. The other cases were not
+decided again on r22.
+
 .. table:: Table 2  Later findings of release 2.0
 
    ====  ======================================  ========  ==========================================  ===========================
@@ -223,8 +231,8 @@ the flow.
          mode alone, so it may pad func paths              repairs setup with a 0.15 ns margin. The    ns grade (ct-4)
          with no setup guard.                              clock stage itself is unchanged.
    G19   No shift-mode hold repair follows the   high      Open in the flow. The worst hold of ct-4    shift hold at fast: +0.065
-         final stage, whose sizing shortens                is in shift.                                ns (ct-4)
-         scan links.
+         final stage, whose sizing shortens                is in shift. Seen in r22: +0.0491 ns        ns (ct-4); +0.0491 ns,
+         scan links.                                       against the goal of 0.05 ns.                goal missed (so-22)
    G20   The final hold rounds run with no       medium    Open in the flow. Sign-off judges the       func and bist setup: +0.248
          setup margin and may take an endpoint             goal.                                       ns grade (ct-4)
          to 0.

@@ -11,8 +11,10 @@ corner in func and bist, and the same database is signed off twice: as the
 150 MHz grade (``signoff/burnet_acq_150.toml``) and as the 140 MHz product
 at the specification's limits (``signoff/burnet_acq.toml``). The RTL and
 the testbench are release 1.3's, and INT_ENABLE[12] is now an ordinary scan
-flop. The release run is r20, a fresh clone of the release commit built by
-make at eight threads with ``build/`` empty.
+flop. Run r21 (section 12) is the last database that sign-off passed, and
+run r22 (section 14), with antenna diodes at the memories and the core
+ring's nets 5 um apart, is what the flow builds now; it misses sign-off's
+hold goal by 0.9 ps.
 
 1. Path classes of release 1.3 at 6.6666 ns
 -------------------------------------------
@@ -613,3 +615,150 @@ folders (macro access at both clocks, clock tree, shift power, power
 breakdown of both, drop statement) with the same results. The release
 bars, ``make views-faults``, the drop maps and the path classes were not
 run on r21's record.
+
+14. Two kit rules outside sign-off, and run r22
+-----------------------------------------------
+
+A clean checkout of a3c4885 was found to break two of the kit's rules
+that sign-off does not judge: an antenna ratio on one memory address net,
+measured on the GDS with the metal and gates inside the memories, and the
+space TM2.bR between the core ring's two nets on TopMetal2. Both were
+reproduced here on run f22, a fresh clone of a3c4885 built by ``make
+final`` at eight threads with ``build/`` empty, whose ``10_final.odb``,
+``final.gds`` and ``final.v`` equal r21's byte for byte (``7f6fb424...``,
+``c26d1788...``, ``c5358bfc...``).
+
+**Antennas.** ``scripts/antenna_strict.sh`` (``make antenna-strict``)
+runs the kit's antenna deck on the whole GDS with two changes, made in a
+copy in its output folder: a diode counts for a layer only where the metal
+up to that layer joins it to the gate, and every ratio is held to the
+limit without a diode (200). The kit's own deck counts a diode that only
+a higher metal joins. On f22 the check took 30 minutes and found two
+nets, each over 200 on every layer from its first::
+
+   FAIL  Ant.b_Metal2: 2 markers
+           at (1986.77, 1494.60) to (1986.90, 1495.58), cumulative ratio 241.5
+           at (1986.77, 1496.62) to (1986.90, 1497.18), cumulative ratio 241.5
+   FAIL  Ant.b_Metal3: 4 markers
+           ...
+           at (1364.50, 565.67) to (1364.63, 566.41), cumulative ratio 200.1
+           at (1365.38, 563.94) to (1365.52, 564.94), cumulative ratio 200.1
+
+The first pair are gates inside coherent memory 1
+(``u_core.g_bank[1].u_coherent_acc.u_ram.u_macro``) on ``A_ADDR[7]``
+(net ``net23454``), of which 240.6 is Metal2: the memory's own wire
+(its view's ANTENNAMAXAREACAR of 82.4 on that pin) and the router's
+Metal2 from the pin, which reached the driver only through a higher
+layer. The second pair are gates of the sample read register
+``u_sample_store.g_sample[0].u_ram.rdata[47]``, at 196.3 of Metal3. The
+flow's ``check_antennas`` passed both nets.
+
+**TM2.bR.** The ring ran 12 um wide on both nets and 4 um apart, and the
+rule wants 5 um beside a TopMetal2 line wider than 5 um over a run of
+more than 50 um. The kit's deck checks TopMetal2 against its own wide
+lines with a two-layer check that takes each line as shielded by its
+copy, so it marks no pair of wide lines; on two lines 12 um wide and
+4 um apart (``tests/cases/tm2_wide_gds.py``) it gave no marker.
+``scripts/tm2_wide_space.drc`` (``make tm2-space``) makes the same check
+transparent. On f22 it marked the south and north ring pairs, each from
+both sides::
+
+   FAIL  TM2.bR: 4 markers
+           at (349.08, 348.44) to (2791.08, 352.44)
+           at (349.08, 348.44) to (2791.08, 352.44)
+           at (349.08, 1598.04) to (2791.08, 1602.04)
+           at (349.08, 1598.04) to (2791.08, 1602.04)
+
+**Changes (commit fd5baa2).** The ring's nets are 5 um apart on both
+layers (``flow/pdn.tcl``). Before global routing, ``flow/macro_diodes.tcl``
+puts an ``sg13g2_antennanp`` under each memory input, just outside the
+halo, and one beside each gate that a memory output drives, then
+legalizes: 3,616 diodes, 2,976 at memory inputs and 640 at the gates of
+the memories' outputs, with 0.7 um of average and 36.4 um of largest
+displacement. Both checks also run on small layouts in CI, which they
+must refuse or pass (``make antenna-strict-faults``, ``make
+tm2-space-faults``).
+
+**Run r22.** The flow from the power grid on ran in a clone of fd5baa2's
+flow inputs at eight threads; synthesis, floorplan and scan were f22's
+files, whose inputs are the same. Table 13 compares it with r21.
+
+.. table:: Table 13  r21 and r22
+
+   ==============================================  ================  ================
+   Figure                                          r21 (f22)         r22
+   ==============================================  ================  ================
+   Global route wire, first pass                   3,588,897 um      3,702,722 um
+   Setup at global route, before repair            -2.49 ns          -2.78 ns
+   Setup and hold at global route, after repair    -0.12, 0.00 ns    -0.15, -0.02 ns
+   Nets over the ratio after the first detailed    36                25
+   route (check_antennas)
+   Design area after the route stage               1,676,370 um2     1,698,676 um2
+   Flow's setup and hold after the final stage     +0.050, +0.070    +0.074, +0.073
+   Router markers after the final stage            0                 0
+   Strict antenna check                            22 markers, two   8 markers, one
+                                                   nets              net
+   TM2.bR                                          4 markers         0 markers      
+   ==============================================  ================  ================
+
+The strict antenna check of r22 ran in ``make signoff`` (two KLayout
+threads) and found no memory net and one net over the limit::
+
+   FAIL  Ant.b_Metal4: 2 markers
+           at (1946.09, 866.34) to (1946.22, 867.34), cumulative ratio 200.7
+           at (1946.35, 868.07) to (1946.48, 868.81), cumulative ratio 200.7
+   (the same two gates on Metal5, TopMetal1 and TopMetal2)
+   ANTENNA STRICT FAIL
+
+They are gates of ``u_core.g_bank[3].u_coherent_acc.u_ram.u_collar.test_addr[2]``,
+a BIST collar address register, on its D net ``net24129``, which
+``wire24130`` drives to the same register of banks 0, 1 and 3 over 763 um
+of Metal5, 461 um of Metal4, 190 um of Metal2 and 46 um of Metal3 (read
+from r22's DEF). Of the ratio, 164.8 is Metal4 that reaches the driver
+only through Metal5. ``check_antennas`` passed the net, and it is
+listed as a known issue; no repair of it was run.
+
+**Whole sign-off of r22 (so-22).** ``make signoff THREADS=8
+SIGNOFF_FLAGS="-j 6 --record"`` ran on r22's files. Both configurations
+ended SIGNOFF FAIL on one goal, with every other group passing (28 groups
+each, drc 3 of 3 with the extra rules)::
+
+   FAIL  goals        11 of 12 items passed, 0 s
+           fail hold_slack_ns: 0.0491 (at least 0.05)
+   SIGNOFF FAIL burnet_acq (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL burnet_acq_150 (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The miss is shift hold at the fast corner, 0.9 ps under the goal, from
+``u_capture_writer.flag_seen`` through one ``sg13g2_dlygate4sd3_1`` of
+the shift ECO stage to the SCD pin of ``u_fe_capture.sample_count[3]``,
+which the fe_clk test mux clocks (case G19: no shift hold repair follows
+the final ECO stage). Table 14 gives so-22's figures; the record
+``runs/signoff.csv`` now holds them.
+
+.. table:: Table 14  Sign-off figures of r22 (so-22)
+
+   ===========================================  ======================  ======================
+   Figure                                       140 MHz product         150 MHz grade
+   ===========================================  ======================  ======================
+   Setup at slow, func and bist (ns)            +0.597                  +0.121
+   Setup at slow, shift (ns)                    +0.893                  +0.893
+   Setup at typical and fast, func (ns)         +2.948, +4.243          +2.472, +3.767
+   Hold at fast, func and bist (ns)             +0.079                  +0.079
+   Hold at fast, shift (ns)                     +0.0491 (goal 0.05)     +0.0491 (goal 0.05)
+   Power at the virus load (mW)                 84.569 (limit 85.0)     90.611 (limit 91.0)
+   Drop at 1.25 times, VDD and VSS              1.645%, 1.072%          1.762%, 1.149%
+   TM2.bR (``make tm2-space``)                  0 markers               the same GDS
+   Strict antennas (``make antenna-strict``)    1 net, 200.7 on Metal4  the same GDS
+   ===========================================  ======================  ======================
+
+The other own checks of the target passed on r22: four-state (33 items on
+the RTL, the synthesis and the final netlist), scan shift (23 items,
+chains of 1,094, 1,094, 1,094 and 1,093 flops in r21's order), BIST
+faults (37 items), floorplan (15 of 15), the views of both grades read
+back (41 arcs at each corner, 0 failing), the drop statements, the macro
+access settings of both clocks (4.9129 and 5.2610 mW missed, equal to the
+committed settings), the clock tree on so-22's SPEF (slow insertion
+3.464 ns and skew 0.583 ns, typical 2.262 and 0.407 ns, fast 1.591 and
+0.314 ns), shift power (33.35 mW against 84.57 mW) and the power
+breakdowns (84.569 and 90.611 mW, equal to sign-off's). The target ended
+with status 1, from the strict antenna check.

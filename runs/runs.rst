@@ -72,6 +72,8 @@ r21-1        65e28ba, RTL mend, region 30%        repair  -0.801    -11.341     
 r21-2        r21-1, region for 40% growth         repair  -0.668    -9.987      unread  unread    unrouted  1,636,651
 r21          473fc52, legalizer without group     routed  +0.158    0           +0.052  0         0         1,676,370
 r21b         r21, memory clocks within 0.4 ns     route   unread    unread      unread  unread    unrouted  unread
+f22          a3c4885, fresh clone, r21's files    routed  +0.158    0           +0.052  0         0         1,676,370
+r22          fd5baa2, memory diodes, ring 5 um    routed  +0.121    0           +0.049  0         0         1,698,676
 ===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
 
 Rows place-rc1 onwards use wire estimates that follow extraction
@@ -131,7 +133,7 @@ Release 1.3: metal-only stepping of route-18, and held-1 and held-2 also
 in Metal-only ECO stage, section 4. Route-18b's timing is route-18's,
 since its database is the same byte for byte, and held-2's is step-1's
 for the same reason.
-Runs g150-1 to g150-3, r20, f20, ct-1 to ct-5, f21 and r21-1 to r21b, release 2.0, are described in Release 2.0:
+Runs g150-1 to g150-3, r20, f20, ct-1 to ct-5, f21, r21-1 to r21b, f22 and r22, release 2.0, are described in Release 2.0:
 the 150 MHz grade on new masks. Their timing is at 6.6666 ns. G150-3
 stopped in its timing ECO, and its row gives the flow's own extracted view
 after the first ECO round was routed. Rows f20 and ct-1 to ct-4 give
@@ -139,4 +141,7 @@ sign-off's timing of the grade (worst of every mode, hold at fast), and
 ct-1 to ct-5 ran on r20's database from the clock stage on. Rows r21-1
 and r21-2 stopped in legalization and give the repair stage's view, r21
 gives sign-off's timing of the grade, and r21b crashed in its route stage.
+F22 rebuilt r21's three files byte for byte, so its row is r21's. R22
+gives sign-off's timing of the grade (so-22), whose shift hold at fast
+misses the 0.05 ns goal.
 

@@ -13,12 +13,14 @@ code-phase peaks of each satellite over SPI. The chip is one flat level,
 and its core clock is 140 MHz at the slow corner. The signed-off release
 is 1.3, a metal-only stepping of release 1.2, built from commit fe61d94
 (tag `v1.3`). `main` builds release 2.0, a 150 MHz grade on new masks,
-whose release bars pass every group but the comparison with the record
-and which is not yet released (section below).
+which is not yet released: its run r22 misses sign-off's hold goal by
+0.9 ps and one net of the strict antenna check, and r21, the last run that
+sign-off passed, breaks two of the kit's rules that sign-off does not
+judge (sections below).
 
 ![Routed chip, run step-1 (release 1.3)](runs/routed_1_3.png)
 
-![Routed chip, run r21 (release 2.0)](runs/routed_2_0.png)
+![Routed chip, run r22 (release 2.0, main)](runs/routed_2_0.png)
 
 ## Release 2.0
 
@@ -35,13 +37,26 @@ request taken at that edge still sees the operation running, and no
 CAPTURE_DONE follows a CAPTURE_ENABLE clear taken before the capture's
 end (interface specification, section 5.1). The record *Release 2.0: the
 150 MHz grade on new masks* gives every attempt (g150-1 to g150-3, r20,
-f20, ct-1 to ct-5, f21, r21-1 to r21b) and each cause.
+f20, ct-1 to ct-5, f21, r21-1 to r21b, f22, r22) and each cause.
 
-Run r21 (commit 473fc52, eight threads, `build/` empty) is the release
-database, and `runs/signoff.csv` holds its record. A whole `make signoff
+`main` builds run r22 (commit fd5baa2, eight threads): r21's flow with an
+antenna diode under every memory input and beside every gate that a memory
+output drives (3,616 diodes, `flow/macro_diodes.tcl`) and the core ring's
+two nets 5 um apart. A whole `make signoff THREADS=8 SIGNOFF_FLAGS="-j 6
+--record"` on r22 (run so-22) passed 28 groups in each configuration, drc
+with the extra rules included, and failed `goals` in both on hold: shift
+at the fast corner reads +0.0491 ns against the goal of 0.05 ns, on one
+path through a delay cell of the shift ECO stage (record *Release 2.0*,
+section 14). So r22 is not signed off. `runs/signoff.csv` holds so-22's
+figures. Of the target's own checks, the TopMetal2 space check passed and
+the strict antenna check failed on one net (Known issues); the target
+ended with status 1.
+
+Run r21 (commit 473fc52, eight threads, `build/` empty) is the last
+database that sign-off passed. A whole `make signoff
 SIGNOFF_FLAGS="-j 6"` on r21's files (run so-21, commit e03f4df) gave
 SIGNOFF PASS for the 140 MHz product and for the 150 MHz grade, 30 groups
-each with `record` compared against `runs/signoff.csv`, and every own
+each with `record` compared against r21's record, and every own
 check of the target passed, so the target ended with status 0. The
 release bars of both configurations ran on r21 before its record was
 written and failed only `record`, which then held ct-4's figures; they
@@ -78,9 +93,30 @@ checks from so-21. The grade's shift power is `scripts/shift_power.sh`
 run by hand on so-21's grade report, since `make signoff` compares shift
 power with the product's virus power only. The files of r21 are `10_final.odb`
 `7f6fb424...`, `final.gds` `c26d1788...` and `final.v` `c5358bfc...`.
-No fresh clone of 473fc52 was built for this release, so the files have
-not been shown to rebuild byte for byte (ct-4 and r20 were, runs f21 and
-f20).
+Run f22, a fresh clone of a3c4885 (r21's flow inputs) built by `make final`
+at eight threads with `build/` empty, gave r21's database, GDS and netlist
+byte for byte. R21's GDS breaks the kit's antenna rule on one memory net
+and TM2.bR on the core ring (Known issues), which sign-off does not judge.
+
+The figures of r22 come from so-22's reports, the drop from
+`scripts/ir_statement.py` on them, and the kit rules from the target's own
+checks. Its files are `10_final.odb` `7f33755f...`, `final.gds`
+`488a16b7...` and `final.v` `94c29753...`. R22's stages from the power grid
+on were built in its own clone at eight threads; synthesis, floorplan and
+scan are f22's files, whose inputs are the same.
+
+| Target | Limit | 2.0 at 140 MHz, r22 | 2.0 at 150 MHz, r22 |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | FAIL: 28 groups pass, `goals` fails on hold (so-22) | the same |
+| Setup at slow, func and bist | at least +0.10 ns | +0.597 ns | +0.121 ns |
+| Setup at slow, shift (40 ns) | at least +0.10 ns | +0.893 ns | +0.893 ns |
+| Setup at typical and fast | at least 0 | +2.948, +4.243 ns | +2.472, +3.767 ns |
+| Hold at fast, every mode | at least +0.05 ns | +0.0491 ns (shift, missed), func and bist +0.079 ns | the same |
+| Power at the virus load | 85.0 mW, 91.0 mW for the grade | 84.569 mW | 90.611 mW |
+| Static drop at 1.25 times, VDD and VSS | at most 2% | 1.645%, 1.072% | 1.762%, 1.149% |
+| TM2.bR on the GDS (`make tm2-space`) | no marker | 0 markers | the same GDS |
+| Antennas on the GDS, diodes where joined (`make antenna-strict`) | no ratio over 200 | 1 net, 200.7 on Metal4 (missed) | the same GDS |
+| Own checks of `make signoff` | pass | all but the strict antennas pass: four-state 33 items, scan shift 23, BIST faults 37, floorplan 15 of 15, views of both grades read back (41 arcs a corner, 0 failing), macro access settings equal the committed (4.913 mW added), clock tree slow 3.464 / 0.583 ns, typical 2.262 / 0.407 ns, fast 1.591 / 0.314 ns, shift power 33.35 mW against 84.57 mW, breakdown 84.569 mW equal to sign-off's (so-22) | macro access settings equal the committed (5.261 mW added), breakdown 90.611 mW equal to sign-off's (so-22) |
 
 | Release | Commit | Run | GDS SHA-256 | How it is built |
 |---|---|---|---|---|
@@ -88,7 +124,7 @@ f20).
 | 1.1 | 6679fcb | route-16 | `93a62654...` | the same at 6679fcb |
 | 1.2 | c5f1169 | route-18 | `f50596bf...` | the same at c5f1169 |
 | 1.3 | fe61d94 | step-1 | `dff13c1f...` (stepping GDS) | the same at fe61d94, with its base and change files |
-| 2.0 | not released | r21 at 473fc52 | `c26d1788...` | `make signoff` on `main` |
+| 2.0 | not released | r22 at fd5baa2, not signed off (r21 at 473fc52 was) | `488a16b7...` (r21 `c26d1788...`) | `make signoff` on `main` |
 
 A clone of `main` carries no tags, so the table gives the commits.
 
@@ -419,6 +455,31 @@ no spare flop.
 
 
 
+## Known issues
+
+Two of the kit's rules that sign-off does not judge are checked by the
+project's own targets on the GDS (`make antenna-strict`, `make tm2-space`;
+record *Release 2.0*, section 14). Both were broken by r21's layout. Run
+r22 meets one and misses the other by one net:
+
+- `burnet_acq_150:drc:rule/TM2.bR` (the core ring's two nets 4 um apart on
+  TopMetal2, 2 markers on r21): met on r22, 0 markers of `make tm2-space`.
+- `burnet_acq` antenna (the kit's antenna rule on the GDS, memories
+  included, a diode counted only where the lower metal joins it): r21 had
+  the memory address net `net23454` (coherent memory 1, `A_ADDR[7]`) at a
+  cumulative ratio of 241.5 on Metal2 and a sample read register's input
+  at 200.1 on Metal3, against 200. On r22 every memory net passes, and one
+  net misses: `net24129`, the D input of
+  `u_core.g_bank[3].u_coherent_acc.u_ram.u_collar.test_addr[2]` (a
+  BIST collar address register, driven by `wire24130` to banks 0, 1 and
+  3), at a cumulative ratio of 200.7 on Metal4 (164.8 of it Metal4, 461 um
+  of wire), so `make antenna-strict` fails on r22. The flow's
+  `check_antennas` passes that net. No repair of it was run.
+
+R22 also fails sign-off's hold goal by 0.9 ps in shift at the fast corner
+(Open items), so no layout of release 2.0 yet passes both sign-off and
+these rules.
+
 ## Open items
 
 - Hold at fast is met by +0.057 ns against the margin of +0.05 ns, in
@@ -458,9 +519,16 @@ no spare flop.
   the product of its enable duties. The count of `make macro-access`
   finds 4.913 mW more on the same workload, which releases 1.2 and 1.3
   add.
-- Release 2.0 waits for its release bars on r21's record. On r21,
-  `make views-faults`, the drop maps and the path classes were not run,
-  and no fresh clone has been built.
+- R22, which `main` builds, fails sign-off's hold goal in both
+  configurations: shift at the fast corner reads +0.0491 ns against
+  0.05 ns (so-22), on the path from `u_capture_writer.flag_seen` through
+  the shift ECO stage's delay cell `eco_shift_hold_4329036` to the SCD pin
+  of `u_fe_capture.sample_count[3]`. No shift hold repair follows the
+  final ECO stage (case G19). No repair was run, so release 2.0 has no
+  database that passes sign-off and the kit rules together.
+- Release 2.0 has no release bar run on r22. On r22, `make views-faults`,
+  the drop maps and the path classes were not run, and no fresh clone of
+  fd5baa2 has been built.
 - The legalizer runs without the matched filter group, which is rebuilt
   from the cells inside the region afterwards. The rebuild skips fixed
   cells, so after the macro edge stage the group is empty until the
@@ -471,8 +539,6 @@ no spare flop.
   padding, which stops on EST-0104 when a memory needs one. R21 needed
   none; trial r21b, with the order fixed and a lead of 0.4 ns, crashed in
   the route stage's buffer removal (signal 11 in the global router).
-- R21 has not been rebuilt from a fresh clone, so its files are not yet
-  shown to repeat byte for byte.
 - Review cases G12, G14, G16, G17, G19, G20 and G24 are open in the flow
   (design review, section 3). The shift ECO stage's hold cells still join
   no group, and no shift-mode hold repair follows the final ECO stage.
@@ -481,8 +547,10 @@ no spare flop.
   1 net routed, 1 spare cell used, 0 router markers, every other signal
   net's wires kept. Sign-off was not run on its GDS.
 - The kit's extra DRC rules (the maximal deck) run in every whole sign-off
-  run without `--release`. They found no marker on step-1's GDS, on r20's, on ct-4's and on
-  r21's (both record runs and so-21). The release bars leave them out.
+  run without `--release`. They found no marker on step-1's GDS, on r20's, on ct-4's, on
+  r21's (both record runs and so-21) and on r22's (so-22). The release bars leave them out.
+  Sign-off's drc passed r21 with the core ring's TopMetal2 lines 4 um
+  apart, which `make tm2-space` marks as TM2.bR.
 
 ## Tools
 
@@ -522,7 +590,7 @@ distribution (make, Python 3 and NumPy) and runs, in order:
 - the flow through detailed placement, `signoff run --early` of both
   configurations on the placed database and the floorplan check
 
-It passed at commit dc2df6d in 24 minutes at four threads, on a machine that ran two flow runs beside it. The later commits change only documents.
+It passed at commit fd5baa2 in 50 minutes at four threads, with an empty HOME in a fresh clone, on a machine that ran both whole sign-off runs of so-22 beside it. The later commits change only documents, the layout picture and the sign-off record `runs/signoff.csv`, which CI does not read.
 
 | Command | Result |
 |---|---|
