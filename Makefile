@@ -108,7 +108,7 @@ cases:
 # Scan chains, clock tree, routing and layout
 # ------------------------------------------------------------------
 
-.PHONY: chains cts route edges eco-func eco-setup eco-skew eco eco-clock final chain-order
+.PHONY: chains cts route edges eco-func eco-setup eco-skew eco eco-clock eco-final eco-hold final chain-order
 
 chains:      $(BUILD)/6_chains.odb
 cts:         $(BUILD)/7_cts.odb
@@ -120,6 +120,7 @@ eco-skew:    $(BUILD)/9_eco_skew.odb
 eco:         $(BUILD)/9_eco.odb
 eco-clock:   $(BUILD)/9_eco_clock.odb
 eco-final:   $(BUILD)/9_eco_final.odb
+eco-hold:    $(BUILD)/9_eco_hold.odb
 final:       $(BUILD)/final.gds
 chain-order: $(BUILD)/scan_chains.tsv
 
@@ -133,7 +134,8 @@ $(BUILD)/9_eco_skew.sha256: flow/eco_skew.tcl flow/filter_group.tcl flow/eco_lib
 $(BUILD)/9_eco.sha256:    flow/eco_shift.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_skew.odb
 $(BUILD)/9_eco_clock.sha256: flow/eco_clock.tcl flow/clock_lib.tcl flow/filter_group.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco.odb
 $(BUILD)/9_eco_final.sha256: flow/eco_final.tcl flow/filter_group.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_clock.odb
-$(BUILD)/final.sha256:    flow/finish.tcl flow/stream_gds.py flow/fill_gds.py flow/config.tcl $(BUILD)/9_eco_final.odb
+$(BUILD)/9_eco_hold.sha256: flow/eco_hold.tcl flow/eco_hold_view.tcl flow/filter_group.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/pad_nets.tcl flow/config.tcl $(SDC) $(BUILD)/9_eco_final.odb
+$(BUILD)/final.sha256:    flow/finish.tcl flow/stream_gds.py flow/fill_gds.py flow/config.tcl $(BUILD)/9_eco_hold.odb
 
 $(BUILD)/6_chains.odb: $(BUILD)/6_chains.sha256
 	$(OPENROAD) -log $(BUILD)/6_chains.log flow/scan_chains.tcl
@@ -175,6 +177,11 @@ $(BUILD)/9_eco_clock.odb: $(BUILD)/9_eco_clock.sha256
 # with a margin above the goal, since the clock copies move arrivals.
 $(BUILD)/9_eco_final.odb: $(BUILD)/9_eco_final.sha256
 	$(OPENROAD) -log $(BUILD)/9_eco_final.log flow/eco_final.tcl
+
+# Hold in every mode, one mode and one corner to a session, after the
+# last stage that changes the netlist or the clock tree.
+$(BUILD)/9_eco_hold.odb: $(BUILD)/9_eco_hold.sha256
+	$(OPENROAD) -log $(BUILD)/9_eco_hold.log flow/eco_hold.tcl
 
 # The chain hand-off is written by the recipe that writes the GDS, from
 # the same database, once the GDS exists so that its SHA-256 can be

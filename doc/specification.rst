@@ -1105,6 +1105,18 @@ whole buffer tree, which is held low in func and bist. One more goes in front
 of each chain link or capture pin that misses hold in shift, provided the pin
 keeps at least 1.5 ns of functional setup slack and 2 ns in shift.
 
+Later stages size cells and move clock arrivals, so the last ECO stage, the
+hold stage (``flow/eco_hold.tcl``), comes after every stage that changes the
+netlist or the clock tree. It times func, bist and shift at the slow and fast
+corners, one mode and one corner to a session, on the routed database's
+extraction, and puts an ``sg13g2_dlygate4sd1_1`` in front of each pin whose
+hold slack is under 0.10 ns in any of them, provided the pin keeps 1 ns of
+setup slack in every mode at every corner. A memory input keeps its antenna
+diode on its new net. Each round is routed and extracted, up to three rounds,
+and the stage fails if any mode at any corner is then under 0.07 ns: the
+goal of 0.05 ns with 0.02 ns for the difference between the flow's extraction
+and sign-off's.
+
 A shift simulation of the final netlist pushes a pattern through every chain.
 Its patterns place a 1 at the SOFT_RESET and CAPTURE_ENABLE flops while
 ``spi_cs_n`` is high, to show that the functional resets stay masked in shift.

@@ -5,7 +5,7 @@
 source flow/config.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/9_eco_final.odb
+read_db $build_dir/9_eco_hold.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

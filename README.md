@@ -597,7 +597,7 @@ It passed at commit fd5baa2 in 50 minutes at four threads, with an empty HOME in
 | `make synth` | `build/burnet_acq/1_synth.v` from `rtl/`, and the cell counts |
 | `make dpl` | floorplan, scan replacement, power grid, placement, repair and `5_dpl_timing.txt` |
 | `make check-floorplan` | utilization, kept corner, pad sides, macro orientation and layers |
-| `make final` | scan chains, clock tree, routing, the macro edges stage, the functional, setup, clock delay, shift, clock and final ECO stages, fill, seal ring, `final.gds` and then `scan_chains.tsv` from the same database |
+| `make final` | scan chains, clock tree, routing, the macro edges stage, the functional, setup, clock delay, shift, clock and final ECO stages, the hold stage in every mode, fill, seal ring, `final.gds` and then `scan_chains.tsv` from the same database |
 | `make scan-shift`, `make scan-shift-swapped` | the shift simulation of `final.v` against `scan_chains.tsv`, and the same run on a copy with two positions swapped, which must fail |
 | `make views` | hand-off views with the product's constraints in `build/burnet_acq/views/`: GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, SDC of each mode |
 | `make views-check` | reads every view back in fresh sessions and holds each Liberty model's port arcs to the chip's own timing (`runs/views.rst`) |
