@@ -186,16 +186,23 @@ hung on the leaf's input net, so no register sits a stage below its leaf
 register at the tree stage. Its clock stage found no pin over the slew
 trigger, so G11, G21 and G22 had no case, and the clock tree check passed
 at every corner on sign-off's SPEF (slow: insertion 3.402 ns, skew
-0.548 ns). G23 is met. G12, G14, G16, G17, G19, G20 and G24 stay open in
+0.548 ns). G23 is met. G12, G14, G16, G17, G19, G20 and G24 stayed open in
 the flow.
 
 Run r22 is r21's flow with antenna diodes at the memories and the core
 ring's nets 5 um apart (record *Release 2.0*, section 14). Its whole
 sign-off run so-22 failed the hold goal in both configurations: shift at
 fast read +0.0491 ns, on a path through a delay cell of the shift ECO
-stage into an fe_clk register's SCD pin, which is the case of G19. G19
-is therefore seen on r22 and stays open. The other cases were not
-decided again on r22.
+stage into an fe_clk register's SCD pin, which is the case of G19.
+
+Run r23 adds a hold stage after the final stage (``flow/eco_hold.tcl``,
+record *Release 2.0*, section 15): it times func, bist and shift at the
+slow and fast corners, one mode and corner to a session, and pads every
+pin under 0.10 ns that keeps 1 ns of setup, in routed rounds, failing
+under 0.07 ns. A copy with no rounds refused r22's final database (shift
+at fast +0.0610 ns in the flow's view). On r23 sign-off read +0.0858 ns
+of hold at fast in every mode (so-23), so G19 is met. The other cases
+were not decided again on r22 or r23.
 
 .. table:: Table 2  Later findings of release 2.0
 
@@ -230,9 +237,9 @@ decided again on r22.
    G18   The clock stage repairs hold in shift   high      The final stage times func after it and     func setup at slow: +0.248
          mode alone, so it may pad func paths              repairs setup with a 0.15 ns margin. The    ns grade (ct-4)
          with no setup guard.                              clock stage itself is unchanged.
-   G19   No shift-mode hold repair follows the   high      Open in the flow. The worst hold of ct-4    shift hold at fast: +0.065
-         final stage, whose sizing shortens                is in shift. Seen in r22: +0.0491 ns        ns (ct-4); +0.0491 ns,
-         scan links.                                       against the goal of 0.05 ns.                goal missed (so-22)
+   G19   No shift-mode hold repair follows the   high      Met. The hold stage after the final stage   hold at fast, every mode:
+         final stage, whose sizing shortens                times every mode and corner; a copy with    +0.0858 ns (so-23); shift
+         scan links.                                       no rounds refused r22's final database.     +0.0491 ns on r22 (so-22)
    G20   The final hold rounds run with no       medium    Open in the flow. Sign-off judges the       func and bist setup: +0.248
          setup margin and may take an endpoint             goal.                                       ns grade (ct-4)
          to 0.

@@ -251,7 +251,7 @@ chains. The exception is the flop that holds INT_ENABLE[12] in release 1.3,
 a non-scan flop (section 7.6). Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``. Position 0 is the flop that drives
 ``scan_out``, so shift cycle k presents chain position k. Table 5 gives the
-chain lengths of release 2.0 (run r22, whose flops and order are r21's) and
+chain lengths of release 2.0 (run r23, whose flops and order are r21's) and
 of releases 1.0 to 1.3 (runs route-14, route-16 and step-1, which share
 flops, order and places), read
 from their chain order files and confirmed by the scan shift check on each

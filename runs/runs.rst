@@ -74,6 +74,7 @@ r21          473fc52, legalizer without group     routed  +0.158    0           
 r21b         r21, memory clocks within 0.4 ns     route   unread    unread      unread  unread    unrouted  unread
 f22          a3c4885, fresh clone, r21's files    routed  +0.158    0           +0.052  0         0         1,676,370
 r22          fd5baa2, memory diodes, ring 5 um    routed  +0.121    0           +0.049  0         0         1,698,676
+r23          ba35e03, hold stage in every mode    routed  +0.120    0           +0.086  0         0         1,710,642
 ===========  ===================================  ======  ========  ==========  ======  ========  ========  =========
 
 Rows place-rc1 onwards use wire estimates that follow extraction
@@ -133,7 +134,7 @@ Release 1.3: metal-only stepping of route-18, and held-1 and held-2 also
 in Metal-only ECO stage, section 4. Route-18b's timing is route-18's,
 since its database is the same byte for byte, and held-2's is step-1's
 for the same reason.
-Runs g150-1 to g150-3, r20, f20, ct-1 to ct-5, f21, r21-1 to r21b, f22 and r22, release 2.0, are described in Release 2.0:
+Runs g150-1 to g150-3, r20, f20, ct-1 to ct-5, f21, r21-1 to r21b, f22, r22 and r23, release 2.0, are described in Release 2.0:
 the 150 MHz grade on new masks. Their timing is at 6.6666 ns. G150-3
 stopped in its timing ECO, and its row gives the flow's own extracted view
 after the first ECO round was routed. Rows f20 and ct-1 to ct-4 give
@@ -143,5 +144,7 @@ and r21-2 stopped in legalization and give the repair stage's view, r21
 gives sign-off's timing of the grade, and r21b crashed in its route stage.
 F22 rebuilt r21's three files byte for byte, so its row is r21's. R22
 gives sign-off's timing of the grade (so-22), whose shift hold at fast
-misses the 0.05 ns goal.
+misses the 0.05 ns goal. R23 ran r22's database on from the hold stage and
+gives sign-off's timing of the grade (so-23); its area is the hold
+stage's.
 

@@ -12,15 +12,15 @@ code-phase peaks of each satellite over SPI. The chip is one flat level,
 `burnet_acq`, with a 52-pad ring, 12 SRAM macros and about 39,000 logic cells,
 and its core clock is 140 MHz at the slow corner. The signed-off release
 is 1.3, a metal-only stepping of release 1.2, built from commit fe61d94
-(tag `v1.3`). `main` builds release 2.0, a 150 MHz grade on new masks,
-which is not yet released: its run r22 misses sign-off's hold goal by
-0.9 ps and one net of the strict antenna check, and r21, the last run that
-sign-off passed, breaks two of the kit's rules that sign-off does not
-judge (sections below).
+(tag `v1.3`). `main` builds release 2.0, a 150 MHz grade on new masks:
+its run r23 passed sign-off as the 140 MHz product and as the 150 MHz
+grade, but it is not yet released, since its release bars have not run
+and one net of the strict antenna check is over the kit's limit (sections
+below).
 
 ![Routed chip, run step-1 (release 1.3)](runs/routed_1_3.png)
 
-![Routed chip, run r22 (release 2.0, main)](runs/routed_2_0.png)
+![Routed chip, run r23 (release 2.0, main)](runs/routed_2_0.png)
 
 ## Release 2.0
 
@@ -37,86 +37,58 @@ request taken at that edge still sees the operation running, and no
 CAPTURE_DONE follows a CAPTURE_ENABLE clear taken before the capture's
 end (interface specification, section 5.1). The record *Release 2.0: the
 150 MHz grade on new masks* gives every attempt (g150-1 to g150-3, r20,
-f20, ct-1 to ct-5, f21, r21-1 to r21b, f22, r22) and each cause.
+f20, ct-1 to ct-5, f21, r21-1 to r21b, f22, r22, r23) and each cause.
 
-`main` builds run r22 (commit fd5baa2, eight threads): r21's flow with an
+`main` builds run r23 (commit ba35e03, eight threads). Its flow puts an
 antenna diode under every memory input and beside every gate that a memory
-output drives (3,616 diodes, `flow/macro_diodes.tcl`) and the core ring's
-two nets 5 um apart. A whole `make signoff THREADS=8 SIGNOFF_FLAGS="-j 6
---record"` on r22 (run so-22) passed 28 groups in each configuration, drc
-with the extra rules included, and failed `goals` in both on hold: shift
-at the fast corner reads +0.0491 ns against the goal of 0.05 ns, on one
-path through a delay cell of the shift ECO stage (record *Release 2.0*,
-section 14). So r22 is not signed off. `runs/signoff.csv` holds so-22's
-figures. Of the target's own checks, the TopMetal2 space check passed and
-the strict antenna check failed on one net (Known issues); the target
-ended with status 1.
+output drives (`flow/macro_diodes.tcl`), draws the core ring's two nets
+5 um apart, and ends with a hold stage in every mode (`flow/eco_hold.tcl`)
+after the last stage that changes the netlist or the clock tree. A whole
+`make signoff THREADS=8 SIGNOFF_FLAGS="-j 6 --record"` on r23 (run so-23)
+gave SIGNOFF PASS for the 140 MHz product and for the 150 MHz grade, 29
+groups each, drc with the kit's extra rules included, and
+`runs/signoff.csv` holds its figures. Every own check of the target
+passed except the strict antenna check, which finds one net at 200.7
+against the kit's 200 (Known issues), so the target ended with a failing
+status.
+The release bars have not run on r23. Release 2.0 therefore has no `v2.0`
+tag, and release 1.3 stays the current release.
 
-Run r21 (commit 473fc52, eight threads, `build/` empty) is the last
-database that sign-off passed. A whole `make signoff
-SIGNOFF_FLAGS="-j 6"` on r21's files (run so-21, commit e03f4df) gave
-SIGNOFF PASS for the 140 MHz product and for the 150 MHz grade, 30 groups
-each with `record` compared against r21's record, and every own
-check of the target passed, so the target ended with status 0. The
-release bars of both configurations ran on r21 before its record was
-written and failed only `record`, which then held ct-4's figures; they
-have not run again. Release 2.0 therefore has no `v2.0` tag, and release
-1.3 stays the current release.
+R23's stages up to the final ECO stage are those of run r22 (commit
+fd5baa2), built in their own clone at eight threads; its hold stage and
+finish ran in a clone of ba35e03 from r22's final ECO database, whose
+stamps matched that commit's inputs. Its files are `10_final.odb`
+`5f183f09...`, `final.gds` `cfe7ed3b...` and `final.v` `1721434a...`.
+The figures below come from so-23's reports, the drop from
+`scripts/ir_statement.py` on them, the clock tree from
+`scripts/clock_tree.tcl` on so-23's SPEF, and the kit rules and the other
+own checks from the same `make signoff`. The record *Release 2.0*,
+sections 14 and 15, gives r22 and r23, and section 13 the last sign-off
+of r21, the run before the kit-rule repair.
 
-| Target | Limit | Release 1.3, step-1 | 2.0 at 140 MHz, r21 | 2.0 at 150 MHz, r21 |
+| Target | Limit | Release 1.3, step-1 | 2.0 at 140 MHz, r23 | 2.0 at 150 MHz, r23 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | pass | pass, 30 groups (so-21) | pass, 30 groups (so-21) |
-| Release bars | pass | pass | 29 groups pass, `record` fails (against ct-4's record) | the same |
-| Setup at slow, func and bist | at least +0.10 ns | +0.144 ns | +0.634 ns | +0.158 ns |
-| Setup at slow, shift (40 ns) | at least +0.10 ns | +0.608 ns | +0.884 ns | +0.884 ns |
-| Setup at typical and fast | at least 0 | +2.852, +4.273 ns | +3.026, +4.242 ns | +2.550, +3.766 ns |
-| Hold at fast, every mode | at least +0.05 ns | +0.057 ns | +0.052 ns (shift), func and bist +0.067 ns | +0.052 ns (shift), func and bist +0.067 ns |
+| Sign-off verdict | SIGNOFF PASS | pass | pass, 29 groups (so-23) | pass, 29 groups (so-23) |
+| Release bars | pass | pass | not run | not run |
+| Setup at slow, func and bist | at least +0.10 ns | +0.144 ns | +0.596 ns | +0.120 ns |
+| Setup at slow, shift (40 ns) | at least +0.10 ns | +0.608 ns | +0.890 ns | +0.890 ns |
+| Setup at typical and fast | at least 0 | +2.852, +4.273 ns | +2.954, +4.244 ns | +2.478, +3.767 ns |
+| Hold at fast, every mode | at least +0.05 ns | +0.057 ns | +0.0858 ns in func, bist and shift | the same |
 | Crossings, asynchronous inputs | one core period | 7.1428 ns | 7.1428 ns | 6.6666 ns |
-| Power at the virus load | 85.0 mW, 91.0 mW for the grade | 83.41 mW | 84.347 mW | 90.373 mW |
-| Static drop at 1.25 times, VDD and VSS | at most 2% | 1.642%, 1.087% | 1.635%, 1.070% | 1.752%, 1.146% |
-| Clock insertion and skew at slow | 3.5 ns, 0.6 ns | 3.361, 0.343 ns | 3.402, 0.548 ns | the same database |
-| Insertion and skew, typical and fast | 3.5 ns, 0.6 ns | 2.249, 0.285; 1.606, 0.259 ns | 2.197, 0.373; 1.527, 0.281 ns | the same |
-| Clock pin slew at typical | at most 150 ps | 112.1 ps | 120.0 ps | 120.0 ps |
-| One-pass cycles, 48 taps | at most 13,584 | 13,554 | 13,554 | 13,554 (the count of specification section 6.1; so-21's bench measured 13,553) |
+| Power at the virus load | 85.0 mW, 91.0 mW for the grade | 83.41 mW | 84.590 mW | 90.633 mW |
+| Static drop at 1.25 times, VDD and VSS | at most 2% | 1.642%, 1.087% | 1.645%, 1.072% | 1.762%, 1.149% |
+| Clock insertion and skew at slow | 3.5 ns, 0.6 ns | 3.361, 0.343 ns | 3.465, 0.580 ns | the same database |
+| Insertion and skew, typical and fast | 3.5 ns, 0.6 ns | 2.249, 0.285; 1.606, 0.259 ns | 2.263, 0.410; 1.589, 0.313 ns | the same |
+| Clock pin slew at typical | at most 150 ps | 112.1 ps | 125.4 ps | 125.4 ps |
+| One-pass cycles, 48 taps | at most 13,584 | 13,554 | 13,554 | 13,554 (the count of specification section 6.1; so-23's bench measured 13,553) |
 | BIST cycles | measured | not measured | 10,256 | 10,255 |
 | Mutants, coverage | 85% (70% control), 90% | 86.7% (95%), 98.6% and 97.5% | 86.7% (95%), 98.6% and 97.5% | the same figures |
 | Scan chains | four, balanced, placement-ordered | 1,094, 1,094, 1,093, 1,093 | 1,094, 1,094, 1,094, 1,093 (INT_ENABLE[12] in chain 2) | the same |
-| Shift power at 25 MHz | below the virus power | 32.91 mW | 33.21 mW against 84.347 mW (so-21) | 33.21 mW against 90.373 mW (`scripts/shift_power.sh` on so-21's grade report) |
-| Four-state, scan shift, BIST faults, floorplan, views | pass | pass | pass (four-state, scan shift 23 items, BIST faults 37 items, floorplan 15 of 15, views of both grades read back; so-21) | the same |
-| Macro access, power breakdown | settings equal the committed ones; breakdown totals sign-off's power | pass | pass: 4.913 mW added, breakdown 84.347 mW (so-21) | pass: 5.262 mW added, breakdown 90.373 mW (so-21) |
-
-Setup, hold, power and slew come from so-21's reports (the release bar
-runs and the record runs gave the same), the drop from
-`scripts/ir_statement.py` on so-21's reports, insertion and skew from
-`scripts/clock_tree.tcl` on the SPEF of so-21's product run, and the own
-checks from so-21. The grade's shift power is `scripts/shift_power.sh`
-run by hand on so-21's grade report, since `make signoff` compares shift
-power with the product's virus power only. The files of r21 are `10_final.odb`
-`7f6fb424...`, `final.gds` `c26d1788...` and `final.v` `c5358bfc...`.
-Run f22, a fresh clone of a3c4885 (r21's flow inputs) built by `make final`
-at eight threads with `build/` empty, gave r21's database, GDS and netlist
-byte for byte. R21's GDS breaks the kit's antenna rule on one memory net
-and TM2.bR on the core ring (Known issues), which sign-off does not judge.
-
-The figures of r22 come from so-22's reports, the drop from
-`scripts/ir_statement.py` on them, and the kit rules from the target's own
-checks. Its files are `10_final.odb` `7f33755f...`, `final.gds`
-`488a16b7...` and `final.v` `94c29753...`. R22's stages from the power grid
-on were built in its own clone at eight threads; synthesis, floorplan and
-scan are f22's files, whose inputs are the same.
-
-| Target | Limit | 2.0 at 140 MHz, r22 | 2.0 at 150 MHz, r22 |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL: 28 groups pass, `goals` fails on hold (so-22) | the same |
-| Setup at slow, func and bist | at least +0.10 ns | +0.597 ns | +0.121 ns |
-| Setup at slow, shift (40 ns) | at least +0.10 ns | +0.893 ns | +0.893 ns |
-| Setup at typical and fast | at least 0 | +2.948, +4.243 ns | +2.472, +3.767 ns |
-| Hold at fast, every mode | at least +0.05 ns | +0.0491 ns (shift, missed), func and bist +0.079 ns | the same |
-| Power at the virus load | 85.0 mW, 91.0 mW for the grade | 84.569 mW | 90.611 mW |
-| Static drop at 1.25 times, VDD and VSS | at most 2% | 1.645%, 1.072% | 1.762%, 1.149% |
-| TM2.bR on the GDS (`make tm2-space`) | no marker | 0 markers | the same GDS |
-| Antennas on the GDS, diodes where joined (`make antenna-strict`) | no ratio over 200 | 1 net, 200.7 on Metal4 (missed) | the same GDS |
-| Own checks of `make signoff` | pass | all but the strict antennas pass: four-state 33 items, scan shift 23, BIST faults 37, floorplan 15 of 15, views of both grades read back (41 arcs a corner, 0 failing), macro access settings equal the committed (4.913 mW added), clock tree slow 3.464 / 0.583 ns, typical 2.262 / 0.407 ns, fast 1.591 / 0.314 ns, shift power 33.35 mW against 84.57 mW, breakdown 84.569 mW equal to sign-off's (so-22) | macro access settings equal the committed (5.261 mW added), breakdown 90.611 mW equal to sign-off's (so-22) |
+| Shift power at 25 MHz | below the virus power | 32.91 mW | 33.37 mW against 84.590 mW | not run against the grade's 90.633 mW |
+| TM2.bR on the GDS (`make tm2-space`) | no marker | not run (Known issues) | 0 markers | the same GDS |
+| Antennas on the GDS, diodes where joined (`make antenna-strict`) | no ratio over 200 (up to 220 may stand, listed) | not run (Known issues) | 1 net at 200.7 on Metal4 (Known issues) | the same GDS |
+| Four-state, scan shift, BIST faults, floorplan, views | pass | pass | pass (four-state 33 items, scan shift 23 items, BIST faults 37 items, floorplan 15 of 15, views of both grades read back, 41 arcs a corner, 0 failing) | the same |
+| Macro access, power breakdown | settings equal the committed ones; breakdown totals sign-off's power | pass | pass: 4.913 mW added, breakdown 84.590 mW | pass: 5.262 mW added, breakdown 90.633 mW |
 
 | Release | Commit | Run | GDS SHA-256 | How it is built |
 |---|---|---|---|---|
@@ -124,7 +96,7 @@ scan are f22's files, whose inputs are the same.
 | 1.1 | 6679fcb | route-16 | `93a62654...` | the same at 6679fcb |
 | 1.2 | c5f1169 | route-18 | `f50596bf...` | the same at c5f1169 |
 | 1.3 | fe61d94 | step-1 | `dff13c1f...` (stepping GDS) | the same at fe61d94, with its base and change files |
-| 2.0 | not released | r22 at fd5baa2, not signed off (r21 at 473fc52 was) | `488a16b7...` (r21 `c26d1788...`) | `make signoff` on `main` |
+| 2.0 | not released | r23 at ba35e03, signed off, release bars not run | `cfe7ed3b...` | `make signoff` on `main` |
 
 A clone of `main` carries no tags, so the table gives the commits.
 
@@ -459,26 +431,36 @@ no spare flop.
 
 Two of the kit's rules that sign-off does not judge are checked by the
 project's own targets on the GDS (`make antenna-strict`, `make tm2-space`;
-record *Release 2.0*, section 14). Both were broken by r21's layout. Run
-r22 meets one and misses the other by one net:
+record *Release 2.0*, sections 14 and 15).
 
-- `burnet_acq_150:drc:rule/TM2.bR` (the core ring's two nets 4 um apart on
-  TopMetal2, 2 markers on r21): met on r22, 0 markers of `make tm2-space`.
-- `burnet_acq` antenna (the kit's antenna rule on the GDS, memories
-  included, a diode counted only where the lower metal joins it): r21 had
-  the memory address net `net23454` (coherent memory 1, `A_ADDR[7]`) at a
-  cumulative ratio of 241.5 on Metal2 and a sample read register's input
-  at 200.1 on Metal3, against 200. On r22 every memory net passes, and one
-  net misses: `net24129`, the D input of
-  `u_core.g_bank[3].u_coherent_acc.u_ram.u_collar.test_addr[2]` (a
-  BIST collar address register, driven by `wire24130` to banks 0, 1 and
-  3), at a cumulative ratio of 200.7 on Metal4 (164.8 of it Metal4, 461 um
-  of wire), so `make antenna-strict` fails on r22. The flow's
-  `check_antennas` passes that net. No repair of it was run.
-
-R22 also fails sign-off's hold goal by 0.9 ps in shift at the fast corner
-(Open items), so no layout of release 2.0 yet passes both sign-off and
-these rules.
+- `burnet_acq:drc:rule/TM2.bR` on release 1.3, the signed-off release
+  (commit fe61d94, step-1's GDS `dff13c1f...`): the core ring's two nets
+  are 12 um wide and 4 um apart on TopMetal1 and TopMetal2, against the
+  5 um that the rule wants beside a TopMetal2 line wider than 5 um over a
+  run of more than 50 um. The stepping changed only Metal1 to Metal5 and
+  Via1 to Via4, so its GDS carries release 1.2's ring, drawn by the same
+  `add_pdn_ring` command with the same widths and spacing as in releases
+  1.0, 1.1 and 1.2, which break the rule in the same way. `make tm2-space`
+  marks such a ring: it marked r21's, drawn by the same command, on the
+  south and north sides, and it refuses two TopMetal2 lines 12 um wide and
+  4 um apart in `make tm2-space-faults`. It was not run on release 1.3's
+  GDS itself, and sign-off's drc passed that GDS.
+- The kit's antenna rule on release 1.3: its GDS was not held to the
+  strict antenna check (`make antenna-strict`), so there is no figure. Its
+  memory inputs have no diodes, as r21's had none, and r21 broke the rule
+  on a memory address net (241.5), so release 1.3 may break it as well.
+- `burnet_acq` antenna on release 2.0 (the kit's antenna rule on the GDS,
+  memories included, a diode counted only where the lower metal joins
+  it): on r23 one net is over 200 and within the 220 that may stand:
+  `net24129`, the D input of
+  `u_core.g_bank[3].u_coherent_acc.u_ram.u_collar.test_addr[2]` (a BIST
+  collar address register, driven by `wire24130` to the same register of
+  banks 0, 1 and 3), at a cumulative ratio of 200.7 on Metal4 (164.8 of it
+  Metal4, which reaches the driver only through Metal5), so `make
+  antenna-strict` fails on r23. Every memory net passes. The flow's
+  `check_antennas` passes that net, and no repair of it was run.
+- `burnet_acq_150:drc:rule/TM2.bR` on release 2.0: met, 0 markers of
+  `make tm2-space` on r23, whose ring's nets are 5 um apart.
 
 ## Open items
 
@@ -519,16 +501,20 @@ these rules.
   the product of its enable duties. The count of `make macro-access`
   finds 4.913 mW more on the same workload, which releases 1.2 and 1.3
   add.
-- R22, which `main` builds, fails sign-off's hold goal in both
-  configurations: shift at the fast corner reads +0.0491 ns against
-  0.05 ns (so-22), on the path from `u_capture_writer.flag_seen` through
-  the shift ECO stage's delay cell `eco_shift_hold_4329036` to the SCD pin
-  of `u_fe_capture.sample_count[3]`. No shift hold repair follows the
-  final ECO stage (case G19). No repair was run, so release 2.0 has no
-  database that passes sign-off and the kit rules together.
-- Release 2.0 has no release bar run on r22. On r22, `make views-faults`,
+- Release 2.0 has no release bar run on r23. On r23, `make views-faults`,
   the drop maps and the path classes were not run, and no fresh clone of
-  fd5baa2 has been built.
+  ba35e03 has been built: r23's stages up to the final ECO stage come from
+  r22's clone, and its hold stage and finish from a clone of ba35e03.
+- The hold stage times with the flow's extraction, not sign-off's. On
+  r22's final database it read +0.0610 ns in shift at fast where sign-off
+  read +0.0491 ns, so it repairs to 0.10 ns and fails under 0.07 ns; on
+  r23 its views ended at +0.0785 ns and sign-off read +0.0858 ns. It
+  declines 24 coherent memory data inputs (`B_DIN`) under 0.10 ns whose
+  setup slack is under its guard of 1 ns; each read +0.077 ns or more in
+  its views.
+- The hold stage's first round on r23 put in 121 delay cells and moved
+  25 diodes, but rerouted 2,803 nets. Why the edit's snapshot found that
+  many changed nets was not found.
 - The legalizer runs without the matched filter group, which is rebuilt
   from the cells inside the region afterwards. The rebuild skips fixed
   cells, so after the macro edge stage the group is empty until the
@@ -539,16 +525,16 @@ these rules.
   padding, which stops on EST-0104 when a memory needs one. R21 needed
   none; trial r21b, with the order fixed and a lead of 0.4 ns, crashed in
   the route stage's buffer removal (signal 11 in the global router).
-- Review cases G12, G14, G16, G17, G19, G20 and G24 are open in the flow
+- Review cases G12, G14, G16, G17, G20 and G24 are open in the flow
   (design review, section 3). The shift ECO stage's hold cells still join
-  no group, and no shift-mode hold repair follows the final ECO stage.
+  no group.
 - The rehearsal stepping on r21 (`make stepping
   ECO_CHANGE=tests/cases/version_step.tcl`) passed the metal-only stage:
   1 net routed, 1 spare cell used, 0 router markers, every other signal
   net's wires kept. Sign-off was not run on its GDS.
 - The kit's extra DRC rules (the maximal deck) run in every whole sign-off
   run without `--release`. They found no marker on step-1's GDS, on r20's, on ct-4's, on
-  r21's (both record runs and so-21) and on r22's (so-22). The release bars leave them out.
+  r21's (both record runs and so-21), on r22's (so-22) and on r23's (so-23). The release bars leave them out.
   Sign-off's drc passed r21 with the core ring's TopMetal2 lines 4 um
   apart, which `make tm2-space` marks as TM2.bR.
 
@@ -590,7 +576,7 @@ distribution (make, Python 3 and NumPy) and runs, in order:
 - the flow through detailed placement, `signoff run --early` of both
   configurations on the placed database and the floorplan check
 
-It passed at commit fd5baa2 in 50 minutes at four threads, with an empty HOME in a fresh clone, on a machine that ran both whole sign-off runs of so-22 beside it. The later commits change only documents, the layout picture and the sign-off record `runs/signoff.csv`, which CI does not read.
+It passed at commit ba35e03 in 35 minutes at four threads, with an empty HOME in a fresh clone, on a machine that ran the end of so-23's `make signoff` beside it. The later commits change only documents, the layout picture and the sign-off record `runs/signoff.csv`, which CI does not read.
 
 | Command | Result |
 |---|---|
