@@ -512,9 +512,13 @@ record *Release 2.0*, sections 14 and 15).
   declines 24 coherent memory data inputs (`B_DIN`) under 0.10 ns whose
   setup slack is under its guard of 1 ns; each read +0.077 ns or more in
   its views.
-- The hold stage's first round on r23 put in 121 delay cells and moved
-  25 diodes, but rerouted 2,803 nets. Why the edit's snapshot found that
-  many changed nets was not found.
+- The ECO stages route again every net of a cell whose pins changed, and
+  a memory is such a cell when one of its inputs gets a delay cell. So the
+  hold stage's first round on r23, which put in 121 delay cells and moved
+  25 diodes, rerouted 2,803 nets, most of them on the 9 memories whose
+  inputs it padded (9_eco_final.odb against 9_eco_hold_1.odb: 252 cells
+  added or changed, 9 of them memories). Routing only the changed pin's
+  nets was not tried.
 - The legalizer runs without the matched filter group, which is rebuilt
   from the cells inside the region afterwards. The rebuild skips fixed
   cells, so after the macro edge stage the group is empty until the
